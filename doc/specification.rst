@@ -1,0 +1,226 @@
+Ingress write crossbar slice: specification
+===========================================
+
+The slice takes sixteen 100G ingress streams, packs each into 16-byte cells and
+writes sixteen cells per cycle into 32 single-port SRAM banks of a shared buffer.
+It is a three-stage Clos network in ASAP7 at 1.1 GHz (909 ps). Four port groups
+each hold four rotators, an input switch, an output stage, a bank allocator and
+eight banks. One middle stage holds four 4x4 middle switches. The top holds the
+free-address queues, the write reports, the configuration decoder and the clock
+and reset distribution.
+
+What the slice does at its pins is given in Interface. This page gives how it is
+built.
+
+Pipeline
+--------
+
+A beat sampled at the pins at edge *s* moves through these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+   * - *s*
+     - Ingress: valid, start, end and enable load every cycle; count and data
+       sit behind the port's clock gate, enabled by ``ing_valid`` and the port
+       enable
+     - ``port_group``
+   * - *s* + 1
+     - Rotator output and skid
+     - ``port_group``
+   * - *s* + 2
+     - Input switch: local port *i* to link *m* = (*i* + phase) mod 4, at the pin
+     - ``port_group``
+   * - *s* + 3
+     - Middle input, at the pin
+     - ``middle_stage``
+   * - *s* + 4
+     - Middle switch *m*: input group *g* to group (*g* + *m* + 2 x phase) mod 4,
+       with the source group added to the port field, at the pin
+     - ``middle_stage``
+   * - *s* + 5
+     - Output stage input, at the pin
+     - ``port_group``
+   * - *s* + 6
+     - Allocation: per-bank write select, write address and FIFO pop; cell data
+       hold; write reports
+     - ``port_group``
+   * - *s* + 7
+     - SRAM write; report input in the top
+     - ``port_group``, ``xbar``
+   * - *s* + 8
+     - Report lane output
+     - ``xbar``
+
+Reads: the request is registered at the group's pin (the read map), registered
+again beside its bank, reaches the SRAM one edge later and its data is registered
+at the next edge, beside the bank, and driven to the pin.
+
+Partitions
+----------
+
+Every partition port is registered inside its partition, so a boundary path is a
+clock-to-output, a wire and a setup. The partitions take no parameter override,
+so the four groups are copies of one block. The group index is never needed in a
+group: the middle stage adds the source group to each cell's port field, and the
+top adds the group to the bank number.
+
+``port_group`` ports
+~~~~~~~~~~~~~~~~~~~~
+
+Link *m* is the link to and from middle switch *m*. Fields are packed by link, port
+or bank, index 0 in the least significant bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - Clock; reset from the top's reset pipeline, registered once more here
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - Scan
+   * - ``ing_valid``, ``ing_start``, ``ing_end``
+     - in
+     - 4 each
+     - Ingress beat controls of local ports 0 to 3
+   * - ``ing_count``, ``ing_data``
+     - in
+     - 4 x 5, 4 x 128
+     - Ingress beat
+   * - ``port_enable``
+     - in
+     - 4
+     - Port enables from the top
+   * - ``bank_enable``
+     - in
+     - ``BANKS``
+     - Bank enables from the top
+   * - ``to_mid_valid``, ``to_mid_first``, ``to_mid_last``, ``to_mid_drop``
+     - out
+     - 4 each
+     - Cells to middle switch *m*
+   * - ``to_mid_count``, ``to_mid_port``, ``to_mid_data``
+     - out
+     - 4 x 5, 4 x 2, 4 x 128
+     - Cell fields; the port is the local port
+   * - ``from_mid_valid``, ``from_mid_first``, ``from_mid_last``, ``from_mid_drop``
+     - in
+     - 4 each
+     - Cells from middle switch *m*
+   * - ``from_mid_count``, ``from_mid_port``, ``from_mid_data``
+     - in
+     - 4 x 5, 4 x 4, 4 x 128
+     - Cell fields; the port is the source port 0 to 15
+   * - ``rd_req``, ``rd_addr``
+     - in
+     - ``BANKS``, ``BANKS`` x 8
+     - Reads of the local banks
+   * - ``rd_valid``, ``rd_data``
+     - out
+     - ``BANKS``, ``BANKS`` x 128
+     - Read data
+   * - ``free_valid``, ``free_addr``
+     - in
+     - ``BANKS``, ``BANKS`` x 8
+     - Free addresses from the top, one per bank and cycle at most
+   * - ``free_credit``
+     - out
+     - ``BANKS``
+     - One pulse per address used
+   * - ``rep_valid``, ``rep_first``, ``rep_last``, ``rep_drop``
+     - out
+     - 4 each
+     - Write reports, one per link and cycle
+   * - ``rep_port``, ``rep_bank``, ``rep_addr``, ``rep_count``
+     - out
+     - 4 x 4, 4 x 4, 4 x 8, 4 x 5
+     - Source port, local bank (0 when dropped), address (0 when dropped), count
+
+``middle_stage`` ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+Input link 4 *g* + *m* comes from link *m* of group *g*; output link 4 *d* + *m*
+goes to link *m* of group *d*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - Clock; reset from the top, registered once more here
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - Scan
+   * - ``in_valid``, ``in_first``, ``in_last``, ``in_drop``
+     - in
+     - 16 each
+     - Cells from the groups
+   * - ``in_count``, ``in_port``, ``in_data``
+     - in
+     - 16 x 5, 16 x 2, 16 x 128
+     - Cell fields; the port is the local port
+   * - ``out_valid``, ``out_first``, ``out_last``, ``out_drop``
+     - out
+     - 16 each
+     - Cells to the groups
+   * - ``out_count``, ``out_port``, ``out_data``
+     - out
+     - 16 x 5, 16 x 4, 16 x 128
+     - Cell fields; the port is 4 *g* + local port
+
+Top logic
+~~~~~~~~~
+
+The top holds, besides the partitions:
+
+- the reset pipeline: two registers in the top, then one register in each
+  partition and one for the top's own logic, so that every level leaves reset
+  at the same edge;
+- 32 free-address queues of 16 entries, each with the count of credits owed to the
+  queue manager (16 after reset) and the count of free slots in its group's
+  prefetch FIFO (8 after reset);
+- the write-report lanes: the 16 reports of the groups are registered, steered to
+  the lane of their source port, given the bank number *g* x ``BANKS`` + *l*, and
+  registered again at the pins;
+- the port 0 snoop and configuration decoder, and the enable registers, which feed
+  the partitions' enable inputs.
+
+Clock gates and memories
+------------------------
+
+Each bank is one ``fakeram_256x128`` behind the wrapper ``bank_ram`` (clock, chip
+enable, write enable, address, write data, read data). The kit's behavioural model
+ORs written data into the old word, so simulation uses a model of the project's
+own in which a write replaces the word and a read returns the word before any
+write at the same edge.
+
+Each port's ingress count and data registers sit behind the wrapper
+``clock_gate``, which holds the kit's ``ICGx1_ASAP7_75t_R``. Its enable is the
+port's ``ing_valid`` and its port enable; its test enable is ``scan_en``.
+
+Scan
+----
+
+Every flop is a mux-scan flop. The RTL of each level carries ``scan_en``,
+``scan_in`` and ``scan_out``; synthesis maps to plain flops, and the layout flow
+swaps them for scan flops after the floorplan and stitches them by location after
+global placement. Each partition has two chains. The top has ten: chain 2 *g* + *k*
+(*k* = 0, 1) passes a segment of top flops and then chain *k* of group *g*; chains
+8 and 9 pass a segment of top flops and then chain 0 or 1 of the middle stage.
+``scan_out`` is 0 in the RTL.

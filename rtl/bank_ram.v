@@ -1,0 +1,20 @@
+// One buffer bank: 256 cells of 128 bits
+module bank_ram (
+    input  wire         clk,
+    input  wire         chip_enable,
+    input  wire         write_enable,
+    input  wire [7:0]   address,
+    input  wire [127:0] write_data,
+    output wire [127:0] read_data
+);
+
+    fakeram_256x128 u_ram (
+        .clk(clk),
+        .ce_in(chip_enable),
+        .we_in(write_enable),
+        .addr_in(address),
+        .wd_in(write_data),
+        .rd_out(read_data)
+    );
+
+endmodule
