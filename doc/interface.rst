@@ -131,7 +131,7 @@ Top-level ports
 The data and field outputs (``rd_data``, ``qm_wr_bank`` to ``qm_wr_count``) keep
 their last value while their valid is low. They are undefined from power-up until
 their first valid cycle. ``rd_valid``, ``qm_free_credit`` and ``qm_wr_valid`` are
-0 during reset.
+0 when sampled at the edges that the reset table gives.
 
 Cells
 -----
@@ -383,7 +383,10 @@ Let edge *r* be the first edge that samples ``rst_n`` high after it was low.
 
 After a reset the queue manager clears its credits, takes back every address that
 it sent and that was not reported with drop clear by edge *f* + 3, and sends new
-addresses only against the credits that follow.
+addresses only against the credits that follow. A reset discards every open packet
+without a last cell, so the queue manager also discards every packet whose last
+cell was not reported by edge *f* + 3, and frees the addresses of that packet's
+written cells.
 
 Where requests meet
 -------------------

@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed before design work started. The review had only the
+requirements and the plan. It worked concrete cases through them (area and pin
+counts against the floorplan, timing budgets across partition boundaries and
+corners, the clock and power plans, and the design's own hazards), recomputed the
+budgets and kept only faults that it could show with a failing case. The plan was
+then fixed, and the specification and Interface describe the fixed design. A second
+review of the plan found four more faults, given as rows 11 to 14.
+
+Each row gives the failing case, its severity, the fix and the test or run that
+covers it. Bench runs are named as the testbench selects them (``+test=NAME``),
+and Verification plan says what each of them checks. None of these tests and runs
+exists yet, so every entry in the last column is planned.
+
+The plan's review
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The ingress register was gated as a whole by ``ing_valid``, so its valid
+       bit stayed set through an idle cycle inside a packet. Port 5 sending 16 and
+       8 bytes, an idle cycle and 16 bytes got cells of 16, 16 and 16 bytes, with
+       the 8 bytes written twice, instead of 16, 16 and 8.
+     - high
+     - Valid, start and end flops load every cycle. Only count and data sit
+       behind the port's clock gate.
+     - planned: ``test=idle``
+   * - 2
+     - The free-address loop is 6 registers long (allocation, group credit out,
+       top in, top out, group in, FIFO write) but the prefetch FIFO held 4
+       addresses. With four banks of a group read every cycle at full load, the
+       other four are written every cycle, each runs dry for 2 cycles in 6, and 8
+       of every 24 cells are dropped.
+     - high
+     - A prefetch FIFO of 8 addresses per bank. The top's queue of 16 is sized
+       from a queue-manager turnaround of at most 14 cycles, and the specification
+       counts both loops register by register.
+     - planned: ``test=read_four``
+   * - 3
+     - The skid took only the second cell of an end beat. Packet A (beats of 16,
+       8 and 16 bytes) followed at once by packet B (16-byte beats) completes B's
+       first cell while A's last cell waits in the skid, and one of the two was
+       lost.
+     - high
+     - The skid takes whichever cell cannot leave, and the cell in the skid
+       always leaves first.
+     - planned: ``test=back_to_back``
+   * - 4
+     - A reset in mid-traffic left the queue manager without credits and the
+       top's queues empty, so no bank was writable again. A free address sent in
+       the first cycles after ``rst_n`` rose was refused and its credit lost, and a
+       short reset let the slice pop addresses after the queue manager had
+       restarted.
+     - high
+     - The slice returns one credit for each empty slot after reset. The queue
+       manager clears its credits during reset and takes back every address that
+       was not reported with drop clear. Interface gives the first accepted edge
+       of every input and the shortest reset.
+     - planned: ``test=reset`` and the four-state simulation
+   * - 5
+     - An MX copy keeps its M4 pins on the top's stock tracks only with its top
+       edge at 24 nm modulo 48 nm, and its M6 pins only at 32 nm modulo 64 nm.
+       The two conditions disagree modulo 16 nm, so no origin meets both, and
+       hundreds of link pins of groups 1 and 3 would sit 12 nm off track.
+     - high
+     - The block's pin layers, its track offsets and the origin of each copy are
+       chosen together, so that every pin of every copy lies on the top's tracks.
+     - planned: the floorplan check (``tests/floorplan_check``, CI), seen to fail
+       once on a copy moved off its origin
+   * - 6
+     - Some packets had no last cell. Beats (start, 16 bytes), (16 bytes) and
+       (end, 0 bytes) left both full cells without last, a port stuck after a
+       start could not be disabled, and a count of 31 on a 15-byte residue made
+       three cells. The queue manager would never free those addresses.
+     - high
+     - Every packet ends with exactly one last cell, of zero bytes if needed. A
+       start inside an open packet, a bad count or a disable closes the packet
+       with a last cell marked drop, and beats up to the next start are
+       discarded. A disable takes effect at once.
+     - planned: ``test=framing``, ``test=config``
+   * - 7
+     - ``scan_en`` also drives the clock gates' test enable. With the flow's
+       constraints holding it at 1, the timer saw no clock edge through the gates,
+       and about 2,200 gated ingress flops (16 ports of 133 count and data bits)
+       were left untimed and without hold repair.
+     - medium
+     - The flow's constraints leave ``scan_en`` free. Only sign-off's shift mode
+       holds it at 1.
+     - planned: sign-off shift-mode hold at FF (sign-off and CI's early run at
+       every level), and the scan shift simulation
+   * - 8
+     - A middle stage 26 um wide would carry 2,224 wires across its north-south
+       cut, in the phases in which both south groups send north on every link,
+       against 1,263 vertical tracks on M3 and M5. It cannot route.
+     - high
+     - Middle switch *m* sends group *g* to (*g* + *m* + 2 x phase) mod 4, so
+       exactly 8 links cross between north and south in every cycle, selected
+       before the crossing (1,112 wires). The column is about 60 um wide and the
+       middle stage about 56 x 130 um. Its utilization may stay under the
+       specification's 50% and is measured after the first synthesis.
+     - planned: ``port_group`` and ``middle_stage`` global route with no overflow
+       (later run), and the floorplan check's utilization figure
+   * - 9
+     - The middle stage cuts the horizontal channel, and the top has only M7 over
+       a partition. A clock trunk along that channel could reach groups 2 and 3
+       only by a 250 um detour, giving 525 to 660 ps to the far flop of group 3
+       and 15 to 20 ps of drift between branches from SS to FF.
+     - high
+     - The root sits at the south end of the column, fed along the south band.
+       Equal branches run up the slivers beside the middle stage, are matched
+       with wire and are checked at SS and FF.
+     - planned: flat timing across both levels at SS and FF (later run)
+   * - 10
+     - About 670 queue-manager pins do not fit in a 30 um span of the south edge,
+       which has 546 slots on M5 and M7 at two-track spacing.
+     - medium
+     - The pins take about 80 um of the south edge, and the read pins of groups 0
+       and 2 keep clear of that span.
+     - planned: the floorplan check (``tests/floorplan_check``, CI)
+
+A second review of the plan
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The drop bit had two meanings. A residue cell marked drop by a framing
+       error was written and reported with drop set, and a cell that found no
+       writable bank was also reported with drop set, with a bank and address that
+       meant nothing. The queue manager could not tell them apart, and freeing the
+       reported address of the second kind could free an address still in use.
+     - high
+     - A cell marked drop is never written and takes no address. A report with
+       drop set always means that no address was used, and its bank and address
+       are 0.
+     - planned: ``test=framing``, ``test=config``, ``test=random``
+   * - 12
+     - The port budgets named no clock arrival, so port timing could pass in
+       sign-off and fail on the chip. With 450 ps of insertion, a write report
+       needs 450 + 50 + 500 = 1,000 ps against 882 ps (909 ps less the 27 ps
+       setup uncertainty) if the queue manager's registers see the clock without
+       that latency.
+     - high
+     - Port budgets count from the mean clock arrival at the slice's registers
+       (sign-off's ``at_mean_arrival``). The integration notes require the
+       neighbours' clock to arrive at that same mean latency at SS and FF, and the
+       measured latency is handed over with the views.
+     - planned: sign-off's port budgets at the top, and flat timing across both
+       levels at SS and FF (later run)
+   * - 13
+     - Wire alone cannot balance partitions whose trees differ. With group trees
+       of 250 ps at SS and 125 ps at FF and a middle-stage tree of 170 ps and
+       85 ps, 80 ps of wire matches SS but leaves the middle stage 40 ps late at
+       FF, against the 20 ps allowed between boundary registers.
+     - high
+     - Matched wire is used only between the identical groups. The middle
+       stage's difference is made up with buffers and wire in the same proportion
+       as a group's tree, and skew is checked at both corners.
+     - planned: flat timing across both levels at SS and FF (later run)
+   * - 14
+     - Two sections of the plan gave opposite rules for a port disabled in
+       mid-packet. One let an enable change only between the port's packets, and
+       the other closed the open packet at once.
+     - medium
+     - A disable takes effect at once. A configuration packet that disables
+       port 0 is itself completed first, because its settings apply after its end
+       beat.
+     - planned: ``test=config``
+
+Row 8 leaves a known risk. The middle stage's outline is set by its wires and pins,
+not by its cells, and at the first estimate of its cell area it would sit near 38%.
+If the first synthesis confirms a miss of the 50% target, the miss is listed with
+its figures and its cause (Floorplan, clocking and power, section The column and
+the middle stage).

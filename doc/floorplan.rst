@@ -1,0 +1,273 @@
+Floorplan, clocking and power
+=============================
+
+The slice is a square of about 410 x 410 um. The four port groups sit in its
+quadrants, and a column about 60 um wide runs north to south through the centre.
+The middle stage is placed in the middle of the column, and the top logic fills the
+column's two ends. A horizontal channel of about 10 um separates the north and
+south groups, and a band of 6 um along every edge holds the buffers of the
+top-level ports. The clock enters at the southwest corner.
+
+::
+
+                    north edge, read pins of groups 1 and 3
+            +-----------------+------+-----------------+
+            |                 | top  |                 |
+            |  group 1 (MX)   |      |  group 3 (R180) |
+   west     |                 +------+                 |   east
+   edge,    |                 |      |                 |   edge,
+   ports    +-----------------+middle+-----------------+   ports
+   0 to 7   |                 |stage |                 |   8 to 15
+            |                 +------+                 |
+            |  group 0 (R0)   |      |  group 2 (MY)   |
+            |                 | top  |                 |
+            +-----------------+------+-----------------+
+           clk            queue-manager pins
+                    south edge, read pins of groups 0 and 2
+
+All figures on this page come before the first synthesis, unless they are the
+specification's targets or the kit's data. They are first figures, to be derived
+again from the first synthesis and placement. Figures that rest on the SRAM's model,
+which has a typical view only, are estimates.
+
+Port groups
+-----------
+
+The four groups are copies of one block. Group 0 is placed southwest as R0,
+group 1 northwest as MX, group 2 southeast as MY and group 3 northeast as R180.
+Every copy thus turns its ingress edge to the slice's west or east edge, its read
+edge to the north or south edge, and its link edge to the column. The block's
+clock pin sits at the end of its link edge nearest the horizontal channel, so all
+four clock pins land near the centre of the slice.
+
+No copy is rotated by 90 degrees, because the transistor gates of the PDK must
+all keep one direction. R0, MX, MY and R180 keep it. The block's height is an even
+number of rows, so that a mirrored copy has the same supply rail at its top and
+bottom edges as the rows of the top beside it.
+
+Mirroring also moves pins relative to the top's routing tracks. An MX copy keeps
+its M4 pins on the stock tracks only with its top edge at 24 nm modulo 48 nm, and
+its M6 pins only at 32 nm modulo 64 nm. Both pitches are multiples of 16 nm, and
+24 and 32 differ modulo 16, so no origin meets both conditions. The block's pin
+layers, its track offsets and the origin of each copy are therefore chosen
+together, and the floorplan check tests every pin of every copy against the top's
+tracks.
+
+The group's width is set by its SRAM row and its height by the square outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Derivation
+   * - SRAM (``fakeram_256x128``)
+     - 16.72 x 84 um = 1,404 um2, eight per group = 11,240 um2
+   * - SRAM row
+     - four pairs of 2 x 16.72 + 8 = 41.4 um each, 165.8 um in all
+   * - Group width
+     - 169 um, leaving about 3 um for the gaps between pairs
+   * - Slice width
+     - 6 + 169 + 60 + 169 + 6 = 410 um
+   * - Group height
+     - (410 - 2 x 6 - 10) / 2 = 194 um, rounded to an even number of rows
+   * - Group area
+     - 169 x 194 = 32,790 um2
+   * - Area needed at 48%
+     - (11,240 + 4,000) / 0.48 = 31,750 um2, with about 4,000 um2 of cells
+       (about 23,000 cells)
+
+The quadrant gives the group 3% more area than 48% utilization needs, so at the
+first estimate of its cells the group sits at about 46.5%. The first synthesis
+gives the real cell area, and the group's outline is derived again from it. The
+10 um horizontal channel and the 8 um SRAM channels below stay within the 12 um
+allowed for a plain channel.
+
+Inside a group, the eight SRAMs stand in one row along the read edge. Each SRAM has
+its pins on its left edge in M4 and blocks M1 to M4. The SRAMs are placed in pairs,
+one of each pair as MY, so that the two face a shared channel of 8 um with their
+pins. That channel holds the two banks' write-data mux, their write-select
+registers and their read-data registers, which keeps the 128-bit fanout of each
+write select local to its bank. Read data runs over the SRAMs in M5 and M6 to the
+read edge. The rotators and the input switch sit between the ingress edge and the
+link edge, and the output stage and the allocator sit between the link edge and
+the SRAM row.
+
+The column and the middle stage
+-------------------------------
+
+Middle switch *m* sends input group *g* to group (*g* + *m* + 2 x phase) mod 4. With
+this mapping middle switches 1 and 3 carry all traffic between north and south, and
+exactly 8 links cross the middle stage's north-south cut in every cycle. Each of
+those switches selects between its two candidate inputs before the crossing, so
+8 links of about 139 bits, 1,112 wires in all, cross the cut.
+
+The middle stage's width is set by these wires and its height by its link pins.
+Each long side faces two groups, and each group has about 1,112 link pins (four
+links in, four out).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Derivation
+   * - Vertical tracks
+     - M3 (36 nm pitch) and M5 (48 nm) give 27.8 + 20.8 = 48.6 tracks per um,
+       24.3 per um when used at half
+   * - Width for the crossing
+     - 1,112 / 24.3 = 46 um, taken as 56 um to leave room for the switches' own
+       wiring
+   * - Pin slots on a long side
+     - M4 (48 nm) and M6 (64 nm) give 20.8 + 15.6 = 36.5 tracks per um, 18.2 pin
+       slots per um at two-track spacing
+   * - Height for the pins
+     - 2 x 1,112 / 18.2 = 122 um, taken as 130 um (2,370 slots, 94% used)
+   * - Column width
+     - 56 um plus a sliver of 2 um on each side for the clock branches, 60 um
+
+The outline of 56 x 130 = 7,280 um2 holds about 2,800 um2 of cells (about 20,000
+cells), which is near 38% and short of the specification's 50% for the middle
+stage. The outline cannot shrink without losing tracks or pin slots. If the first
+synthesis confirms the miss, it is listed as an open item with its figures and its
+cause.
+
+The column's two ends, 268 um of its 398 um between the edge bands, hold the top
+logic (about 2,200 um2 of cells). The queue-manager logic, the free-address queues
+and the write-report lanes sit at the south end, next to their pins. The port 0
+snoop and the configuration decoder sit in the west half of the horizontal
+channel. About 190 wires link each group with the top logic (free addresses,
+credits, write reports and enables), and those of the two north groups, about 380,
+run over the middle stage on M7. Its 56 um width holds about 870 M7 tracks, so they
+use under half.
+
+Pins
+----
+
+Every top-level port has a buffer in the 6 um edge band. Pins on the west and east
+edges use M4 and M6, and pins on the north and south edges use M5 and M7. Both pairs
+give 18.2 slots per um at two-track spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 33 25
+
+   * - Interface
+     - Pins
+     - Edge
+     - Length at two-track spacing
+   * - Ingress, ports 0 to 7
+     - 1,088
+     - west, beside groups 0 and 1
+     - 30 um per group
+   * - Ingress, ports 8 to 15
+     - 1,088
+     - east, beside groups 2 and 3
+     - 30 um per group
+   * - Bank read, groups 1 and 3
+     - 2,208
+     - north
+     - 61 um per group
+   * - Bank read, groups 0 and 2
+     - 2,208
+     - south, clear of the queue-manager span
+     - 61 um per group
+   * - Free addresses and write reports
+     - 672
+     - south, a span of about 80 um centred on the column
+     - 37 um
+   * - ``clk``, ``rst_n``
+     - 2
+     - southwest corner
+     -
+   * - Scan
+     - 21
+     - south, between the corner and the queue-manager span
+     -
+
+The queue-manager pins are 320 for the free addresses and credits (32 banks of 10
+bits) and 352 for the write reports (16 lanes of 22 bits). A span of 30 um has only
+546 slots, and the minimum is 672 / 18.2 = 37 um. We take about 80 um, from 165 um
+to 245 um along the south edge, so that the pins use under half of the slots and
+their routes into the queue-manager logic at the column's south end need no
+detour. The span covers the column and 10 um of each south group's read edge, which
+leaves 159 um of that edge for the group's read pins.
+
+Clock
+-----
+
+The chip's clock spine ends at the southwest corner, where ``clk`` enters. A trunk
+runs along the south band to the root at the south end of the column, about 205 um
+from the corner. From the root, branches run up the column, one through each sliver
+beside the middle stage, to the four group clock pins near the centre, and a short
+branch reaches the middle stage's clock pin on its south edge. No branch crosses the
+centre sideways, because the middle stage cuts the horizontal channel and the top
+has only M7 over a partition.
+
+The four groups are copies of one block, so their own trees are identical, and
+mirroring keeps every wire length. Their branches are therefore matched with wire
+alone, which tracks from SS to FF. The south groups' pins lie closer to the root,
+so their branches are lengthened to match the north ones, about 220 um each.
+
+The middle stage's tree is expected to be shorter than a group's, because the block
+is smaller, and its clock pin is closer to the root. Wire cannot make up that
+difference at both corners, because a tree's delay is mostly in its buffers and
+scales with the corner while wire delay does not. For example, with group trees of
+250 ps at SS and 125 ps at FF and a middle stage tree of 170 ps and 85 ps, the
+middle branch needs 80 ps more at SS and 40 ps more at FF. 80 ps of wire would leave
+the middle stage 40 ps late at FF, twice the 20 ps allowed between boundary
+registers. We therefore build the middle branch's extra delay from buffers and wire
+in the same proportion as a group's tree, so that it scales as the group's tree
+does. The top's own registers (the reset pipeline, the free-address queues, the
+report lanes and the configuration decoder) face the groups across boundaries too
+and are brought to the same arrival in the same way. Each partition's tree is built
+and measured first, and the top's branches are then set from those measurements.
+
+The SRAM clock pins are balanced with the registers of the group's own tree, not on
+a separate macro tree, so that the write-select and read-data registers in each
+channel see the same edge as their SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target
+     - Figure
+     - Corners
+   * - Insertion delay to every flop and SRAM clock pin
+     - at most 600 ps
+     - SS and FF
+   * - Skew across both levels
+     - at most 100 ps
+     - SS and FF
+   * - Registers on the two sides of a partition boundary
+     - within 20 ps
+     - SS and FF
+
+The 600 ps covers the top's trunk and branch and the partition's own tree. If a
+group's tree comes out near 250 ps at SS, the top has about 350 ps for the roughly
+420 um from the corner to a group's clock pin. We keep boundary registers within
+20 ps so that hold at the partition ports is met by clock alignment, with hold
+buffers only where alignment is not enough. The four groups exchange 32 links of
+about 139 bits with the middle stage, and those 4,448 bits would otherwise need
+them.
+The flat timing run across both levels checks all three targets at SS and FF.
+
+Power
+-----
+
+Each partition carries its own grid, from the row rails up to M6, and routes its
+signals up to M6. The top routes signals up to M7, and its grid on M8 and M9 is fed
+from bump sites on a regular grid over the slice. The M8 straps reach the
+partitions' M6 through vias stacked across M7, and the top's M7 signals keep clear
+of those via sites.
+
+The static IR-drop limit is 3% of the supply on each rail. Because the drops of the
+two levels add, we share it out as 2% for the top and 1% for each partition (14 mV
+and 7 mV of a 0.7 V supply). Sign-off checks each level against its own share.
+
+Each SRAM counts 4 mW, an estimate because the SRAM has a typical model only. That
+is about 5.7 mA per SRAM at 0.7 V and 46 mA for the eight in a group's row, which
+the group's M5 and M6 stripes carry across the row to the SRAMs' supply pins. The
+power of the logic comes from the activity of the workload run, which does not exist
+yet.

@@ -1,0 +1,254 @@
+Integration notes
+=================
+
+The slice is handed to the chip as one hard block, which the chip places 32 times.
+Each copy takes sixteen 100G ingress streams from the MACs beside it, writes their
+cells into its 32 banks, reports every cell to the queue manager and serves the
+egress side's bank reads. Every top-level port has a buffer in the slice's edge band
+and a register behind it, and the whole slice runs on one clock, ``clk``. This page
+gives what the slice needs from
+its neighbours. What it does at its pins, cycle by cycle, is given in Interface,
+and the outline, the pin edges and their derivation in Floorplan, clocking and
+power.
+
+The outline (about 410 x 410 um) and the pin edges are first figures until the
+first synthesis. Once the slice is handed over they do not change. The slice uses
+every routing layer up to M9 (signals up to M7, power on M8 and M9), so the chip
+routes nothing over it.
+
+Clock
+-----
+
+``clk`` enters at the southwest corner, where the chip's clock spine ends. It runs
+at 1.1 GHz (909 ps) in function and at 100 MHz in scan shift, and there is no other
+clock. The slice is timed at SS (0.63 V, 100 C) and its hold is also met at FF.
+
+The port budgets below count from the mean clock arrival at the slice's own
+registers, not from the ``clk`` pin. The chip must deliver the clock to the
+neighbours' registers at that same mean latency, measured from the end of the
+spine, at SS and at FF. The slice's measured latency is handed over with the views
+(table below). A difference between the two arrivals comes straight out of the
+port budget of that interface.
+
+An example shows why. If the slice's registers see the clock 450 ps after the pin,
+a write report leaves its register at 450 ps and reaches the pin about 50 ps later.
+With the queue manager's 500 ps, the path needs 450 + 50 + 500 = 1,000 ps, against
+882 ps (909 ps less the 27 ps setup uncertainty), when the queue manager's
+registers see the clock at the end of the spine. When they see it 450 ps later, as
+the slice's registers do, the same path needs 550 ps and passes.
+
+Port budgets
+------------
+
+A budget is the part of the period that the neighbour uses outside the slice. For
+an input it is the latest arrival of the data at the slice's pin after the
+reference edge, and for an output the time that the neighbour needs after the
+slice's pin. The slice keeps the rest of the period less the 27 ps setup
+uncertainty (882 ps in function). Every minimum delay is 0, so no neighbour may
+change an input before the reference edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 14 14 12
+
+   * - Interface
+     - Ports
+     - In
+     - Out
+     - Slice keeps
+   * - Ingress (the MACs)
+     - ``ing_valid``, ``ing_start``, ``ing_end``, ``ing_count``, ``ing_data``
+     - 320 ps
+     -
+     - 562 ps
+   * - Bank read (the egress side)
+     - ``rd_req``, ``rd_addr`` in, ``rd_valid``, ``rd_data`` out
+     - 410 ps
+     - 410 ps
+     - 472 ps
+   * - Free addresses (the queue manager)
+     - ``qm_free_valid``, ``qm_free_addr`` in, ``qm_free_credit`` out
+     - 500 ps
+     - 500 ps
+     - 382 ps
+   * - Write reports (the queue manager)
+     - ``qm_wr_*``
+     -
+     - 500 ps
+     - 382 ps
+   * - Reset
+     - ``rst_n``
+     - 500 ps
+     -
+     - 382 ps
+   * - Scan, in shift mode only
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 4 ns
+     - 4 ns
+     - about 6 ns
+
+The queue manager sits across the die, which is why its budget is the largest.
+The MACs are adjacent to the slice.
+
+The queue manager
+-----------------
+
+The slice owns no address. The queue manager hands addresses to it through the
+free-address queues and gets each one back in a write report, and the slice relies
+on it for the following.
+
+- It sends an address for a bank only against a credit of that bank. An address
+  sent without a credit upsets the count and is lost if the queue is full.
+- Its turnaround, from a credit at the slice's pins to the next address at the
+  pins, is at most 14 cycles. The top's queue of 16 then sustains one write per
+  bank in every cycle, because 14 cycles of turnaround and 2 edges in the top make
+  16.
+- It reads only addresses that have been reported with drop clear. A read before
+  the report returns undefined data.
+- On a report with drop set it discards the packet. The dropped cell used no
+  address, and its bank and address fields are 0. Earlier cells of the same packet
+  that were reported with drop clear were written, and the queue manager must free
+  their addresses.
+- It may send an address again once its cell has been read or discarded. The new
+  write overwrites the old cell.
+- While ``rst_n`` is low it clears its credits. After a reset it takes back every
+  address that it sent and that was not reported with drop clear by edge *f* + 3
+  (*f* is the first edge that samples ``rst_n`` low), and sends new addresses only
+  against the 16 credits per bank that follow.
+- A reset discards every open packet, and no last cell is reported for it. The
+  queue manager must therefore also discard every packet whose last cell was not
+  reported by edge *f* + 3, and free the addresses of its written cells.
+
+The egress side
+---------------
+
+Read data is at the pins in the fourth cycle after the request, and a bank can be
+read in every cycle. A read always wins over a write, so a group can write its four
+cells of a cycle only when at most four of its eight banks are read two edges
+before. Reading more than four banks of a group in one cycle drops the cells that
+find no writable bank, and their packets are lost. The egress scheduler should
+therefore read at most four banks of any group per cycle.
+
+The MACs
+--------
+
+Each MAC drives its port as a byte stream with start, end and a byte count of 0 to
+16, with any number of idle cycles inside or between packets. A packet that breaks
+the framing rules of Interface (section Ingress framing) is closed with a last
+cell marked drop, and beats are then ignored up to the next start. A MAC may keep
+sending during a reset of the slice. Beats sampled during the reset and at the
+first three edges after it are ignored (Interface, section Reset), and so are the
+later beats of a packet that was open when the reset came, up to the next start.
+
+Configuration packet
+--------------------
+
+The slice has no configuration port. The port and bank enables are set by a packet
+on port 0, so whoever configures the chip must be able to send packets through the
+MAC of port 0. Interface (section Configuration) gives its signature, its fields
+and the edges at which it acts. For the chip team the points are these:
+
+- The packet is an ordinary packet of port 0 as well. While port 0 is enabled it is
+  written and reported, and the queue manager frees its addresses like any other.
+- It acts only when it ends with correct framing. A broken one changes nothing.
+- A disable takes effect at once. A packet open on a port that is disabled is
+  closed with drop. A packet that disables port 0 is itself written whole, because
+  the new settings apply only after its end beat.
+- A packet sent while port 0 is disabled is not written but still takes effect,
+  which is how port 0 is enabled again.
+- Disabled banks are not written. If fewer than four banks of a group stay enabled
+  and unread, cells are dropped.
+- A reset sets every enable.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, with the 500 ps budget above,
+and one cycle low is enough. It passes three registers inside the slice before it
+acts, at every level at the same edge. The slice has one clock domain, so a reset
+always resets all of it. Reset discards every cell in flight, every free address,
+every open packet and every pending read, keeps the memory contents and sets every
+enable. The edges at which inputs are ignored and accepted again, and at which the
+first credits appear, are in Interface (section Reset). The queue manager's part is
+listed above, and the MACs and the egress side need do nothing.
+
+Scan
+----
+
+``scan_en`` must be held low in function. It also drives the clock gates' test
+enable, which opens every gated clock while it is high. In shift mode
+``scan_in`` and ``scan_out`` carry ten chains at 100 MHz, with the 4 ns budgets
+above.
+
+Power
+-----
+
+The slice's grid ends at its M9 straps, which must be fed from the chip's bump
+sites over the slice. The slice holds its static IR drop within 3% of the supply on
+each rail, from those straps down, which is shared out as 2% for its top level and
+1% for each partition. The drop in the chip's grid above the straps is outside that
+share. Each SRAM counts 4 mW (an estimate, as its model is typical only), 128 mW
+for the 32. The power of the logic is to come from the workload run, which does not
+exist yet.
+
+Hand-off
+--------
+
+The Makefile is to build these views from a clean checkout. None of them exists
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Contents
+   * - GDS
+     - The whole slice with its partitions and SRAMs, merged
+   * - LEF
+     - Outline, pins by edge and layer, and blockages on every layer up to M9
+   * - Liberty
+     - Timing model of the slice, one file per corner (SS and FF), written from a
+       constraint set without a driving cell on ``clk`` so that the clock driver is
+       not counted into every arc
+   * - Netlist
+     - Verilog of every level after routing
+   * - SPEF
+     - Extracted parasitics of every level
+   * - SDC
+     - Function and shift-mode constraints of the top, with port delays counted
+       from the mean clock arrival
+
+With them come the per-partition budgets and each level's measured clock latency,
+and the flat timing across both levels with extracted parasitics. The hand-off is
+complete when that flat timing meets every target at SS and FF with the outline and
+pin edges unchanged. No layout run exists yet, so the table below has no measured
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Level
+     - Boundary budget
+     - Mean clock latency at SS
+     - Mean clock latency at FF
+   * - ``xbar`` (top registers)
+     - port budgets above
+     - not yet measured
+     - not yet measured
+   * - ``port_group``
+     - 227 ps inside the partition (25% of the period)
+     - not yet measured
+     - not yet measured
+   * - ``middle_stage``
+     - 227 ps inside the partition (25% of the period)
+     - not yet measured
+     - not yet measured
+   * - Between partitions
+     - 455 ps of wire (50% of the period)
+     -
+     -
+
+The mean latency of the top's registers is the reference for the port budgets, and
+the latencies of the partitions show how the top's branches were set.

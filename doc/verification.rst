@@ -1,0 +1,226 @@
+Verification plan
+=================
+
+The slice is verified at its pins against a reference model. The model and a
+self-checking testbench of the top level are written from Interface, not from the
+RTL, and not by the RTL's author. The testbench drives the slice as its neighbours
+would (sixteen MACs, the egress side and the queue manager), and the model predicts
+every output cycle by cycle. Sign-off then runs the same testbench on the netlists,
+measures coverage and injects mutants. A few scripts of the project's own cover
+what sign-off does not: scan shift, unknown states after reset, timing across both
+levels and the floorplan.
+
+The reference model and the SRAM's simulation model
+(``tb/models/fakeram_256x128.v``, in which a write replaces the word and a read
+returns the word held before the edge) are written. The testbench, its runs and
+every script on this page do not exist yet, and no result is quoted here.
+
+Reference model
+---------------
+
+The model (``model/xbar_model.sv``) follows the rules of Interface and nothing
+else. For every port it keeps the packet state, the residue and the skid, and turns
+each beat into cells as the framing table says. It keeps the phase counter, the
+allocation pointer, the bank enables and the read map, and allocates the cells of
+each group in the order of their middle switch. It keeps the top's free-address
+queues, the prefetch FIFOs and both credit counts. It also decodes configuration
+packets on port 0 and applies the reset rules. From these it predicts each write
+report (lane, edge, first, last, count and drop, and for a written cell its bank
+and address), each credit and each read's data.
+
+Interface gives some edges of the free-address path only as the earliest possible
+(an address sampled at edge *q* is usable from edge *q* + 6, and the slot's credit
+comes at edge *q* + 3 at the earliest). The model therefore knows, for each bank
+and write edge, that its prefetch FIFO surely holds an address, surely does not,
+or may. Where every bank of a group is known, it checks the group's allocation
+exactly. Otherwise it checks that no cell skipped or was dropped past a bank that
+surely had an address, and that no cell went to a bank that surely had none. The
+model counts the group cycles that it checked exactly, so every run shows how much
+of its allocation was checked in full.
+
+Cells of a port stay in order because every path through the slice has the same
+latency and every switch steps on the same phase. This is the property that the
+packet-order scheme of Hu, Lan and Wu relies on when it keeps the round-robin
+pointers of its input and later stages in step ("The Switch Structure and
+Scheduling Algorithm for Maintaining Packet Order in Multistage Switching Fabric",
+section 3). The testbench checks the order anyway, lane by lane.
+
+Testbench
+---------
+
+The testbench (``tb/xbar_tb.sv``) holds a driver for each port, a queue manager
+and an egress reader. The queue manager sends addresses only against credits, with
+a turnaround that a run can set up to 14 cycles. It follows the reset rules of
+Interface, reads only reported addresses and frees every address when its cell has
+been read or its packet discarded. Every run starts with a reset, checks nothing
+before the reset has acted, has a watchdog, and ends with ``BENCH PASS`` or
+``BENCH FAIL``. All runs together must finish within 40 seconds.
+
+These checks hold in every run.
+
+- Every write report matches the model in lane, edge, bank, address, first, last,
+  count and drop, and no report is missing or extra.
+- A report with drop set has bank and address 0, and its cell takes no address and
+  returns no credit.
+- Every opened packet produces exactly one last cell, and reports on a lane come
+  in the order in which the port produced the cells.
+- Every address written was sent for that bank against a credit and was free.
+- Every read of a reported address returns the cell as written, with bytes at and
+  above its count as 0, at the fourth edge after the request.
+- The field outputs keep their value while their valid is low.
+- ``rd_valid``, ``qm_wr_valid`` and ``qm_free_credit`` are low at the edges that
+  Interface gives for reset.
+
+The workload run prints three figures (``FIGURE write_cells_per_cycle`` and the
+figure's value, for example), which sign-off compares with the specification's
+goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - Figure
+     - Measured as
+     - Goal
+   * - ``write_cells_per_cycle``
+     - cells written with drop clear, per cycle, over a window at full load
+     - at least 16
+   * - ``write_latency_cycles``
+     - the most edges from the beat that completes a cell to its write report
+     - at most 11 (9 expected, 10 from the skid)
+   * - ``read_latency_cycles``
+     - the most edges from a read request to its data
+     - at most 4
+
+Runs
+----
+
+The rows named in the last column are those of Design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - Run
+     - Stimulus and what it checks
+     - Review rows
+   * - ``test=workload``
+     - Every port sends 16-byte beats in every cycle, in packets of random
+       length, and the egress side reads four banks of every group per cycle.
+       Measures the three figures above with no drop, and gives the activity for
+       power.
+     - none, the specification's throughput and latency targets
+   * - ``test=idle``
+     - Idle cycles inside and between packets on every port, including port 5
+       sending 16 and 8 bytes, an idle cycle and 16 bytes, which must give cells
+       of 16, 16 and 8 bytes.
+     - 1
+   * - ``test=read_four``
+     - Full load while the same four banks of one group are read in every cycle,
+       for about 5,000 cycles, with the queue manager at its longest turnaround of
+       14 cycles. No cell may be dropped, and 16 cells must be written per cycle.
+     - 2
+   * - ``test=back_to_back``
+     - Packets back to back with short beats inside them on every port, including
+       packet A (16, 8 and 16 bytes) followed at once by packet B of 16-byte beats.
+       Checks that no cell is lost and that a cell from the skid is reported one
+       cycle later.
+     - 3
+   * - ``test=reset``
+     - Resets in mid-traffic, of one cycle and of several. After each, an ingress
+       beat and a read request sampled at edge *r* + 2 (ignored) and at *r* + 3
+       (accepted), and a free address at *r* + 2 (ignored). Checks the first
+       credits at edges *r* + 4 to *r* + 19, the kept memory, the enables set
+       again, and that cells still follow the rotation from edge *r*, which shows
+       that every phase counter left reset at the same edge.
+     - 4
+   * - ``test=framing``
+     - Each case of the framing table: a start inside an open packet, counts
+       above 16 (31 on a 15-byte residue), a count of 0 without end, an end beat
+       that adds no byte, and beats on a closed port. Checks one last cell per
+       packet, drop on the last cell only, and that a cell marked drop is never
+       written.
+     - 6, 11
+   * - ``test=config``
+     - Configuration packets that disable and enable ports and banks in mid-packet,
+       one that disables port 0 (written whole), one on a disabled port 0 (not
+       written, takes effect), broken ones (no effect), one of a single beat, and
+       one that disables every bank of a group (every cell to it dropped, with
+       bank and address 0). Checks the edges at which each setting applies.
+     - 6, 11, 14
+   * - ``test=random``
+     - Random beats, gaps, packet lengths and framing errors on every port, reads
+       of any number of banks (more than four of a group included), random
+       turnarounds up to 14 cycles and occasional configuration packets, from a
+       fixed seed. Everything is checked against the model.
+     - 11
+
+A free address at edge *r* + 3 is not tested. It would have to be sent without a
+credit, which Interface forbids, and it would upset the queue manager's count.
+
+Sign-off
+--------
+
+Sign-off runs every testbench run on the RTL, on the synthesized netlist and on
+the final netlist. On the netlists each run starts three times from random
+register and memory contents and once from all ones, which is why the testbench
+judges no output before the reset has acted.
+
+Coverage counts from RTL freeze on. All runs together must reach 90% of the RTL's
+lines and of its branches. Mutants count from the first landing whose testbench
+passes. The runs must catch 26 of 30 mutants drawn over all modules and 14 of 20
+more drawn from control logic. A mutant that survives is answered by a better test,
+not by an exclusion. Because a mutant shows on an output in any cycle, valid or
+not, the testbench checks that the field outputs hold while their valid is low.
+
+Sign-off also times every level in both modes at SS and FF. Shift-mode hold at FF
+covers review row 7, and CI's early run at every level fails if ``scan_en``, as an
+inserted enable, is held at one value in every mode.
+
+Own scripts
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Script
+     - What it checks
+     - Review rows
+   * - Scan shift simulation
+     - On each level's final netlist, with ``scan_en`` high and a 10 ns clock,
+       shifts a pattern through every chain (ten at the top, two in each
+       partition) and compares ``scan_out`` after the chain's length, inverted as
+       often as the chain inverts. The gated ingress flops must shift too.
+     - 7
+   * - Four-state simulation
+     - A short run of the simulator in four states on the top's RTL and final
+       netlist, from unknown registers and memory. After the reset no control
+       output (``rd_valid``, ``qm_wr_valid``, ``qm_free_credit``) is unknown,
+       including while unwritten addresses are read.
+     - 4
+   * - Flat timing
+     - Links every level's final netlist and parasitics into one design and times
+       it at SS and FF. Checks insertion of at most 600 ps to every flop and SRAM
+       clock pin, skew of at most 100 ps, boundary registers within 20 ps, and the
+       port paths with delays counted from the mean clock arrival. Reports each
+       level's mean latency for the hand-off.
+     - 9, 12, 13
+   * - Floorplan check (``tests/floorplan_check``, CI)
+     - Holds the placed design and the flow's settings to the floorplan:
+       utilization, keep-outs, pin edges and the queue-manager span, macro
+       orientation, every pin of every copy on the top's tracks, scan chains and
+       routing layers. It must be seen to fail once on a copy moved off its
+       origin.
+     - 5, 8, 10
+
+The hold-buffer share (under 10% of cell area) and the SLVT share (at most 32% of
+cells) are not measured by sign-off either. A short script counts them in each
+final netlist. It does not exist yet.
+
+Later runs
+----------
+
+The global routes of ``port_group`` and ``middle_stage`` must finish without
+overflow (review row 8), and sign-off's port budgets at the top must pass with
+delays counted from the mean arrival (review row 12). Neither has run yet.
