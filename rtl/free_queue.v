@@ -1,0 +1,108 @@
+// Free-address queue of one bank. Addresses from the queue manager are
+// registered at the pins and written into a 16-entry queue, which sends them on
+// to the group's prefetch FIFO one per cycle while that FIFO has room. We count
+// the FIFO's free slots against the group's credits, and return one credit to the
+// queue manager for each slot that empties, 16 of them after reset.
+module free_queue (
+    input  wire       clk,
+    input  wire       reset,
+    input  wire       qm_valid,
+    input  wire [7:0] qm_addr,
+    output reg        qm_credit,
+    output reg        free_valid,
+    output reg  [7:0] free_addr,
+    input  wire       free_credit
+);
+
+    // Input registers
+    reg       fill_valid;
+    reg [7:0] fill_addr;
+
+    always @(posedge clk) begin
+        if (reset)
+            fill_valid <= 1'b0;
+        else
+            fill_valid <= qm_valid;
+    end
+
+    always @(posedge clk) begin
+        fill_addr <= qm_addr;
+    end
+
+    // Queue
+    // The pointers carry a wrap bit, so equal pointers mean empty and pointers
+    // that differ in the wrap bit alone mean full.
+    reg [7:0] entry [0:15];
+    reg [4:0] write_pointer;
+    reg [4:0] read_pointer;
+
+    wire empty = write_pointer == read_pointer;
+    wire full = write_pointer == {~read_pointer[4], read_pointer[3:0]};
+    wire push = fill_valid && !full;
+
+    always @(posedge clk) begin
+        if (push)
+            entry[write_pointer[3:0]] <= fill_addr;
+    end
+
+    // Prefetch FIFO room
+    reg       group_credit;
+    reg [3:0] group_slots;
+
+    wire room = group_slots != 4'd0 || group_credit;
+    wire pop = !empty && room;
+
+    always @(posedge clk) begin
+        if (reset)
+            group_credit <= 1'b0;
+        else
+            group_credit <= free_credit;
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            group_slots <= 4'd8;
+        else
+            group_slots <= group_slots + {3'd0, group_credit} - {3'd0, pop};
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= 5'd0;
+            read_pointer <= 5'd0;
+        end else begin
+            if (push)
+                write_pointer <= write_pointer + 5'd1;
+            if (pop)
+                read_pointer <= read_pointer + 5'd1;
+        end
+    end
+
+    // Output registers
+    always @(posedge clk) begin
+        if (reset)
+            free_valid <= 1'b0;
+        else
+            free_valid <= pop;
+    end
+
+    always @(posedge clk) begin
+        if (pop)
+            free_addr <= entry[read_pointer[3:0]];
+    end
+
+    // Credits owed to the queue manager
+    reg  [4:0] owed;
+    wire [4:0] owed_plus = owed + {4'd0, pop};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            owed <= 5'd16;
+            qm_credit <= 1'b0;
+        end else begin
+            owed <= owed_plus - {4'd0, owed_plus != 5'd0};
+            qm_credit <= owed_plus != 5'd0;
+        end
+    end
+
+endmodule

@@ -1,0 +1,77 @@
+// Free-address prefetch FIFO of one bank, with its pin registers
+module prefetch_fifo (
+    input  wire       clk,
+    input  wire       reset,
+
+    input  wire       free_valid,
+    input  wire [7:0] free_addr,
+    output reg        free_credit,
+
+    input  wire       pop,
+    input  wire       written,
+    output wire       filled,
+    output wire [7:0] head
+);
+
+    // Pin registers
+    reg       free_valid_q;
+    reg [7:0] free_addr_q;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            free_valid_q <= 1'b0;
+            free_credit <= 1'b0;
+        end else begin
+            free_valid_q <= free_valid;
+            free_credit <= written;
+        end
+    end
+
+    always @(posedge clk) begin
+        free_addr_q <= free_addr;
+    end
+
+    // Eight entries
+    reg [7:0] entry [0:7];
+    reg [2:0] write_pointer;
+    reg [2:0] read_pointer;
+    reg [3:0] count;
+
+    wire full = count[3];
+    wire push = free_valid_q & ~full;
+
+    assign filled = |count;
+    assign head = entry[read_pointer];
+
+    always @(posedge clk) begin
+        if (push)
+            entry[write_pointer] <= free_addr_q;
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+            count <= 4'd0;
+        end else begin
+            if (push)
+                write_pointer <= write_pointer + 3'd1;
+            if (pop)
+                read_pointer <= read_pointer + 3'd1;
+            if (push & ~pop)
+                count <= count + 4'd1;
+            else if (pop & ~push)
+                count <= count - 4'd1;
+        end
+    end
+
+    // The top counts the room left, so a full FIFO never sees a write, and
+    // the allocator pops only a filled one.
+    always @(posedge clk) begin
+        if (!reset) begin
+            assert (!(free_valid_q && full));
+            assert (!(pop && !filled));
+        end
+    end
+
+endmodule
