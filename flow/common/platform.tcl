@@ -1,0 +1,46 @@
+# ASAP7 views, corners and layer settings
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set nldm_dir $platform_dir/lib/NLDM
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+
+# Technology and cells
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x128.lef
+
+# Slow and fast corners
+# The SRAM has a typical view only, which serves both corners.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {R L SL} {
+        read_liberty -corner $corner $nldm_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $nldm_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+        read_liberty -corner $corner $nldm_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $nldm_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $nldm_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $nldm_dir/fakeram_256x128.lib
+}
+
+# Cells that repair may not use
+# DFFHQx4 has no scan twin. The x1p and xp cells are the platform's own bar.
+set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+set port_buffer BUFx3_ASAP7_75t_L
+
+# Routing layers
+# Partitions route signals to M6 and leave M7 and above to the top.
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+proc load_timing {} {
+    global platform_dir dont_use_cells signal_layers clock_layers
+    read_sdc $::env(SDC_FILE)
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}

@@ -1,0 +1,49 @@
+# Port group settings
+
+# Outline
+# First synthesis: 21,500 cells, 3,029 um2 of cells beside the eight SRAMs (8 x 1,404.5 um2).
+# The scan swap adds 0.073 um2 to each of the 5,847 flops (426 um2); taps, and the buffer
+# trees of scan_en, the reset and the write selects, bring the placed area to 15,510 um2,
+# and 48% of that asks for 32,300 um2. The SRAM row sets the width (four pairs of 41.44 um
+# and margins for taps and the credit registers), which leaves the height.
+# Both sides are 0.024 um above a multiple of 0.048 um (3,196 sites, 692 rows), so that a
+# copy in any of R0, MX, MY and R180 whose origin is a multiple of 0.048 um keeps every M4
+# and M5 pin on the top's tracks.
+set block_width 172.584
+set block_height 186.84
+set target_utilization 48
+
+# SRAM row
+# Pairs face an 8 um channel with their pins, the west one mirrored. Banks run west to
+# east, 2p in MY and 2p + 1 in R0 for pair p.
+set sram_master fakeram_256x128
+set sram_width 16.72
+set sram_height 84.0
+set sram_channel 8.0
+set sram_row_x 2.064
+set sram_halo_x 1.08
+set sram_halo_y 0.54
+
+# Pins
+# Horizontal pins sit on M4 tracks and vertical pins on M5 tracks, both 0.012 um above
+# a multiple of 0.048 um in the block's frame.
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
+
+# Link pins fill every M4 track at the north end of the east edge, so that each faces
+# its middle stage pin across the sliver on one track.
+set link_top_gap 1.008
+set link_strip_width 16.0
+set ingress_pitch 3
+set east_misc_bottom 86.4
+set east_misc_pitch 2
+
+# Tap distance keeps every cell within 30 um of a tap.
+set tap_distance 20
+
+# Power grid
+set grid_strap_pitch 5.4
+set m5_strap_offset 2.7
+set m6_strap_offset 0.513
+set place_density 0.55
+set max_fanout 24
