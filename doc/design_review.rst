@@ -43,7 +43,7 @@ The plan's review
        of every 24 cells are dropped.
      - high
      - A prefetch FIFO of 8 addresses per bank. The top's queue of 16 is sized
-       from a queue-manager turnaround of at most 14 cycles, and the specification
+       from a queue-manager turnaround of at most 13 cycles, and the specification
        counts both loops register by register.
      - planned: ``test=read_four``
    * - 3

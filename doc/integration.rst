@@ -99,10 +99,10 @@ on it for the following.
 
 - It sends an address for a bank only against a credit of that bank. An address
   sent without a credit upsets the count and is lost if the queue is full.
-- Its turnaround, from a credit at the slice's pins to the next address at the
-  pins, is at most 14 cycles. The top's queue of 16 then sustains one write per
-  bank in every cycle, because 14 cycles of turnaround and 2 edges in the top make
-  16.
+- Its turnaround, from the edge that samples a credit at the slice's pins to the
+  edge that samples the next address, is at most 13 cycles. The top's queue of 16
+  then sustains one write per bank in every cycle, because 13 cycles of turnaround
+  and 3 edges in the top make 16.
 - It reads only addresses that have been reported with drop clear. A read before
   the report returns undefined data.
 - On a report with drop set it discards the packet. The dropped cell used no

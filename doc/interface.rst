@@ -220,9 +220,10 @@ its start beat. Every packet that opens produces exactly one last cell.
 
 Each port emits at most one cell per cycle. When a beat produces two cells, or a
 cell is produced while an earlier one waits, the waiting cell leaves first and the
-other waits one cycle in the port's skid. A beat never produces a cell while two
-are waiting, because a second cell needs a residue, and a residue is only left by
-a beat that produced no cell, in which the skid emptied.
+other waits one cycle in the port's skid. The skid never overflows. Two cells
+from one beat need a residue, every packet starts with none, and a packet only
+gains a residue from a beat that produced no cell, in which the skid emptied. From
+then on each beat produces at most one cell until the end beat.
 
 Write path and timing
 ---------------------
@@ -310,10 +311,11 @@ output, the top's input, the top's address output, the group's input, and the FI
 write. Eight addresses therefore sustain a write to one bank at every edge, with 2
 to spare.
 
-The queue manager loop is the credit at the pins, the queue manager's turnaround
-of *T* cycles from the credit to the next address at the pins, and 2 edges in the
-top. Sixteen addresses sustain a write to one bank at every edge when *T* + 2 <= 16,
-so the queue manager's turnaround must be at most 14 cycles.
+The queue manager loop is 3 edges in the top (the input register, the queue
+write, and the pop that returns the credit) and the queue manager's turnaround of
+*T* edges, from the edge that samples a credit to the edge that samples the next
+address for that slot. Sixteen addresses sustain a write to one bank at every edge
+when *T* + 3 <= 16, so the queue manager's turnaround must be at most 13 edges.
 
 Configuration
 -------------

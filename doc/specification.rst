@@ -224,3 +224,147 @@ global placement. Each partition has two chains. The top has ten: chain 2 *g* + 
 (*k* = 0, 1) passes a segment of top flops and then chain *k* of group *g*; chains
 8 and 9 pass a segment of top flops and then chain 0 or 1 of the middle stage.
 ``scan_out`` is 0 in the RTL.
+
+Timing budgets and constraints
+------------------------------
+
+One clock, ``clk``, times every level. The constraints stand in ``constraints/``, one
+file for each level and mode, in picoseconds and femtofarads. The clock, the margins
+and the port drivers and loads are shared by all of them through
+``constraints/common.tcl``.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - ``scan_en``
+     - File
+   * - Function
+     - 909 ps
+     - 0 in sign-off, free in the layout flow
+     - ``LEVEL_func.sdc``
+   * - Scan shift
+     - 10 ns
+     - 1
+     - ``LEVEL_shift.sdc``
+
+The layout flow reads only the function file, and there ``scan_en`` is free, so the
+shift paths through the scan muxes are timed at the functional period and get their
+hold repair. Sign-off's function mode sets the variable ``SCAN_ENABLE`` to 0, and
+the file then holds ``scan_en`` at 0. The shift file always holds it at 1. The reset
+is free in both modes.
+
+Margins, drivers and loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps, in both modes. Cells and nets
+get a derate of 5%, early and late. ``fakeram_256x128`` has a typical view only, so we
+derate its cell delays by 10% at every corner.
+
+Every input, ``clk`` included, is driven by a ``BUFx2_ASAP7_75t_R``, and every output
+drives 4 fF. The layout flow writes a partition's timing views for the top with the
+variable ``TIMING_VIEW`` set to 1, which leaves the driving cells out. With them, each
+arc of the view would carry the clock driver's delay.
+
+Port delays count from the mean clock arrival at the level's own registers, by the
+sign-off helper ``at_mean_arrival``. Before the clock tree is built that is the ideal
+clock edge. Every minimum delay is 0, so a level meets hold at its ports by itself and
+takes no credit for the far register's clock-to-output.
+
+Top ports
+~~~~~~~~~
+
+The maximum delays in function mode come from the neighbours of the slice. In shift
+mode every port has 4 ns of input or output delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Inputs
+     - Outputs
+     - Budget (ps)
+   * - Ingress
+     - ``ing_*``
+     -
+     - 320
+   * - Bank reads
+     - ``rd_req``, ``rd_addr``
+     - ``rd_valid``, ``rd_data``
+     - 410
+   * - Queue manager
+     - ``qm_free_valid``, ``qm_free_addr``
+     - ``qm_free_credit``, ``qm_wr_*``
+     - 500
+   * - Reset
+     - ``rst_n``
+     -
+     - 500
+   * - Scan
+     - ``scan_en``, ``scan_in``
+     - ``scan_out``
+     - 500
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is registered inside its partition. A path between two levels
+is therefore the launching register's clock-to-output and port buffer, a wire
+through the top, and the capturing level's port buffer and setup. We give the
+partition side at most 25% of the period (227 ps, setup uncertainty included) and the
+top's wire at most 50% (455 ps). Each partition port thus sees 75% of the period
+outside, which is 681.75 ps in function mode and 7.5 ns in shift mode, for inputs and
+outputs alike. The partitions' sign-off configurations hold these budgets as port
+limits of 75% of the period.
+
+The ingress and read ports of a group, and ``scan_en`` and ``scan_out`` of both
+partitions, meet top pins through a top port buffer and a short wire. For these, the
+partition's 681.75 ps must also hold the top's pin budget, which leaves the top the
+following time for its buffer and wire. ``scan_in`` of a partition comes from a top
+scan flop and counts as a path between levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Top pin budget (ps)
+     - Left for the top's buffer and wire (ps)
+   * - ``ing_*``
+     - 320
+     - 362
+   * - ``rd_req``, ``rd_addr``, ``rd_valid``, ``rd_data``
+     - 410
+     - 272
+   * - ``scan_en``, ``scan_out``
+     - 500
+     - 182
+
+``scan_en`` is the one input that no partition register takes first. It fans out to
+every scan flop and to each clock gate's test enable, so in the layout flow its tree
+inside a partition has the same 227 ps. Sign-off holds it constant in both modes and
+never times it.
+
+Exceptions
+~~~~~~~~~~
+
+No level has a false path, a multicycle path, a maximum delay or a clock group. The
+reset is synchronous and is timed as data. The only exceptions are the case analyses
+on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Reason
+   * - ``scan_en`` held at 0
+     - Function, in sign-off only
+     - The flops take their functional input and the clock gates follow their
+       enables
+   * - ``scan_en`` held at 1
+     - Scan shift
+     - Every flop takes its scan input and the clock gates stay open

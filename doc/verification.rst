@@ -50,7 +50,7 @@ Testbench
 
 The testbench (``tb/xbar_tb.sv``) holds a driver for each port, a queue manager
 and an egress reader. The queue manager sends addresses only against credits, with
-a turnaround that a run can set up to 14 cycles. It follows the reset rules of
+a turnaround that a run can set up to 13 cycles. It follows the reset rules of
 Interface, reads only reported addresses and frees every address when its cell has
 been read or its packet discarded. Every run starts with a reset, checks nothing
 before the reset has acted, has a watchdog, and ends with ``BENCH PASS`` or
@@ -118,7 +118,7 @@ The rows named in the last column are those of Design review.
    * - ``test=read_four``
      - Full load while the same four banks of one group are read in every cycle,
        for about 5,000 cycles, with the queue manager at its longest turnaround of
-       14 cycles. No cell may be dropped, and 16 cells must be written per cycle.
+       13 cycles. No cell may be dropped, and 16 cells must be written per cycle.
      - 2
    * - ``test=back_to_back``
      - Packets back to back with short beats inside them on every port, including
@@ -151,7 +151,7 @@ The rows named in the last column are those of Design review.
    * - ``test=random``
      - Random beats, gaps, packet lengths and framing errors on every port, reads
        of any number of banks (more than four of a group included), random
-       turnarounds up to 14 cycles and occasional configuration packets, from a
+       turnarounds up to 13 cycles and occasional configuration packets, from a
        fixed seed. Everything is checked against the model.
      - 11
 

@@ -1,9 +1,8 @@
 // Gives each arriving cell a writable local bank in one cycle. A cell's rank is
-// the number of taking cells on lower links, and a bank's rank is the number of
-// writable banks between the rotating pointer and itself. The cell and the bank
-// of equal rank are paired, so the k-th cell takes the k-th writable bank from
-// the pointer. Ranks are saturating counts on small adder trees, which keeps the
-// depth logarithmic in BANKS.
+// the number of taking cells on lower links, and a bank's rank the number of
+// writable banks from the rotating pointer up to it, so pairing equal ranks
+// gives the k-th cell the k-th writable bank. We count ranks on small trees of
+// saturating counters rather than priority chains, to keep the depth short.
 module bank_allocator #(
     parameter BANKS = 8
 ) (

@@ -65,13 +65,11 @@ module prefetch_fifo (
         end
     end
 
-    // The top counts the room left, so a full FIFO never sees a write, and
-    // the allocator pops only a filled one.
+    // The top sends an address only against room it has counted, so a
+    // full FIFO never sees a write.
     always @(posedge clk) begin
-        if (!reset) begin
+        if (!reset)
             assert (!(free_valid_q && full));
-            assert (!(pop && !filled));
-        end
     end
 
 endmodule

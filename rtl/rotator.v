@@ -1,9 +1,8 @@
-// Packs the byte stream of one ingress port into 16-byte cells. Each beat is
-// masked to its count, shifted up by the residue bytes held from earlier beats
-// and OR-ed with them, so the low 16 bytes form a full cell and the rest the
-// next residue or a second, last cell. The framing state machine closes an
-// aborted packet with a last cell marked drop. A one-cell skid takes the cell
-// that cannot leave, and the skid cell always leaves first.
+// Packs the byte stream of one ingress port into 16-byte cells. We mask each
+// beat to its count, shift it up past the residue held from earlier beats and
+// OR the two, so the low 16 bytes form a full cell and the rest the next residue
+// or a second, last cell. An aborted packet is closed with a last cell marked
+// drop, and a one-cell skid holds the cell that cannot leave in its cycle.
 module rotator (
     input  wire         clk,
     input  wire         reset,
@@ -161,9 +160,9 @@ module rotator (
         cell_data <= skid_valid ? skid_data : cell_a_data;
     end
 
-    // A second cell needs a residue, which only a cell-less beat leaves, and
-    // that beat has emptied the skid. We check that a full skid never meets two
-    // new cells, which would lose one.
+    // The skid fills only on an end beat, which leaves no residue, and while it
+    // is full the first beat to leave a residue makes no cell and drains it. So
+    // a full skid never meets a second cell, which needs a residue; we check it.
     always @(posedge clk) begin
         if (!reset)
             assert (!(skid_valid && cell_b));
