@@ -19,21 +19,59 @@
     "rtl/xbar.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "xbar_tb",
-    "files": ["tb/xbar_tb.sv"],
+    "files": [
+      "model/xbar_model.sv",
+      "tb/xbar_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=read_four",
+      "+test=back_to_back",
+      "+test=reset",
+      "+test=framing",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/xbar_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128",
+    "port_group",
+    "middle_stage"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/xbar/setup.tcl", "sdc": ["constraints/xbar_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/xbar/setup.tcl",
+    "sdc": [
+      "constraints/xbar_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

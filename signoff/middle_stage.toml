@@ -1,0 +1,38 @@
+include = "signoff/middle_stage.limits.toml"
+design = "designs/middle_stage.json"
+
+[files]
+synth = "build/middle_stage/synth.v"
+def = "build/middle_stage/final.def"
+gds = "build/middle_stage/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/middle_stage_func.sdc"]
+vars = { SCAN_ENABLE = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/middle_stage_shift.sdc"]
+
+# Bank SRAM model
+# The middle stage holds no SRAM, but the top's bench that tests it simulates the groups' banks.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for a scan flop after the floorplan and stitches the chains after placement"
+
+# Port budgets
+# Every port is registered inside the middle stage, which keeps a quarter of the period. The top's
+# wires and the far register take the other three quarters, in both modes.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,36 @@
+include = "signoff/port_group.limits.toml"
+design = "designs/port_group.json"
+
+[files]
+synth = "build/port_group/synth.v"
+def = "build/port_group/final.def"
+gds = "build/port_group/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/port_group_func.sdc"]
+vars = { SCAN_ENABLE = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/port_group_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for a scan flop after the floorplan and stitches the chains after placement, and scan_en is also the clock gates' test enable"
+
+# Port budgets
+# Every port is registered inside the group, which keeps a quarter of the period. The top's wires
+# and the far register take the other three quarters, in both modes.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
