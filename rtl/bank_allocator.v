@@ -52,14 +52,36 @@ module bank_allocator #(
         end
     endfunction
 
-    // Rotating pointer, one-hot
-    reg [BANKS-1:0] pointer;
+    // Bank order
+    // Bit BANKS x bank + other is set when bank "other" is ahead of bank "bank",
+    // that is when the rotating pointer lies in bank + 1 .. other, counted upward
+    // with wrap. The pointer is 0 in reset and steps by one at every edge, so the
+    // order steps too: bank, other take the bits of bank - 1, other - 1. We keep
+    // it as registers because decoding it from the pointer put three gates in
+    // front of every allocation.
+    reg [BANKS*BANKS-1:0] order;
+    wire [BANKS*BANKS-1:0] order_reset;
+    wire [BANKS*BANKS-1:0] order_next;
+
+    genvar bank;
+    genvar other;
+    generate
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin : order_bank
+            for (other = 0; other < BANKS; other = other + 1) begin : order_bit
+                localparam DISTANCE = (2 * BANKS - bank - 1) % BANKS;
+                localparam SPAN = (other - bank + BANKS) % BANKS;
+                localparam PREVIOUS = BANKS * ((bank + BANKS - 1) % BANKS) + (other + BANKS - 1) % BANKS;
+                assign order_reset[BANKS*bank + other] = DISTANCE < SPAN;
+                assign order_next[BANKS*bank + other] = order[PREVIOUS];
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (reset)
-            pointer <= {{(BANKS-1){1'b0}}, 1'b1};
+            order <= order_reset;
         else
-            pointer <= {pointer[BANKS-2:0], pointer[BANKS-1]};
+            order <= order_next;
     end
 
     // Cell ranks, one-hot
@@ -90,26 +112,11 @@ module bank_allocator #(
     wire [3:0]         writable_count = count_ones({{(16-BANKS){1'b0}}, writable});
     wire [4*BANKS-1:0] rank_hit;
 
-    genvar bank;
-    genvar other;
-    genvar position;
     generate
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : bank_rank
-            wire [BANKS-1:0] ahead;
+            wire [BANKS-1:0] ahead = writable & order[BANKS*bank +: BANKS];
             wire [3:0]       bank_count;
             wire [3:0]       rank_equal;
-
-            // Bank "other" is ahead of this bank when the pointer lies in
-            // bank + 1 .. other, counted upward with wrap.
-            for (other = 0; other < BANKS; other = other + 1) begin : ahead_bit
-                wire [BANKS-1:0] pointer_range;
-                for (position = 0; position < BANKS; position = position + 1) begin : range_bit
-                    localparam DISTANCE = (position - bank - 1 + 2 * BANKS) % BANKS;
-                    localparam SPAN = (other - bank + BANKS) % BANKS;
-                    assign pointer_range[position] = DISTANCE < SPAN;
-                end
-                assign ahead[other] = writable[other] & (|(pointer & pointer_range));
-            end
 
             assign bank_count = count_ones({{(16-BANKS){1'b0}}, ahead});
             assign rank_equal = bank_count ^ {bank_count[2:0], 1'b1};

@@ -9,7 +9,7 @@ module prefetch_fifo (
 
     input  wire       pop,
     input  wire       written,
-    output wire       filled,
+    output reg        filled,
     output wire [7:0] head
 );
 
@@ -38,9 +38,9 @@ module prefetch_fifo (
     reg [3:0] count;
 
     wire full = count[3];
+    wire single = count == 4'd1;
     wire push = free_valid_q & ~full;
 
-    assign filled = |count;
     assign head = entry[read_pointer];
 
     always @(posedge clk) begin
@@ -63,6 +63,21 @@ module prefetch_fifo (
             else if (pop & ~push)
                 count <= count - 4'd1;
         end
+    end
+
+    // Not empty
+    // The allocator pops in the cycle in which it reads this flag, so we keep it
+    // as a register of its own rather than decode it from the count there.
+    always @(posedge clk) begin
+        if (reset)
+            filled <= 1'b0;
+        else
+            filled <= push | (filled & ~(pop & single));
+    end
+
+    always @(posedge clk) begin
+        if (!reset)
+            assert (filled == (count != 4'd0));
     end
 
     // The top sends an address only against room it has counted, so a
