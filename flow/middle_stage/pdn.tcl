@@ -17,7 +17,8 @@ pdngen
 
 # Link strips
 # Both long edges carry a link pin on every M4 track, so the rail vias up to M5 come out of
-# a strip along each; the rails there are fed along M1 and M2 from the centre.
+# a strip along each, with the M3 and M4 pads between them, which would be left floating;
+# the rails there are fed along M1 and M2 from the centre.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip_west [expr {round($link_strip_width * $dbu)}]
@@ -25,7 +26,13 @@ set strip_east [expr {round(($block_width - $link_strip_width) * $dbu)}]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] || ([$box xMax] > $strip_west && [$box xMin] < $strip_east)} {
+            if {[$box xMax] > $strip_west && [$box xMin] < $strip_east} {
+                continue
+            }
+            if {![$box isVia]} {
+                if {[[$box getTechLayer] getName] in {M3 M4}} {
+                    odb::dbSBox_destroy $box
+                }
                 continue
             }
             set via [$box getTechVia]

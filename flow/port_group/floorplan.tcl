@@ -1,4 +1,4 @@
-# Port group floorplan: outline, SRAM row, taps, grid, pins and scan flops
+# Port group floorplan: outline, SRAM row, taps, grid, pins, scan flops and read registers
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. common platform.tcl]
 
@@ -30,13 +30,15 @@ foreach inst [get_cells -hierarchical -filter "ref_name == $sram_master"] {
 }
 
 # Rows and taps around the SRAMs
-cut_rows -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
+# tapcell cuts the rows around the SRAMs again, with a halo of its own of about 2 um unless it
+# is given ours. That left 3.9 um of rows in each 8 um channel, too few for the read registers.
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R \
-    -endcap_master TAPCELL_ASAP7_75t_R
+    -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
 
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] .. common scan_swap.tcl]
+source [file join [file dirname [info script]] read_registers.tcl]
 
 write_db $build_dir/1_floorplan.odb
 write_def $build_dir/1_floorplan.def

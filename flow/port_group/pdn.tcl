@@ -23,8 +23,9 @@ pdngen
 
 # Link strip
 # Every M4 track near the link edge carries a pin, and the rail vias up to M5 would close a
-# third of them at each strap. We take those vias out of the strip; its rails are fed along
-# M1 and M2 from the straps further west.
+# third of them at each strap. We take those vias out of the strip, with the M3 and M4 pads
+# between them, which would be left floating; its rails are fed along M1 and M2 from the
+# straps further west.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set link_count [llength [get_ports {to_mid_* from_mid_*}]]
@@ -33,7 +34,13 @@ set strip_bottom [expr {round(($block_height - $link_top_gap - ($link_count + 20
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] || [$box xMin] < $strip_left || [$box yMin] < $strip_bottom} {
+            if {[$box xMin] < $strip_left || [$box yMin] < $strip_bottom} {
+                continue
+            }
+            if {![$box isVia]} {
+                if {[[$box getTechLayer] getName] in {M3 M4}} {
+                    odb::dbSBox_destroy $box
+                }
                 continue
             }
             set via [$box getTechVia]
