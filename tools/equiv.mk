@@ -1,0 +1,85 @@
+# Checks of the flow: the placement stage on bad inputs, and the proof of the placed netlists
+
+# Cell views for the proof, every threshold and the SRAM
+EQUIV_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(foreach vt,L R SL,$(addprefix $(EQUIV_NLDM)/asap7sc7p5t_,AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
+                SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib)) \
+              $(EQUIV_NLDM)/fakeram_256x128.lib
+EQUIV_WALL_S := 1800
+EQUIV_JOB := tools/equiv_job.yaml.in
+
+# Placed netlist against the RTL: $(call equiv_rules,LEVEL)
+# gatesyn writes the reference from the synthesis file list, without scan_out; a copy of the
+# netlist loses scan_out too. eqcheck refuses a path through a symbolic link and inputs in its
+# own folder, so it runs in the real folder with the inputs in in/. Only exit 0 passes.
+define equiv_rules
+.PHONY: equiv-$(1) equiv-broken-$(1)
+
+equiv-$(1): $(BUILD)/$(1)/2_place.odb
+	rm -rf $(BUILD)/$(1)/equiv
+	mkdir -p $(BUILD)/$(1)/equiv/in
+	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(BUILD)/$(1)/equiv/findings.txt -o $(BUILD)/$(1)/equiv/in/ref.v $$(RTL_FILES) \
+	  > $(BUILD)/$(1)/equiv/ref.log 2>&1
+	sed -z -e 's/\n    scan_out,\n/\n/' -e 's/,\n    scan_out);/);/' -e 's/\n output \[1:0\] scan_out;/\n wire [1:0] scan_out;/' \
+	  $(BUILD)/$(1)/2_place.v > $(BUILD)/$(1)/equiv/in/net.v
+	! grep -q 'output .*scan_out' $(BUILD)/$(1)/equiv/in/net.v
+	sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
+	  -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(BUILD)/$(1)/equiv/job.yaml
+	cd "$$$$(realpath $(BUILD)/$(1)/equiv)" && start=$$$$(date +%s) && \
+	  $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 ; status=$$$$? ; \
+	  echo "equiv-$(1): exit $$$$status in $$$$(( $$$$(date +%s) - start )) s" | tee result.txt ; \
+	  grep 'Verdict' run.log | tail -n 1 ; \
+	  test $$$$status -eq 0
+
+# The proof must fail on a copy of the netlist with one output buffer made an inverter
+equiv-broken-$(1): equiv-$(1)
+	rm -rf $(BUILD)/$(1)/equiv_broken
+	mkdir -p $(BUILD)/$(1)/equiv_broken/in
+	cp $(BUILD)/$(1)/equiv/in/ref.v $(BUILD)/$(1)/equiv/in/ref.v.boxes $(BUILD)/$(1)/equiv/job.yaml \
+	  $(BUILD)/$(1)/equiv_broken/
+	mv $(BUILD)/$(1)/equiv_broken/ref.v $(BUILD)/$(1)/equiv_broken/ref.v.boxes $(BUILD)/$(1)/equiv_broken/in/
+	$(PYTHON) tests/cases/inverted_gate.py $(BUILD)/$(1)/equiv/in/net.v $(BUILD)/$(1)/equiv_broken/in/net.v \
+	  '$(EQUIV_BROKEN_PORT_$(1))'
+	cd "$$$$(realpath $(BUILD)/$(1)/equiv_broken)" && \
+	  $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 ; status=$$$$? ; \
+	  echo "equiv-broken-$(1): exit $$$$status" | tee result.txt ; \
+	  grep 'Verdict' run.log | tail -n 1 ; \
+	  test $$$$status -eq 1
+	@echo "equiv-broken-$(1): the proof found the inverted buffer, as it should"
+endef
+
+EQUIV_BROKEN_PORT_port_group := rd_valid[0]
+EQUIV_BROKEN_PORT_middle_stage := out_valid[0]
+
+$(foreach level,port_group middle_stage,$(eval $(call equiv_rules,$(level))))
+
+# Placement stage on bad inputs: $(call flow_fault_rules,CASE,MESSAGE)
+# A case is a constraint file (CASE.sdc) read in place of the level's, or a script (CASE.tcl)
+# that writes a changed copy of the floorplan database. The stage must stop with the message.
+define flow_fault_rules
+.PHONY: check-flow-fault-$(1)
+
+check-flow-fault-$(1): $(BUILD)/port_group/1_floorplan.odb
+	rm -rf $(BUILD)/port_group/faults/$(1)
+	mkdir -p $(BUILD)/port_group/faults/$(1)/reports
+	$(if $(wildcard tests/cases/$(1).tcl),\
+	  DB_IN=$(BUILD)/port_group/1_floorplan.odb DB_OUT=$(BUILD)/port_group/faults/$(1)/1_floorplan.odb \
+	    $(call run_pnr,tests/cases/$(1).tcl,$(BUILD)/port_group/faults/$(1)/case.log) > /dev/null,\
+	  cp $(BUILD)/port_group/1_floorplan.odb $(BUILD)/port_group/faults/$(1)/)
+	! LEVEL=port_group BUILD_DIR=$(BUILD)/port_group/faults/$(1) PNR_HOOK_DIR=$(PNR_HOOK_DIR) \
+	  SDC_FILE=$(firstword $(wildcard tests/cases/$(1).sdc) constraints/port_group_func.sdc) \
+	  $(call run_pnr,flow/port_group/place.tcl,$(BUILD)/port_group/faults/$(1)/place.log) > /dev/null
+	grep 'placement stopped: .*$(2)' $(BUILD)/port_group/faults/$(1)/place.log
+	@echo "check-flow-fault-$(1): the placement stage stopped, as it should"
+endef
+
+$(eval $(call flow_fault_rules,unmatched_object,rd_dta matches nothing))
+$(eval $(call flow_fault_rules,unconstrained_output,unconstrained endpoints))
+$(eval $(call flow_fault_rules,macro_off_grid,macro faults))
+$(eval $(call flow_fault_rules,supply_open,supply pins off VDD and VSS))
+
+.PHONY: check-flow-faults-port_group
+check-flow-faults-port_group: check-flow-fault-unmatched_object check-flow-fault-unconstrained_output \
+    check-flow-fault-macro_off_grid check-flow-fault-supply_open
