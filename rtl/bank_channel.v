@@ -87,14 +87,23 @@ module bank_channel (
     end
 
     always @(posedge clk) begin
-        if (read_returned)
+        if (read_returned && !reset)
             rd_data <= ram_data;
+    end
+
+    // Checks
+    // Registers start unknown, so the checks wait until the reset has been seen.
+    reg checking = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset)
+            checking <= 1'b1;
     end
 
     // The allocator keeps a bank free of writes two edges after its read
     // request, so a read and a write never meet at the SRAM.
     always @(posedge clk) begin
-        if (!reset)
+        if (checking && !reset)
             assert (!(read && write_enable));
     end
 

@@ -75,15 +75,24 @@ module prefetch_fifo (
             filled <= push | (filled & ~(pop & single));
     end
 
+    // Checks
+    // Registers start unknown, so the checks wait until the reset has been seen.
+    reg checking = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset)
+        if (reset)
+            checking <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (checking && !reset)
             assert (filled == (count != 4'd0));
     end
 
     // The top sends an address only against room it has counted, so a
     // full FIFO never sees a write.
     always @(posedge clk) begin
-        if (!reset)
+        if (checking && !reset)
             assert (!(free_valid_q && full));
     end
 

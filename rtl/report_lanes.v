@@ -83,6 +83,15 @@ module report_lanes #(
     wire [79:0]             lane_count;
     wire [15:0]             lane_drop;
 
+    // Checks
+    // Registers start unknown, so the checks wait until the reset has been seen.
+    reg checking = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset)
+            checking <= 1'b1;
+    end
+
     genvar p, s;
     generate
         for (p = 0; p < 16; p = p + 1) begin : lane
@@ -127,7 +136,7 @@ module report_lanes #(
 
             // A port makes at most one cell per cycle, so at most one report
             // can name this lane. The AND-OR steering would merge two.
-            assert property (@(posedge clk) disable iff (reset) $onehot0(hit));
+            assert property (@(posedge clk) disable iff (reset || !checking) $onehot0(hit));
         end
     endgenerate
 
@@ -141,9 +150,10 @@ module report_lanes #(
 
     integer i;
 
+    // Fields load only with a report that leaves, so they hold through a reset.
     always @(posedge clk) begin
         for (i = 0; i < 16; i = i + 1) begin
-            if (lane_valid[i]) begin
+            if (lane_valid[i] && !reset) begin
                 qm_wr_bank[BANK_BITS*i +: BANK_BITS] <= lane_bank[BANK_BITS*i +: BANK_BITS];
                 qm_wr_addr[8*i +: 8] <= lane_addr[8*i +: 8];
                 qm_wr_first[i] <= lane_first[i];

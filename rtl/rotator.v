@@ -160,11 +160,20 @@ module rotator (
         cell_data <= skid_valid ? skid_data : cell_a_data;
     end
 
+    // Checks
+    // Registers start unknown, so the checks wait until the reset has been seen.
+    reg checking = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset)
+            checking <= 1'b1;
+    end
+
     // The skid fills only on an end beat, which leaves no residue, and while it
     // is full the first beat to leave a residue makes no cell and drains it. So
     // a full skid never meets a second cell, which needs a residue; we check it.
     always @(posedge clk) begin
-        if (!reset)
+        if (checking && !reset)
             assert (!(skid_valid && cell_b));
     end
 
