@@ -6,6 +6,15 @@ BUILD   := build
 PYTHON  ?= python3
 
 include tools/tools.mk
+include tools/sim.mk tools/checks.mk
+include tools/equiv.mk
+.DEFAULT_GOAL := all
+
+# Every tool that the flow and the checks call
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(VIEW_TOOL) signoff verilator ; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" ; exit 1 ; } ; done
 
 export FLOW_HOME
 
@@ -32,7 +41,19 @@ endef
 all: place
 
 synth: $(addprefix synth-,$(LEVELS))
-place: $(addprefix place-,port_group middle_stage)
+place: $(addprefix place-,$(LEVELS))
+
+# Partition abstracts, which the top reads as macros: a LEF and a Liberty view a corner, written
+# from the placed database for now and from the routed one once it exists
+PARTITIONS  := port_group middle_stage
+VIEW_CORNERS := slow typical fast
+VIEW_SOURCE := 2_place
+views_of    = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+
+# What a level's layout reads besides its netlist: the top reads the partitions' views
+layout_inputs_of = $(if $(filter xbar,$(1)),$(foreach partition,$(PARTITIONS),$(call views_of,$(partition))))
+picture_of       = $(firstword $(wildcard flow/$(1)/picture.tcl) flow/common/picture.tcl)
+bad_case_of      = $(if $(filter xbar,$(1)),tests/cases/moved_group.tcl,tests/cases/offset_copy.tcl)
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) check-floorplan-bad-$(1) early-$(1)
@@ -51,8 +72,8 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
 
 synth-$(1): $(BUILD)/$(1)/synth.v
 
-$(BUILD)/$(1)/stamps/floorplan: FORCE $(BUILD)/$(1)/synth.v
-	$$(call stamp,$(BUILD)/$(1)/synth.v $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call flow_of,$(1)) tools/tools.mk,$(THREADS))
+$(BUILD)/$(1)/stamps/floorplan: FORCE $(BUILD)/$(1)/synth.v $(call layout_inputs_of,$(1))
+	$$(call stamp,$(BUILD)/$(1)/synth.v $(call layout_inputs_of,$(1)) $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call flow_of,$(1)) tools/tools.mk,$(THREADS))
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
@@ -62,13 +83,13 @@ $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 
 $(BUILD)/$(1)/stamps/place: FORCE $(BUILD)/$(1)/1_floorplan.odb
-	$$(call stamp,$(BUILD)/$(1)/1_floorplan.odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call flow_of,$(1)) tools/tools.mk,$(THREADS))
+	$$(call stamp,$(BUILD)/$(1)/1_floorplan.odb $(call layout_inputs_of,$(1)) $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call flow_of,$(1)) tools/tools.mk,$(THREADS))
 
 $(BUILD)/$(1)/2_place.odb: $(BUILD)/$(1)/stamps/place
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_HOOK_DIR=$(PNR_HOOK_DIR) SDC_FILE=$(call sdc_of,$(1)) \
 	  $$(call run_pnr,flow/$(1)/place.tcl,$(BUILD)/$(1)/logs/2_place.log) > /dev/null
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) \
-	  $$(call run_view,flow/common/picture.tcl,$(BUILD)/$(1)/logs/2_place_picture.log) > /dev/null
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=2_place \
+	  $$(call run_view,$(call picture_of,$(1)),$(BUILD)/$(1)/logs/2_place_picture.log) > /dev/null
 
 place-$(1): $(BUILD)/$(1)/2_place.odb
 
@@ -78,7 +99,7 @@ check-floorplan-$(1): $(BUILD)/$(1)/2_place.odb
 
 # The check must fail on a copy placed off the origin rule
 check-floorplan-bad-$(1): $(BUILD)/$(1)/2_place.odb
-	! LEVEL=$(1) DEF_FILE=$(BUILD)/$(1)/2_place.def CASE=tests/cases/offset_copy.tcl \
+	! LEVEL=$(1) DEF_FILE=$(BUILD)/$(1)/2_place.def CASE=$(call bad_case_of,$(1)) \
 	  $$(call run_pnr,tests/floorplan_check.tcl,$(BUILD)/$(1)/logs/check_floorplan_bad.log) > /dev/null
 	grep -q 'off the top.s M[45] tracks' $(BUILD)/$(1)/logs/check_floorplan_bad.log
 	@echo "check-floorplan-bad-$(1): the check failed on the offset copy, as it should"
@@ -90,9 +111,82 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The top is synthesized and not yet laid out
-floorplan-xbar place-xbar:
-	@echo "the top's layout stage is not written yet" ; exit 1
+# Views of a partition, one session a corner; the slow session also writes the LEF
+define view_rules
+.PHONY: views-$(1)
+
+$(BUILD)/$(1)/stamps/views: FORCE $(BUILD)/$(1)/$(VIEW_SOURCE).odb
+	$$(call stamp,$(BUILD)/$(1)/$(VIEW_SOURCE).odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) flow/common/abstract.tcl tools/tools.mk,$(VIEW_CORNERS))
+
+$(call views_of,$(1)) &: $(BUILD)/$(1)/stamps/views
+	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
+	for corner in $(VIEW_CORNERS) ; do \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CORNER=$$$$corner DB_FILE=$(BUILD)/$(1)/$(VIEW_SOURCE).odb SDC_FILE=$(call sdc_of,$(1)) \
+	    $$(call run_pnr,flow/common/abstract.tcl,$(BUILD)/$(1)/logs/views_$$$$corner.log) > /dev/null || exit 1 ; \
+	done
+
+views-$(1): $(call views_of,$(1))
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+
+# The top's floorplan is drawn with its pins and grid
+floorplan-xbar: $(BUILD)/xbar/reports/floorplan.png
+
+$(BUILD)/xbar/reports/floorplan.png: $(BUILD)/xbar/1_floorplan.odb
+	LEVEL=xbar BUILD_DIR=$(BUILD)/xbar STAGE=1_floorplan \
+	  $(call run_view,flow/xbar/picture.tcl,$(BUILD)/xbar/logs/1_floorplan_picture.log) > /dev/null
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/signoff
+
+# Clock tree, routing and the final files of the partitions
+# Each stage reads the database of the one before it and stamps only its own scripts, so a
+# change reruns the stages from that one on. Clock arrivals are measured one corner a session.
+BACKEND_CORNERS := slow fast
+KLAYOUT         := klayout
+stage_flow_of    = flow/common/platform.tcl flow/common/stage.tcl flow/common/$(2).tcl \
+                   flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(wildcard $(PNR_HOOK_DIR)/$(2).tcl)
+
+# Clock reports of a stage: $(call clock_reports,LEVEL,STAGE,DATABASE,ENVIRONMENT)
+clock_reports = for corner in $(BACKEND_CORNERS) ; do \
+	  LEVEL=$(1) DB_FILE=$(3) CORNER=$$corner REPORT=$(BUILD)/$(1)/reports/$(2)_clock_$$corner.rpt $(4) \
+	    $(call run_pnr,flow/common/clock_report.tcl,$(BUILD)/$(1)/logs/$(2)_clock_$$corner.log) > /dev/null || exit 1 ; \
+	done
+
+define backend_rules
+.PHONY: cts-$(1) route-$(1) finish-$(1)
+
+$(BUILD)/$(1)/stamps/cts: FORCE $(BUILD)/$(1)/2_place.odb
+	$$(call stamp,$(BUILD)/$(1)/2_place.odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),cts) flow/common/clock_report.tcl tools/tools.mk,$(THREADS))
+
+$(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/stamps/cts
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_HOOK_DIR=$(PNR_HOOK_DIR) SDC_FILE=$(call sdc_of,$(1)) \
+	  $$(call run_pnr,flow/$(1)/cts.tcl,$(BUILD)/$(1)/logs/3_cts.log) > /dev/null
+	$$(call clock_reports,$(1),cts,$(BUILD)/$(1)/3_cts.odb)
+
+cts-$(1): $(BUILD)/$(1)/3_cts.odb
+
+$(BUILD)/$(1)/stamps/route: FORCE $(BUILD)/$(1)/3_cts.odb
+	$$(call stamp,$(BUILD)/$(1)/3_cts.odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),route) flow/common/clock_report.tcl tools/tools.mk,$(THREADS))
+
+$(BUILD)/$(1)/4_route.odb: $(BUILD)/$(1)/stamps/route
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_HOOK_DIR=$(PNR_HOOK_DIR) SDC_FILE=$(call sdc_of,$(1)) \
+	  $$(call run_pnr,flow/$(1)/route.tcl,$(BUILD)/$(1)/logs/4_route.log) > /dev/null
+	$$(call clock_reports,$(1),route,$(BUILD)/$(1)/4_route.odb,SPEF_FILE=$(BUILD)/$(1)/4_route.spef)
+
+route-$(1): $(BUILD)/$(1)/4_route.odb
+
+$(BUILD)/$(1)/stamps/finish: FORCE $(BUILD)/$(1)/4_route.odb
+	$$(call stamp,$(BUILD)/$(1)/4_route.odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),finish) flow/common/gds_merge.py tools/tools.mk,$(THREADS))
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/stamps/finish
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_HOOK_DIR=$(PNR_HOOK_DIR) SDC_FILE=$(call sdc_of,$(1)) \
+	  $$(call run_pnr,flow/$(1)/finish.tcl,$(BUILD)/$(1)/logs/5_finish.log) > /dev/null
+	$(KLAYOUT) -zz -r flow/common/gds_merge.py -rd def_file=$(BUILD)/$(1)/final.def \
+	  -rd gds_file=$(BUILD)/$(1)/final.gds -rd top=$(1) > $(BUILD)/$(1)/logs/5_gds.log 2>&1
+
+finish-$(1): $(BUILD)/$(1)/final.gds
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call backend_rules,$(partition))))
