@@ -225,6 +225,43 @@ global placement. Each partition has two chains. The top has ten: chain 2 *g* + 
 8 and 9 pass a segment of top flops and then chain 0 or 1 of the middle stage.
 ``scan_out`` is 0 in the RTL.
 
+Sizes
+-----
+
+The planned sizes were estimates made before the first synthesis. The counts below
+are from the first synthesis (run r01), before scan flops, clock trees and repair.
+``BANKS`` is 8: each bank adds about 900 cells to a group, and ``BANKS`` = 9 would
+take the slice to about 126,800 cells, further from the planned 123,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Synthesized area (um2)
+   * - ``port_group``, each of four
+     - 23,000
+     - 21,500
+     - 14,265, of which 11,236 in eight SRAMs
+   * - ``middle_stage``
+     - 20,000
+     - 9,009
+     - 1,735
+   * - ``xbar`` top logic
+     - 11,000
+     - 26,139
+     - 3,664
+   * - Slice
+     - 123,000
+     - 121,148
+     - 62,459
+
+The top is larger and the middle stage smaller than planned. The top's 32
+free-address queues of 16 entries hold 4,096 storage flops with their load and read
+multiplexers, about 17,000 cells, and the report lanes about 5,400. The middle stage
+is two registers and a 2:1 multiplexer on each of its 16 links.
+
 Timing budgets and constraints
 ------------------------------
 
