@@ -1,0 +1,150 @@
+# Clock tree stage shared by the partitions
+
+read_db $build_dir/2_place.odb
+set block [ord::get_db_block]
+load_timing
+source [file join [file dirname [info script]] stage.tcl]
+
+# Tool-only settings for this stage, when the layout tool has any
+set hook [file join $::env(PNR_HOOK_DIR) cts.tcl]
+if {[file exists $hook]} {
+    source $hook
+}
+
+# Clock wires
+# The platform estimates clock wires at 51 ohm/um; the tree is routed on M5, which has 19.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, clocked apart from the
+# registers that write and read them. We build the register tree alone and hang each SRAM on it.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm clk]
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off clk"
+
+# Clock gates in SLVT
+# ing_valid reaches each ingress clock gate's enable through its port buffer and an AND gate,
+# and the tree clocks the gate about 110 ps ahead of its registers, from whose mean arrival
+# the port budget counts. The RVT gate's 64 ps of setup then missed by 42 ps; the same gate
+# in SLVT has less setup and a faster edge.
+foreach inst [get_cells -quiet -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"] {
+    replace_cell $inst ICGx1_ASAP7_75t_SL
+}
+
+# Register tree
+# One threshold, LVT, in both partitions, so that their trees scale alike from SS to FF, as the
+# floorplan asks of the top's branches too. The leaves are sized by load among x4, x8 and x12.
+# The skew bound keeps the builder from spending skew on data paths: registers on the two
+# sides of a boundary must stay within 20 ps. Sign-off allows 60 ps of slew at a clock pin at
+# TT; we aim at 50 at SS, where the builder took 37.5 by itself and needed nine levels.
+# scan_en is held at 0, as in sign-off's functional mode.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 50
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew
+
+# Clock gates one buffer later
+# Even in SLVT the enables missed setup by 23 ps, each gate clocked about 130 ps ahead of its
+# registers. A buffer ahead of each gate's clock pin moves the gate and its 133 registers
+# about 30 ps later; these take the ingress ports, which face the top's pins, not a partition.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [list [$inst getName]/CLK] \
+            -buffer_name gate_clkbuf -net_name gate_clk
+    }
+}
+
+# SRAM clock pins onto the register tree
+# Each SRAM goes beside the leaf that clocks most of its own registers: those that drive its
+# address and enables and those that take its read data. Its write data comes from the cell
+# registers that all eight banks share, which are left out. The SRAM's clock pin (25 fF) would
+# slow that leaf, so it gets a buffer of its own, the tree's largest, on the leaf's parent net.
+set dbu [$block getDbUnitsPerMicron]
+foreach iterm $sram_clock_pins {
+    set name [[$iterm getInst] getName]
+    set sram [get_cells $name]
+    set own_inputs [get_pins -of_objects $sram -filter "direction == input"]
+    set own_inputs [lsearch -all -inline -not -glob [lmap pin $own_inputs {get_full_name $pin}] */wd_in*]
+    set registers [concat \
+        [get_fanin -to [get_pins $own_inputs] -startpoints_only -only_cells] \
+        [get_fanout -from [get_pins -of_objects $sram -filter "direction == output"] -endpoints_only -only_cells]]
+    set votes [dict create]
+    foreach register $registers {
+        set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+        if {[llength $clock_pin] == 1} {
+            dict incr votes [get_full_name [get_nets -of_objects $clock_pin]]
+        }
+    }
+    if {[dict size $votes] == 0} {
+        error "clock tree: no register of [get_full_name $sram] is clocked by the tree"
+    }
+    set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set leaf_buffer [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
+    set parent [get_nets -of_objects [get_pins -of_objects $leaf_buffer -filter "direction == input"]]
+    $iterm connect [sta::sta_to_db_net $parent]
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins [list $name/clk] \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name sram_clkbuf -net_name sram_clk
+    puts "clock tree: [get_full_name $sram] beside $leaf, which clocks [dict get $votes $leaf] of its\
+        [llength $registers] registers"
+}
+
+# Constraints behind the tree
+# Port delays count from the mean clock arrival, which the constraints take from the tree
+# once it is built.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Setup repair in the functional mode
+# As at placement, repair aims 10 ps past zero, half the 20 ps that the floorplan allows
+# between registers on the two sides of a boundary. The scan_en tree is held meanwhile.
+set setup_margin 10
+set scan_tree [scan_enable_tree]
+foreach inst $scan_tree {
+    $inst setDoNotTouch 1
+}
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+foreach inst $scan_tree {
+    $inst setDoNotTouch 0
+}
+
+# Hold repair with scan_en free, so that the shift paths are repaired too
+# The SRAM's 50 ps hold is in its Liberty. The margin covers flat timing across the levels,
+# which read hold inside a block 4 to 6 ps worse than the block alone; the routing stage
+# repairs hold again on the global routes.
+# Every input port has a minimum delay of 0 from the mean clock arrival, so each of the middle
+# stage's 2,224 link inputs needs about 20 ps at FF behind its port buffer. With plain buffers
+# that took 3,442 cells (10.6% of the cell area) and hit the repair's buffer limit; the
+# platform's hold cells (HB*, barred with all *xp* cells) give that delay in one cell.
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build_dir/3_cts.odb
+write_def $build_dir/3_cts.def
+
+# Reports
+estimate_parasitics -placement
+write_summary cts

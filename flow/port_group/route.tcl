@@ -1,0 +1,4 @@
+# Port group routing
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common route.tcl]
