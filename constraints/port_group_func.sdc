@@ -22,8 +22,17 @@ set outside [at_mean_arrival clk]
 # three quarters are the far register's clock to output or setup and the wire between levels.
 set across [expr {0.75 * $period}]
 
+# Ports at the top's pins
+# Ingress and read ports meet a top pin through the top's port buffer and a wire of
+# a few um in the edge band, so the group sees the top's pin budget plus 100 ps for
+# them. The clock gates of the ingress registers need the rest: their enable comes
+# straight from ing_valid and their clock runs ahead of the registers they feed.
+set top_share 100
+set ingress_outside [expr {320 + $top_share}]
+set read_outside [expr {410 + $top_share}]
+
 # Ingress
-set_input_delay {*}$outside -max $across [get_ports ing_*]
+set_input_delay {*}$outside -max $ingress_outside [get_ports ing_*]
 set_input_delay {*}$outside -min 0 [get_ports ing_*]
 
 # Links to and from the middle stage
@@ -33,9 +42,9 @@ set_input_delay {*}$outside -max $across [get_ports from_mid_*]
 set_input_delay {*}$outside -min 0 [get_ports from_mid_*]
 
 # Bank reads
-set_input_delay {*}$outside -max $across [get_ports {rd_req rd_addr}]
+set_input_delay {*}$outside -max $read_outside [get_ports {rd_req rd_addr}]
 set_input_delay {*}$outside -min 0 [get_ports {rd_req rd_addr}]
-set_output_delay {*}$outside -max $across [get_ports {rd_valid rd_data}]
+set_output_delay {*}$outside -max $read_outside [get_ports {rd_valid rd_data}]
 set_output_delay {*}$outside -min 0 [get_ports {rd_valid rd_data}]
 
 # Free addresses and write reports

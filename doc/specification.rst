@@ -358,27 +358,33 @@ outside, which is 681.75 ps in function mode and 7.5 ns in shift mode, for input
 outputs alike. The partitions' sign-off configurations hold these budgets as port
 limits of 75% of the period.
 
-The ingress and read ports of a group, and ``scan_en`` and ``scan_out`` of both
-partitions, meet top pins through a top port buffer and a short wire. For these, the
-partition's 681.75 ps must also hold the top's pin budget, which leaves the top the
-following time for its buffer and wire. ``scan_in`` of a partition comes from a top
-scan flop and counts as a path between levels.
+The ingress and read ports of a group meet top pins through a top port buffer in the
+edge band and a wire of a few um. For these we give the top 100 ps beyond its pin
+budget, and the group sees the sum outside. The group keeps the rest, which the
+ingress clock gates need: their enable comes straight from ``ing_valid`` and their
+clock arrives ahead of the registers they feed. ``scan_en`` and ``scan_out`` of
+both partitions also meet top pins and keep the 681.75 ps. ``scan_in`` of a
+partition comes from a top scan flop and counts as a path between levels.
 
 .. list-table::
    :header-rows: 1
 
    * - Partition ports
      - Top pin budget (ps)
-     - Left for the top's buffer and wire (ps)
+     - Outside the group (ps)
+     - Inside the group (ps)
    * - ``ing_*``
      - 320
-     - 362
+     - 420
+     - 489
    * - ``rd_req``, ``rd_addr``, ``rd_valid``, ``rd_data``
      - 410
-     - 272
+     - 510
+     - 399
    * - ``scan_en``, ``scan_out``
      - 500
-     - 182
+     - 681.75
+     - 227
 
 ``scan_en`` is the one input that no partition register takes first. It fans out to
 every scan flop and to each clock gate's test enable, so in the layout flow its tree

@@ -25,6 +25,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps every flop for a scan flop after the floorplan and stitches the chains after placement, and scan_en is also the clock gates' test enable"
 
+# Ports at the top's pins
+# Ingress and read ports meet top pins: the group sees the top's pin budget plus 100 ps for the
+# top's buffer and wire.
+[[timing.port]]
+name = "ing_*"
+modes = ["func"]
+input_ns = [0.0, 0.42]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rd_*"
+modes = ["func"]
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.51]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Port budgets
 # Every port is registered inside the group, which keeps a quarter of the period. The top's wires
 # and the far register take the other three quarters, in both modes.
