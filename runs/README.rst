@@ -1,0 +1,92 @@
+Runs
+====
+
+One row per run that decided something. Setup is at SS and hold at FF, with 5% OCV
+and the specification's uncertainty. Areas are cell areas without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - 6feffd4
+     - port_group
+     - placement
+     - -68.4
+     - -1,368
+     - -6.5
+     - not routed
+     - not routed
+     - 15,718
+   * - r01
+     - 6feffd4
+     - middle_stage
+     - placement
+     - -36.9
+     - -368
+     - +2.6
+     - not routed
+     - not routed
+     - 2,566
+   * - r02
+     - 85aa610
+     - port_group
+     - placement
+     - +48.6
+     - 0
+     - -0.5
+     - not routed
+     - not routed
+     - 15,688
+   * - r02
+     - 85aa610
+     - middle_stage
+     - placement
+     - +46.5
+     - 0
+     - +0.1
+     - not routed
+     - not routed
+     - 2,566
+   * - r03
+     - bee8fcc
+     - xbar
+     - placement
+     - -24.1
+     - -24.1
+     - +4.0
+     - 0 (trial)
+     - not routed
+     - 4,852
+   * - r04
+     - c42576d
+     - port_group
+     - global route
+     - -1.7
+     - -2.6
+     - +0.8
+     - 456 edges
+     - not routed
+     - not recorded
+   * - r04
+     - c42576d
+     - middle_stage
+     - global route
+     - +4.5
+     - 0
+     - +7.3
+     - 2 edges
+     - not routed
+     - not recorded
+
+Records: r01 first placement, r02 placement closure, r03 top placement, r04
+partition clock trees. Pictures stand in ``img/``; each names its run.
