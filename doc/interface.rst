@@ -128,7 +128,7 @@ Top-level ports
      - 10
      - Scan chain outputs
 
-The data and field outputs (``rd_data``, ``qm_wr_bank`` to ``qm_wr_count``) keep
+The data and field outputs (``rd_data``, ``qm_wr_bank`` to ``qm_wr_drop``) keep
 their last value while their valid is low. They are undefined from power-up until
 their first valid cycle. ``rd_valid``, ``qm_free_credit`` and ``qm_wr_valid`` are
 0 when sampled at the edges that the reset table gives.

@@ -116,9 +116,11 @@ The rows named in the last column are those of Design review.
        of 16, 16 and 8 bytes.
      - 1
    * - ``test=read_four``
-     - Full load while the same four banks of one group are read in every cycle,
-       for about 5,000 cycles, with the queue manager at its longest turnaround of
-       13 cycles. No cell may be dropped, and 16 cells must be written per cycle.
+     - Full load while four banks of group 0 are read in every cycle, for 3,000
+       cycles, with the queue manager at its longest turnaround of 13 cycles. The
+       read set changes between banks 0 to 3 and banks 4 to 7 every 150 cycles,
+       because the queue manager frees an address only once its cell is read. No
+       cell may be dropped, and 16 cells must be written per cycle.
      - 2
    * - ``test=back_to_back``
      - Packets back to back with short beats inside them on every port, including
