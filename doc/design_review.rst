@@ -11,8 +11,8 @@ review of the plan found four more faults, given as rows 11 to 14.
 
 Each row gives the failing case, its severity, the fix and the test or run that
 covers it. Bench runs are named as the testbench selects them (``+test=NAME``),
-and Verification plan says what each of them checks. None of these tests and runs
-exists yet, so every entry in the last column is planned.
+and Verification plan says what each of them checks. Every bench run named here
+passes on the RTL. An entry marked "planned" names a run that does not exist yet.
 
 The plan's review
 -----------------
@@ -34,7 +34,7 @@ The plan's review
      - high
      - Valid, start and end flops load every cycle. Only count and data sit
        behind the port's clock gate.
-     - planned: ``test=idle``
+     - ``test=idle``
    * - 2
      - The free-address loop is 6 registers long (allocation, group credit out,
        top in, top out, group in, FIFO write) but the prefetch FIFO held 4
@@ -45,7 +45,7 @@ The plan's review
      - A prefetch FIFO of 8 addresses per bank. The top's queue of 16 is sized
        from a queue-manager turnaround of at most 13 cycles, and the specification
        counts both loops register by register.
-     - planned: ``test=read_four``
+     - ``test=read_four``
    * - 3
      - The skid took only the second cell of an end beat. Packet A (beats of 16,
        8 and 16 bytes) followed at once by packet B (16-byte beats) completes B's
@@ -54,7 +54,7 @@ The plan's review
      - high
      - The skid takes whichever cell cannot leave, and the cell in the skid
        always leaves first.
-     - planned: ``test=back_to_back``
+     - ``test=back_to_back``
    * - 4
      - A reset in mid-traffic left the queue manager without credits and the
        top's queues empty, so no bank was writable again. A free address sent in
@@ -66,7 +66,8 @@ The plan's review
        manager clears its credits during reset and takes back every address that
        was not reported with drop clear. Interface gives the first accepted edge
        of every input and the shortest reset.
-     - planned: ``test=reset`` and the four-state simulation
+     - ``test=reset`` (resets of 1, 2 and 5 cycles in mid-traffic) and the
+       four-state simulation (``make check-xstate``)
    * - 5
      - An MX copy keeps its M4 pins on the top's stock tracks only with its top
        edge at 24 nm modulo 48 nm, and its M6 pins only at 32 nm modulo 64 nm.
@@ -75,7 +76,7 @@ The plan's review
      - high
      - The block's pin layers, its track offsets and the origin of each copy are
        chosen together, so that every pin of every copy lies on the top's tracks.
-     - planned: the floorplan check (``tests/floorplan_check``, CI), seen to fail
+     - the floorplan check (``tests/floorplan_check``, CI), seen to fail
        once on a copy moved off its origin
    * - 6
      - Some packets had no last cell. Beats (start, 16 bytes), (16 bytes) and
@@ -87,7 +88,7 @@ The plan's review
        start inside an open packet, a bad count or a disable closes the packet
        with a last cell marked drop, and beats up to the next start are
        discarded. A disable takes effect at once.
-     - planned: ``test=framing``, ``test=config``
+     - ``test=framing``, ``test=config``
    * - 7
      - ``scan_en`` also drives the clock gates' test enable. With the flow's
        constraints holding it at 1, the timer saw no clock edge through the gates,
@@ -96,8 +97,9 @@ The plan's review
      - medium
      - The flow's constraints leave ``scan_en`` free. Only sign-off's shift mode
        holds it at 1.
-     - planned: sign-off shift-mode hold at FF (sign-off and CI's early run at
-       every level), and the scan shift simulation
+     - the scan shift simulation (``make check-scan-LEVEL``) and hold repair with
+       ``scan_en`` free in the flow; planned: sign-off shift-mode hold at FF on the
+       routed levels
    * - 8
      - A middle stage 26 um wide would carry 2,224 wires across its north-south
        cut, in the phases in which both south groups send north on every link,
@@ -108,8 +110,8 @@ The plan's review
        before the crossing (1,112 wires). The column is about 60 um wide and the
        middle stage about 56 x 130 um. Its utilization may stay under the
        specification's 50% and is measured after the first synthesis.
-     - planned: ``port_group`` and ``middle_stage`` global route with no overflow
-       (later run), and the floorplan check's utilization figure
+     - the floorplan check's utilization figure (43%, listed as a miss); planned:
+       ``middle_stage`` global route with no overflow (r04 left 2 edges over)
    * - 9
      - The middle stage cuts the horizontal channel, and the top has only M7 over
        a partition. A clock trunk along that channel could reach groups 2 and 3
@@ -126,7 +128,7 @@ The plan's review
      - medium
      - The pins take about 80 um of the south edge, and the read pins of groups 0
        and 2 keep clear of that span.
-     - planned: the floorplan check (``tests/floorplan_check``, CI)
+     - the floorplan check of the top (``make check-floorplan-xbar``)
 
 A second review of the plan
 ---------------------------
@@ -150,7 +152,7 @@ A second review of the plan
      - A cell marked drop is never written and takes no address. A report with
        drop set always means that no address was used, and its bank and address
        are 0.
-     - planned: ``test=framing``, ``test=config``, ``test=random``
+     - ``test=framing``, ``test=config``, ``test=random``
    * - 12
      - The port budgets named no clock arrival, so port timing could pass in
        sign-off and fail on the chip. With 450 ps of insertion, a write report
@@ -162,8 +164,9 @@ A second review of the plan
        (sign-off's ``at_mean_arrival``). The integration notes require the
        neighbours' clock to arrive at that same mean latency at SS and FF, and the
        measured latency is handed over with the views.
-     - planned: sign-off's port budgets at the top, and flat timing across both
-       levels at SS and FF (later run)
+     - the early sign-off of every level (port budgets from ``at_mean_arrival``, in
+       CI); planned: sign-off's port budgets on the routed top, and flat timing
+       across both levels at SS and FF
    * - 13
      - Wire alone cannot balance partitions whose trees differ. With group trees
        of 250 ps at SS and 125 ps at FF and a middle-stage tree of 170 ps and
@@ -182,10 +185,10 @@ A second review of the plan
      - A disable takes effect at once. A configuration packet that disables
        port 0 is itself completed first, because its settings apply after its end
        beat.
-     - planned: ``test=config``
+     - ``test=config``
 
-Row 8 leaves a known risk. The middle stage's outline is set by its wires and pins,
-not by its cells, and at the first estimate of its cell area it would sit near 38%.
-If the first synthesis confirms a miss of the 50% target, the miss is listed with
-its figures and its cause (Floorplan, clocking and power, section The column and
-the middle stage).
+Row 8 leaves a known miss. The middle stage's outline is set by its wires and pins,
+not by its cells. After the first synthesis it holds 9,009 cells and reaches 43% at
+placement (run r02) against the specification's 50%. The miss stands in
+``signoff/pending`` with this cause (Floorplan, clocking and power, section The
+column and the middle stage).
