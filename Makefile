@@ -44,10 +44,10 @@ synth: $(addprefix synth-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 
 # Partition abstracts, which the top reads as macros: a LEF and a Liberty view a corner, written
-# from the placed database for now and from the routed one once it exists
+# from the routed database, so that they carry the clock tree's latency
 PARTITIONS  := port_group middle_stage
 VIEW_CORNERS := slow typical fast
-VIEW_SOURCE := 2_place
+VIEW_SOURCE := final
 views_of    = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 
 # What a level's layout reads besides its netlist: the top reads the partitions' views
@@ -178,15 +178,18 @@ $(BUILD)/$(1)/4_route.odb: $(BUILD)/$(1)/stamps/route
 route-$(1): $(BUILD)/$(1)/4_route.odb
 
 $(BUILD)/$(1)/stamps/finish: FORCE $(BUILD)/$(1)/4_route.odb
-	$$(call stamp,$(BUILD)/$(1)/4_route.odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),finish) flow/common/gds_merge.py tools/tools.mk,$(THREADS))
+	$$(call stamp,$(BUILD)/$(1)/4_route.odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),finish) flow/common/gds_merge.py flow/common/picture.tcl tools/tools.mk,$(THREADS))
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/stamps/finish
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_HOOK_DIR=$(PNR_HOOK_DIR) SDC_FILE=$(call sdc_of,$(1)) \
 	  $$(call run_pnr,flow/$(1)/finish.tcl,$(BUILD)/$(1)/logs/5_finish.log) > /dev/null
 	$(KLAYOUT) -zz -r flow/common/gds_merge.py -rd def_file=$(BUILD)/$(1)/final.def \
 	  -rd gds_file=$(BUILD)/$(1)/final.gds -rd top=$(1) > $(BUILD)/$(1)/logs/5_gds.log 2>&1
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=final \
+	  $$(call run_view,$(call picture_of,$(1)),$(BUILD)/$(1)/logs/5_picture.log) > /dev/null
 
 finish-$(1): $(BUILD)/$(1)/final.gds
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call backend_rules,$(partition))))
+

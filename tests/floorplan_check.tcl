@@ -400,8 +400,8 @@ if {$level eq "port_group"} {
         if {[$inst getOrient] ne $expected} {
             fail "[$inst getName] in [$inst getOrient], expected $expected"
         }
-        if {[[$inst getBBox] yMin] != 0} {
-            fail "[$inst getName] not on the read edge"
+        if {[[$inst getBBox] yMin] != round($sram_row_y * $dbu)} {
+            fail "[$inst getName] at y = [micron [[$inst getBBox] yMin]] um, not on the row above the read band"
         }
         if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
             puts "note: [$inst getName] is [$inst getPlacementStatus]"

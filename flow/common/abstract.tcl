@@ -1,4 +1,4 @@
-# Abstract of a partition for the top: LEVEL=... BUILD_DIR=... DB_FILE=... CORNER=slow|typical|fast
+# Abstract of a routed partition for the top: LEVEL=... BUILD_DIR=... DB_FILE=... CORNER=slow|typical|fast
 # One corner a session: with several loaded, every view gets the slow clock-to-output.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set nldm_dir $platform_dir/lib/NLDM
@@ -28,8 +28,9 @@ read_liberty $nldm_dir/fakeram_256x128.lib
 
 read_db $::env(DB_FILE)
 
-# A routed database has its clock tree: the port delays then count from the registers' mean
-# arrival and the clock is propagated. A placed one is timed with an ideal clock.
+# Timing of the routed database
+# The views carry the tree's latency: the port delays count from the registers' mean arrival
+# behind the built tree, and the wires are extracted.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -37,7 +38,10 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
-set ::clock_tree_built $routed
+if {!$routed} {
+    error "abstract: [file tail $::env(DB_FILE)] has no routed wires"
+}
+set ::clock_tree_built 1
 
 # Constraints without port drivers
 # A driving cell on clk would count the driver's delay into every arc of the view. scan_en
@@ -45,13 +49,9 @@ set ::clock_tree_built $routed
 set ::TIMING_VIEW 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
-if {$routed} {
-    set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-} else {
-    estimate_parasitics -placement
-}
-puts "abstract of $level at $corner from [file tail $::env(DB_FILE)], [expr {$routed ? "extracted" : "placement estimate"}]"
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+puts "abstract of $level at $corner from [file tail $::env(DB_FILE)], extracted"
 
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 

@@ -29,8 +29,36 @@ if {[info exists ::env(SPEF_FILE)]} {
 read_sdc constraints/$::env(LEVEL)_func.sdc
 set_propagated_clock [all_clocks]
 
+# Flops behind the clock gates, through the gated branches' buffers
+set gated [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set sink [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV)} [[$sink getMaster] getName]]} {
+                foreach output [$sink getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                dict set gated [$sink getName] 1
+            }
+        }
+    }
+}
+
 # Sinks by kind; clock gates are part of the tree
-set arrivals [dict create flops {} srams {}]
+set arrivals [dict create flops {} srams {} gated {}]
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
@@ -38,7 +66,11 @@ foreach pin [all_registers -clock_pins] {
         continue
     }
     set kind [expr {[string match fakeram* $master] ? "srams" : "flops"}]
-    dict lappend arrivals $kind [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend arrivals $kind $arrival
+    if {[dict exists $gated [[sta::sta_to_db_inst $cell] getName]]} {
+        dict lappend arrivals gated $arrival
+    }
 }
 
 set report [open $::env(REPORT) w]
@@ -55,5 +87,17 @@ foreach kind {flops srams} {
 }
 puts $report [format "%s skew: %.1f ps" $corner \
     [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]]
+
+# Gated flops against the flops' mean, which the port budgets count from
+set gated_times [dict get $arrivals gated]
+if {[llength $gated_times] > 0} {
+    set flop_times [dict get $arrivals flops]
+    set flop_mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+    set gated_mean [expr {[tcl::mathop::+ {*}$gated_times] / [llength $gated_times]}]
+    puts $report [format "%s gated flops: %d pins, insertion min %.1f mean %.1f max %.1f ps, %.1f to %.1f ps from the flops' mean" \
+        $corner [llength $gated_times] [tcl::mathfunc::min {*}$gated_times] $gated_mean \
+        [tcl::mathfunc::max {*}$gated_times] [expr {[tcl::mathfunc::min {*}$gated_times] - $flop_mean}] \
+        [expr {[tcl::mathfunc::max {*}$gated_times] - $flop_mean}]]
+}
 close $report
 puts [exec cat $::env(REPORT)]

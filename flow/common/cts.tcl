@@ -28,15 +28,6 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off clk"
 
-# Clock gates in SLVT
-# ing_valid reaches each ingress clock gate's enable through its port buffer and an AND gate,
-# and the tree clocks the gate about 110 ps ahead of its registers, from whose mean arrival
-# the port budget counts. The RVT gate's 64 ps of setup then missed by 42 ps; the same gate
-# in SLVT has less setup and a faster edge.
-foreach inst [get_cells -quiet -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"] {
-    replace_cell $inst ICGx1_ASAP7_75t_SL
-}
-
 # Register tree
 # One threshold, LVT, in both partitions, so that their trees scale alike from SS to FF, as the
 # floorplan asks of the top's branches too. The leaves are sized by load among x4, x8 and x12.
@@ -52,17 +43,6 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -max_slew $clock_max_slew
-
-# Clock gates one buffer later
-# Even in SLVT the enables missed setup by 23 ps, each gate clocked about 130 ps ahead of its
-# registers. A buffer ahead of each gate's clock pin moves the gate and its 133 registers
-# about 30 ps later; these take the ingress ports, which face the top's pins, not a partition.
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [list [$inst getName]/CLK] \
-            -buffer_name gate_clkbuf -net_name gate_clk
-    }
-}
 
 # SRAM clock pins onto the register tree
 # Each SRAM goes beside the leaf that clocks most of its own registers: those that drive its
@@ -136,7 +116,14 @@ set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
+set held_buffers [expr {$hold_keeps_port_buffers ? [port_buffers] : {}}]
+foreach inst $held_buffers {
+    $inst setDoNotTouch 1
+}
 repair_timing -hold -hold_margin $hold_margin
+foreach inst $held_buffers {
+    $inst setDoNotTouch 0
+}
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -24,6 +24,25 @@ proc scan_enable_tree {} {
     return $cells
 }
 
+# Buffers on the ports, which a level's hold repair may keep (hold_keeps_port_buffers)
+proc port_buffers {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend cells $inst
+            }
+        }
+    }
+    return $cells
+}
+
 # Timing and cell figures of a stage, in build/LEVEL/reports/STAGE_summary.rpt
 # Setup at the slow corner and hold at both, with scan_en at 0 as in sign-off's functional
 # mode; then with scan_en free, which adds the shift paths and the scan_en tree.

@@ -35,3 +35,9 @@ set m6_strap_offset 0.513
 
 set place_density 0.55
 set max_fanout 24
+
+# Port buffers in hold repair
+# Each link register stands at its pin, so a port buffer resized into a hold cell drives a
+# short wire and saves a cell at each of the 2,224 link inputs. Kept, they doubled the hold
+# cells (981 to 2,346).
+set hold_keeps_port_buffers 0

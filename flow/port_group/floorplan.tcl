@@ -11,7 +11,7 @@ initialize_floorplan -die_area [list 0 0 $block_width $block_height] \
 source $platform_dir/openRoad/make_tracks.tcl
 load_timing
 
-# SRAM row along the read edge
+# SRAM row along the read edge, above the band of read port cells
 # Each pair is MY, channel, R0, so both banks' pins face the channel. Bank order follows
 # the instance name, so the read pins of bank b can sit over SRAM b.
 set pair_width [expr {2 * $sram_width + $sram_channel}]
@@ -26,7 +26,7 @@ foreach inst [get_cells -hierarchical -filter "ref_name == $sram_master"] {
         set x [expr {$x + $sram_width + $sram_channel}]
         set orientation R0
     }
-    place_macro -macro_name $name -location [list $x 0] -orientation $orientation
+    place_macro -macro_name $name -location [list $x $sram_row_y] -orientation $orientation
 }
 
 # Rows and taps around the SRAMs

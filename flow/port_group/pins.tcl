@@ -27,7 +27,7 @@ place_edge_pins east M4 $link_pins $link_tracks
 # beside the middle stage.
 place_edge_pins east M4 clk [free_tracks M4 [expr {$block_height - 0.5}] -1 1 1]
 
-# Queue manager side, east edge above the SRAM row
+# Queue manager side, east edge from the top of the SRAM row
 # The top's free queues and report registers face this end of the edge. For each bank its
 # free address and credit, then the reports by link, then enables, reset and scan.
 set queue_pins {}

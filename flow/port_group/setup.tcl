@@ -21,6 +21,10 @@ set sram_width 16.72
 set sram_height 84.0
 set sram_channel 8.0
 set sram_row_x 2.064
+# A band of 16 rows under the SRAM row holds the read ports' buffers and registers, each under
+# its pin. With the SRAMs on the edge these stood at the foot of the four channels, where 456
+# gcell edges overflowed. 4.32 um is a whole number of rows and of M4 tracks.
+set sram_row_y 4.32
 set sram_halo_x 1.08
 set sram_halo_y 0.54
 
@@ -47,3 +51,10 @@ set m5_strap_offset 2.7
 set m6_strap_offset 0.513
 set place_density 0.55
 set max_fanout 24
+
+# Port buffers in hold repair
+# Hold repair resized port buffers into hold cells, which then drove the whole wire from the
+# pin to a register far from it: a from_mid_data buffer became an HB1 with 131 ps of slew and
+# missed setup by 40 ps at global route. The repairs keep the port buffers, so that the delay
+# cells go beside the registers.
+set hold_keeps_port_buffers 1
