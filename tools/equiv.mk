@@ -8,22 +8,24 @@ EQUIV_LIBS := $(foreach vt,L R SL,$(addprefix $(EQUIV_NLDM)/asap7sc7p5t_,AO_$(vt
               $(EQUIV_NLDM)/fakeram_256x128.lib
 EQUIV_WALL_S := 1800
 EQUIV_JOB := tools/equiv_job.yaml.in
+EQUIV_STAGE ?= 2_place
 
-# Placed netlist against the RTL: $(call equiv_rules,LEVEL)
+# Netlist of a stage (EQUIV_STAGE, placed by default, final for the routed one) against the
+# RTL: $(call equiv_rules,LEVEL)
 # gatesyn writes the reference from the synthesis file list, without scan_out; a copy of the
 # netlist loses scan_out too. eqcheck refuses a path through a symbolic link and inputs in its
 # own folder, so it runs in the real folder with the inputs in in/. Only exit 0 passes.
 define equiv_rules
 .PHONY: equiv-$(1) equiv-broken-$(1)
 
-equiv-$(1): $(BUILD)/$(1)/2_place.odb
+equiv-$(1): $(BUILD)/$(1)/$(EQUIV_STAGE).odb
 	rm -rf $(BUILD)/$(1)/equiv
 	mkdir -p $(BUILD)/$(1)/equiv/in
 	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(BUILD)/$(1)/equiv/findings.txt -o $(BUILD)/$(1)/equiv/in/ref.v $$(RTL_FILES) \
 	  > $(BUILD)/$(1)/equiv/ref.log 2>&1
 	sed -z -e 's/\n    scan_out,\n/\n/' -e 's/,\n    scan_out);/);/' -e 's/\n output \[1:0\] scan_out;/\n wire [1:0] scan_out;/' \
-	  $(BUILD)/$(1)/2_place.v > $(BUILD)/$(1)/equiv/in/net.v
+	  $(BUILD)/$(1)/$(EQUIV_STAGE).v > $(BUILD)/$(1)/equiv/in/net.v
 	! grep -q 'output .*scan_out' $(BUILD)/$(1)/equiv/in/net.v
 	sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
 	  -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(BUILD)/$(1)/equiv/job.yaml
