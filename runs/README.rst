@@ -87,6 +87,26 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - 2 edges
      - not routed
      - not recorded
+   * - r05
+     - a635a41
+     - port_group
+     - final (sign-off)
+     - -14.6
+     - -39.1
+     - +4.3
+     - 7 edges, 1 track
+     - 0
+     - not recorded
+   * - r05
+     - a635a41
+     - middle_stage
+     - final (sign-off)
+     - 0.0
+     - 0.0
+     - +7.7
+     - 2 edges, 1 track
+     - 0
+     - not recorded
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
-partition clock trees. Pictures stand in ``img/``; each names its run.
+partition clock trees, r05 partition routing and first whole sign-off. Pictures stand in ``img/``; each names its run.
