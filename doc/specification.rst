@@ -221,8 +221,10 @@ Every flop is a mux-scan flop. The RTL of each level carries ``scan_en``,
 ``scan_in`` and ``scan_out``; synthesis maps to plain flops, and the layout flow
 swaps them for scan flops after the floorplan and stitches them by location after
 global placement. Each partition has two chains. The top has ten: chain 2 *g* + *k*
-(*k* = 0, 1) passes a segment of top flops and then chain *k* of group *g*; chains
-8 and 9 pass a segment of top flops and then chain 0 or 1 of the middle stage.
+(*k* = 0, 1) passes half a segment of top flops, chain *k* of group *g* and the other
+half; chains 8 and 9 do the same with chain 0 or 1 of the middle stage. Each scan port
+thus sees a top flop beside it, and the long wires to the partitions run between
+flops.
 ``scan_out`` is 0 in the RTL.
 
 Sizes

@@ -50,8 +50,17 @@ set ::TIMING_VIEW 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-puts "abstract of $level at $corner from [file tail $::env(DB_FILE)], extracted"
+
+# Parasitics from the finish stage
+# Extracting again in this session left the clock nets without their wire (1.2 fF on the root
+# net against 10.5 fF in the finish stage's file), and the views then carried about 60% of the
+# tree's latency.
+set spef_file [file join [file dirname $::env(DB_FILE)] final_$corner.spef]
+if {![file exists $spef_file]} {
+    error "abstract: no parasitics $spef_file"
+}
+read_spef $spef_file
+puts "abstract of $level at $corner from [file tail $::env(DB_FILE)] and [file tail $spef_file]"
 
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 
