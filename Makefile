@@ -193,3 +193,5 @@ endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call backend_rules,$(partition))))
 
+
+include flow/xbar/backend.mk

@@ -83,16 +83,75 @@ set bump_pad 16.0
 set queue_span 80.0
 
 # Clock
-# Not built at this stage. The plan: clk enters at the southwest corner (1.0, 0.1 um); a trunk runs
-# east along the south band to a root at the column's south end, about 210 um from the corner.
-# From the root, one branch runs up each sliver to the two group clock pins beside it, which sit
-# at the north ends of the link edges next to the channel (groups 0 and 2 at y = 213.9 um, 1 and
-# 3 at 224.8 um), about 234 and 245 um from the root. The south groups' branches get the 11 um
-# of wire that they lack, so all four match. A short branch runs straight up the column to the
-# middle stage's clock pin on its south edge (207.9, 155.8 um). No branch crosses the centre
-# sideways, as the middle stage cuts the channel. The middle stage's branch and the top's own
-# registers get their extra delay from buffers and wire in the proportion of a group's tree, so
-# that they track the groups from SS to FF; all are set from the partitions' measured trees.
+# clk enters at the southwest corner (1.0, 0.1 um); a trunk runs east along the south band to a
+# root at the column's south end, about 210 um from the corner. From the root, one branch a group
+# runs up the sliver beside the middle stage to the group's clock pin at the north end of its link
+# edge (groups 0 and 2 at y = 213.9 um, 1 and 3 at 224.8 um). The slivers have no rows, so each
+# branch's last buffer stands at the column's south end, below the middle stage, and drives some
+# 78 um of wire up the sliver. The buffers of groups 0 and 2 stand 11 um lower than those of
+# groups 1 and 3, so that the four last wires have one length. The middle stage's pin is on its
+# south edge (207.9, 155.8 um). No branch crosses the centre sideways, as the middle stage cuts
+# the channel.
+set clock_port_buffer {3.0 3.0}
+set clock_trunk_buffers {{105.0 12.0}}
+set clock_root_y 12.0
+set clock_branch_top 150.0
+set clock_branch_drop 11.0
+set clock_branch_inset 3.0
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_branch_cell BUFx16f_ASAP7_75t_L
+set clock_delay_cell BUFx12_ASAP7_75t_L
+# Trunk, sides and branches on M6 and M7, the least resistive of the top's layers; the delay
+# chains on M4 and M5.
+set clock_trunk_layers M6-M7
+set clock_branch_layers M6-M7
+set clock_delay_layers M4-M5
+
+# Internal insertion of the partitions, mean over their flops, until they are routed: their
+# clock reports after the tree at SS and FF (ps). Once routed, partition_clock.tcl measures it
+# behind the clock pin on the routed database, and that figure takes precedence.
+set partition_insertion [dict create \
+    port_group {slow 328 fast 201} \
+    middle_stage {slow 214 fast 118}]
+
+# The middle stage's tree is shorter than a group's: 155.6 against 272.6 ps at SS and 95.9
+# against 167.2 at FF behind the pins of the routed partitions. Both scale alike from SS to FF
+# (0.62 and 0.61), so what it lacks is made up with buffers and wire in the proportion of a
+# group's tree; the first trees (214 and 328 ps at SS, 118 and 201 at FF) would have needed 0.73,
+# more wire a buffer. Delay chains are planned from stage delays measured on this floorplan, a
+# BUFx12 of LVT driving L um of wire estimated from the placement: 26 + 0.15 L + 0.0027 L^2 ps at
+# SS and 15 + 0.1 L + 0.0026 L^2 at FF, from 5 to 140 um. The chains run back and forth across
+# the column's south end, between these edges, and are then measured and set again; the size of
+# each chain's last buffer trims what is left.
+set delay_stage_slow {26.0 0.15 0.0027}
+set delay_stage_fast {15.0 0.10 0.0026}
+set delay_stage_lengths {5 150}
+set delay_region {183.0 14.0 234.0 150.0}
+set trim_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# What routing moves each sink set's mean clock arrival against the groups' (ps): flat timing of
+# the routed slice, midway between early and late, less the placement's estimate at the tree
+# stage; the mean of two routed tops with the leaf trees held, which agreed within 4 ps at SS
+# and FF (7 ps for the channel at SS). The leaf trees and chains routed faster than the
+# estimates said, the hops over the groups and the middle stage most. The chains aim at the
+# negative of it.
+set clock_route_shift [dict create \
+    middle {slow 16.2 fast 12.1} \
+    south {slow -26.3 fast -16.5} \
+    channel {slow -34.3 fast -23.7} \
+    north {slow -33.7 fast -21.6}]
+
+# The top's registers hang on taps, one for each of their places (the column's south end, the
+# channel's west half, the column's north end); the tree builder makes the leaf trees below them.
+# The channel's registers are reached over group 0 on M7, the north ones over the middle stage.
+set channel_hops {{105.0 14.0} {105.0 219.0}}
+set north_hops {{208.6 150.0}}
+set leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set leaf_root_buffer BUFx12_ASAP7_75t_L
+set leaf_max_skew 20
+set leaf_max_slew 50
 
 # Placement
 # The free queues of all 32 banks and the report lanes sit at the column's south end beside the
