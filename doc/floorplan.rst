@@ -25,10 +25,10 @@ top-level ports. The clock enters at the southwest corner.
            clk            queue-manager pins
                     south edge, read pins of groups 0 and 2
 
-All figures on this page come before the first synthesis, unless they are the
-specification's targets or the kit's data. They are first figures, to be derived
-again from the first synthesis and placement. Figures that rest on the SRAM's model,
-which has a typical view only, are estimates.
+The sections below give the plan with its first figures, made before the first
+synthesis. The last section gives the outline as built, derived again from the
+first synthesis and placement. Figures that rest on the SRAM's model, which has a
+typical view only, are estimates.
 
 Port groups
 -----------
@@ -271,3 +271,61 @@ is about 5.7 mA per SRAM at 0.7 V and 46 mA for the eight in a group's row, whic
 the group's M5 and M6 stripes carry across the row to the SRAMs' supply pins. The
 power of the logic comes from the activity of the workload run, which does not exist
 yet.
+
+As built
+--------
+
+The first synthesis and placement moved the figures below (runs r01 to r05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - As built
+   * - Die
+     - about 410 x 410 um
+     - 417.192 x 417.192 um
+   * - Port group
+     - about 169 x 194 um
+     - 172.584 x 186.84 um, both sides 0.024 um above a multiple of 0.048 um
+   * - SRAM row
+     - along the read edge
+     - 4.32 to 88.32 um above the read edge, over a band of 16 rows that holds
+       each read port's buffer and register under its pin
+   * - Middle stage
+     - about 56 x 130 um
+     - 47.52 x 127.44 um
+   * - Column and slivers
+     - about 60 um
+     - 60.024 um, with slivers of 6.264 and 6.24 um that hold no rows
+   * - Horizontal channel
+     - about 10 um
+     - 10.008 um
+   * - Queue-manager pins
+     - about 80 um mid-south
+     - 672 pins from 168.6 to 248.6 um, on M5 and M7
+   * - Link pins
+     - M4 and M6 at two-track spacing
+     - every M4 track at the north part of the group's link edge, each facing
+       its middle-stage pin on the same track, so every link net crosses its
+       sliver straight
+   * - Utilization
+     - 48% (group), 50% (middle stage)
+     - 49.1% and 45.8% after routing (r05)
+
+An MX copy cannot keep both M4 and M6 pins on the top's tracks, so the link pins
+use M4 alone. Every copy's origin is a multiple of 0.048 um in x and y, which keeps
+every M4 and M5 pin on the top's tracks in all four orientations. The middle
+stage's origin is group 0's plus 128.16 um in y, and group 1's is group 0's plus
+196.848 um (the group's height and the channel).
+
+All 32 free-address queues stand at the south end of the column, the north groups'
+too. Their path to a north group is register to register and measured at most
+362 ps of wire with 324 ps of slack, so queues in the north end would only split
+the queue-manager logic.
+
+The middle stage's outline is set by its crossing wires and its link pins. Its
+9,009 cells reach 45.8% of it, which misses the specification's 50%. The miss is
+listed in the open items.
+
