@@ -155,7 +155,7 @@ clock_reports = for corner in $(BACKEND_CORNERS) ; do \
 	done
 
 define backend_rules
-.PHONY: cts-$(1) route-$(1) finish-$(1)
+.PHONY: cts-$(1) route-$(1) finish-$(1) eco-$(1)
 
 $(BUILD)/$(1)/stamps/cts: FORCE $(BUILD)/$(1)/2_place.odb
 	$$(call stamp,$(BUILD)/$(1)/2_place.odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),cts) flow/common/clock_report.tcl tools/tools.mk,$(THREADS))
@@ -189,9 +189,46 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds &: $(BUI
 	  $$(call run_view,$(call picture_of,$(1)),$(BUILD)/$(1)/logs/5_picture.log) > /dev/null
 
 finish-$(1): $(BUILD)/$(1)/final.gds
+
+# ECO on the routed database, which writes the finish stage's files again. It reads the routed
+# database, not final.odb, and stamps the finish stage's stamp, so that it follows every rerun of
+# finish. The views are written after it.
+$(BUILD)/$(1)/stamps/eco: FORCE $(BUILD)/$(1)/final.gds
+	$$(call stamp,$(BUILD)/$(1)/4_route.odb $(BUILD)/$(1)/4_route.spef $(BUILD)/$(1)/stamps/finish $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),eco) flow/common/gds_merge.py flow/common/picture.tcl tools/tools.mk,$(THREADS))
+
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/stamps/eco
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_HOOK_DIR=$(PNR_HOOK_DIR) SDC_FILE=$(call sdc_of,$(1)) \
+	  $$(call run_pnr,flow/$(1)/eco.tcl,$(BUILD)/$(1)/logs/6_eco.log) > /dev/null
+	$(KLAYOUT) -zz -r flow/common/gds_merge.py -rd def_file=$(BUILD)/$(1)/final.def \
+	  -rd gds_file=$(BUILD)/$(1)/final.gds -rd top=$(1) > $(BUILD)/$(1)/logs/6_gds.log 2>&1
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=final \
+	  $$(call run_view,$(call picture_of,$(1)),$(BUILD)/$(1)/logs/6_picture.log) > /dev/null
+
+eco-$(1): $(BUILD)/$(1)/5_eco.odb
+
+$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/5_eco.odb
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call backend_rules,$(partition))))
 
-
 include flow/xbar/backend.mk
+
+# Whole sign-off
+# Every level from its sources to GDS, the partitions' views from their routed databases, the
+# top on them, then the sign-off command at every level and the project's own checks. Each
+# step runs even when an earlier verdict fails, so one pass shows every open item.
+SIGNOFF_THREADS ?= 4
+.PHONY: signoff
+signoff:
+	$(MAKE) finish-port_group finish-middle_stage
+	$(MAKE) views-port_group views-middle_stage
+	$(MAKE) finish-xbar
+	@status=0 ; \
+	for level in port_group middle_stage xbar ; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level || status=1 ; \
+	done ; \
+	for target in check-scan-port_group check-scan-middle_stage check-scan-xbar check-xstate \
+	    check-targets-port_group check-targets-middle_stage check-targets-xbar flat-timing ; do \
+	  $(MAKE) $$target SCAN_STAGE=final TARGET_STAGE=final || { echo "failed: $$target" ; status=1 ; } ; \
+	done ; \
+	exit $$status

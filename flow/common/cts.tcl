@@ -112,6 +112,8 @@ foreach inst $scan_tree {
 # stage's 2,224 link inputs needs about 20 ps at FF behind its port buffer. With plain buffers
 # that took 3,442 cells (10.6% of the cell area) and hit the repair's buffer limit; the
 # platform's hold cells (HB*, barred with all *xp* cells) give that delay in one cell.
+# Hold repair keeps the setup margin in hand, as at global route: without it, it left the port
+# group's input paths at 0 ps of setup.
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_case_analysis [get_ports scan_en]
@@ -120,7 +122,7 @@ set held_buffers [expr {$hold_keeps_port_buffers ? [port_buffers] : {}}]
 foreach inst $held_buffers {
     $inst setDoNotTouch 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 foreach inst $held_buffers {
     $inst setDoNotTouch 0
 }

@@ -22,3 +22,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {slow typical fast} {
     write_spef $build_dir/final_$corner.spef
 }
+
+# Static IR drop, fed over the M6 pins as the top's grid feeds them
+# Cell powers come from the timer's default activity, sign-off's from its own: with the port
+# group's link strip unfed, sign-off read 4.09% where this read 1.36%.
+set_pdnsim_net_voltage -net VDD -voltage 0.7
+set_pdnsim_net_voltage -net VSS -voltage 0
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner slow -voltage_file $build_dir/reports/final_ir_$net.csv
+}

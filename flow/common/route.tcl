@@ -48,6 +48,9 @@ estimate_parasitics -global_routing
 
 # Repair on the global routes
 # The same margins and cells as behind the tree, with the scan_en tree held for setup repair.
+# Hold repair keeps the setup margin in hand too. Without it, padding the ports' 0 ps minimum
+# input delay to the hold margin took the port group's from_mid_data and free_addr paths from
+# 13 ps of setup to -18, although the extracted wires then gave those ends 7 ps of hold more.
 set setup_margin 10
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -67,7 +70,7 @@ set held_buffers [expr {$hold_keeps_port_buffers ? [port_buffers] : {}}]
 foreach inst $held_buffers {
     $inst setDoNotTouch 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 foreach inst $held_buffers {
     $inst setDoNotTouch 0
 }

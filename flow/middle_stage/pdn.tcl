@@ -15,18 +15,22 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 pdngen
 
-# Link strips
-# Both long edges carry a link pin on every M4 track, so the rail vias up to M5 come out of
-# a strip along each, with the M3 and M4 pads between them, which would be left floating;
-# the rails there are fed along M1 and M2 from the centre.
+# Link edges
+# Both long edges carry a link pin, 0.24 um deep, on every M4 track, and a rail via stack closes
+# the M4 track under it at its strap. Taking the stacks out of a 12 um strip along each edge left
+# those rails fed along M1 and M2 from the centre, and they dropped 2.8% at sign-off against the
+# partition's 1%. A pin needs only its own length and room for the via that takes its wire off
+# the track, so we clear the stacks, with their M3 and M4 pads, from the first um of each edge.
+# The nearest strap columns stand 2.6 um from the west edge and 1.4 um from the east one, so the
+# loop finds nothing while the strap offsets stay as they are.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strip_west [expr {round($link_strip_width * $dbu)}]
-set strip_east [expr {round(($block_width - $link_strip_width) * $dbu)}]
+set access_west [expr {round($link_access_depth * $dbu)}]
+set access_east [expr {round(($block_width - $link_access_depth) * $dbu)}]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box xMax] > $strip_west && [$box xMin] < $strip_east} {
+            if {[$box xMin] >= $access_west && [$box xMax] <= $access_east} {
                 continue
             }
             if {![$box isVia]} {

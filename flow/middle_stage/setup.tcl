@@ -24,7 +24,6 @@ set pin_track_pitch 0.048
 # Groups 2 and 3 do the same on the east edge.
 set link_south_top 57.66
 set link_centre_gap 12.048
-set link_strip_width 12.0
 
 set tap_distance 20
 
@@ -32,6 +31,8 @@ set tap_distance 20
 set grid_strap_pitch 5.4
 set m5_strap_offset 2.7
 set m6_strap_offset 0.513
+# Rail via stacks stay this far from the link edges: a pin's 0.24 um and the via beside it
+set link_access_depth 1.0
 
 set place_density 0.55
 set max_fanout 24

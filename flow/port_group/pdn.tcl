@@ -21,20 +21,21 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# Link strip
-# Every M4 track near the link edge carries a pin, and the rail vias up to M5 would close a
-# third of them at each strap. We take those vias out of the strip, with the M3 and M4 pads
-# between them, which would be left floating; its rails are fed along M1 and M2 from the
-# straps further west.
+# Link edge
+# Every M4 track at the north end of the east edge carries a link pin, a shape 0.24 um deep at
+# the edge, and a rail via stack closes the M4 track under it at its strap. Taking the stacks out
+# of a 16 um strip there left its rails fed along M1 and M2 alone, and they dropped 4.3% at
+# sign-off against the partition's 1%. A pin needs only its own length and room for the via that
+# takes its wire off the track, so we clear the stacks, with their M3 and M4 pads, from the first
+# um of the edge. The nearest strap column stands 2.2 um from the edge, so the loop finds nothing
+# while the strap offsets stay as they are.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set link_count [llength [get_ports {to_mid_* from_mid_*}]]
-set strip_left [expr {round(($block_width - $link_strip_width) * $dbu)}]
-set strip_bottom [expr {round(($block_height - $link_top_gap - ($link_count + 20) * $pin_track_pitch) * $dbu)}]
+set access_left [expr {round(($block_width - $link_access_depth) * $dbu)}]
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box xMin] < $strip_left || [$box yMin] < $strip_bottom} {
+            if {[$box xMax] <= $access_left} {
                 continue
             }
             if {![$box isVia]} {

@@ -37,7 +37,6 @@ set pin_track_pitch 0.048
 # Link pins fill every M4 track at the north end of the east edge, so that each faces
 # its middle stage pin across the sliver on one track.
 set link_top_gap 1.008
-set link_strip_width 16.0
 set ingress_pitch 3
 set east_misc_bottom 86.4
 set east_misc_pitch 2
@@ -49,6 +48,8 @@ set tap_distance 20
 set grid_strap_pitch 5.4
 set m5_strap_offset 2.7
 set m6_strap_offset 0.513
+# Rail via stacks stay this far from the link edge: a pin's 0.24 um and the via beside it
+set link_access_depth 1.0
 set place_density 0.55
 set max_fanout 24
 

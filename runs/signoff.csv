@@ -1,0 +1,35 @@
+name,figure,value
+middle_stage,bench_read_latency_cycles,4
+middle_stage,bench_workload_window_end_ns,2758.4
+middle_stage,bench_workload_window_start_ns,69.5
+middle_stage,bench_write_cells_per_cycle,16
+middle_stage,bench_write_latency_cycles,10
+middle_stage,cell_area_um2,2674.12
+middle_stage,core_area_um2,6055.95
+middle_stage,die_area_um2,6055.95
+middle_stage,excepted_endpoints,0
+middle_stage,exceptions,2
+middle_stage,hold_slack_ns,0.006451
+middle_stage,period_ns,0.909
+middle_stage,power_mw,23.563
+middle_stage,setup_slack_ns,0.001318
+middle_stage,synth_cells,9009
+middle_stage,timed_endpoints,22412
+middle_stage,wire_length_um,231606
+port_group,bench_read_latency_cycles,4
+port_group,bench_workload_window_end_ns,2758.4
+port_group,bench_workload_window_start_ns,69.5
+port_group,bench_write_cells_per_cycle,16
+port_group,bench_write_latency_cycles,10
+port_group,cell_area_um2,4413.73
+port_group,core_area_um2,32245.6
+port_group,die_area_um2,32245.6
+port_group,excepted_endpoints,0
+port_group,exceptions,2
+port_group,hold_slack_ns,0.004823
+port_group,period_ns,0.909
+port_group,power_mw,86.3951
+port_group,setup_slack_ns,0.006758
+port_group,synth_cells,21817
+port_group,timed_endpoints,29248
+port_group,wire_length_um,401608
