@@ -107,6 +107,26 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - 2 edges, 1 track
      - 0
      - not recorded
+   * - r06
+     - 9e69add
+     - port_group
+     - ECO, sign-off
+     - +6.8
+     - 0
+     - +4.8
+     - 9 edges, 1 track
+     - 0
+     - 4,414
+   * - r06
+     - 9e69add
+     - middle_stage
+     - ECO, sign-off
+     - +1.3
+     - 0
+     - +6.5
+     - 3 edges, 1 track
+     - 0
+     - 2,674
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
-partition clock trees, r05 partition routing and first whole sign-off. Pictures stand in ``img/``; each names its run.
+partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing. Pictures stand in ``img/``; each names its run.
