@@ -60,10 +60,8 @@ set ingress_bottom [expr {($sram_height + $block_height - $ingress_span) / 2}]
 place_edge_pins west M4 $ingress_pins [free_tracks M4 $ingress_bottom 1 $ingress_pitch [llength $ingress_pins]]
 
 # Read edge, south, on M5
-# A pair's read pins take every other track from the middle of its channel outwards, bank 2p
-# to the west and 2p + 1 to the east, so that each lies within a few um of its read register.
-# On every track the top's router could reach them only through the group's blocked M6, and
-# left 39,000 markers at the read edges.
+# A pair's read pins fill every track from the middle of its channel outwards, bank 2p to the
+# west and 2p + 1 to the east, so that each lies within a few um of its read register.
 foreach inst [get_cells -hierarchical -filter "ref_name == $sram_master"] {
     set name [get_full_name $inst]
     regexp {local_bank\[(\d+)\]} $name -> bank
@@ -78,5 +76,5 @@ foreach inst [get_cells -hierarchical -filter "ref_name == $sram_master"] {
         set start [expr {double([$box xMin]) / $dbu - $sram_channel / 2 + $pin_track_pitch}]
         set direction 1
     }
-    place_edge_pins south M5 $read_pins [free_tracks M5 $start $direction 2 [llength $read_pins]]
+    place_edge_pins south M5 $read_pins [free_tracks M5 $start $direction 1 [llength $read_pins]]
 }
