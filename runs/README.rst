@@ -127,6 +127,16 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - 3 edges, 1 track
      - 0
      - 2,674
+   * - r07
+     - 9e69add
+     - xbar
+     - route (flat timing)
+     - +17.9 (flat, SS)
+     - 0
+     - -7.0 (flat, FF)
+     - 0 edges
+     - 39,188
+     - 4,921
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
-partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing. Pictures stand in ``img/``; each names its run.
+partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing. Pictures stand in ``img/``; each names its run.
