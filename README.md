@@ -15,24 +15,33 @@ the middle stage in the central column and the queue logic at its south end.*
 
 ## Status
 
-The design is **not signed off**. Every level is placed on its designed floorplan
-at 909 ps; the partitions have clock trees; routing, GDS and the full sign-off runs
-are open. The open items stand in `signoff/pending` with their reasons.
+The design is **not signed off**. Every level is routed to GDS at 909 ps. Both
+partitions passed every sign-off check in their whole runs (r06); the top is routed
+with router markers left at the groups' read edges, and its whole run is open.
+Each open item stands in `signoff/pending` with its figure and cause.
+
+RTL freeze: commit d4c50d8. Later RTL changes need a reason from a report, a review
+or a failing test.
 
 | Target (specification) | Measured | Run | Status |
 |---|---|---|---|
-| Throughput 16 cells per cycle | 16.0 | bench, `test=workload` | met |
-| Cell written within 11 cycles of its last byte | 10 | bench, `test=workload` | met |
-| Read data within 4 cycles | 4 | bench, `test=workload` | met |
-| Setup at SS, placed, WNS at least -45 ps | port_group +48.6, middle_stage +46.5, xbar -24.1 ps | r02, r03 | met at placement |
-| Insertion at most 600 ps, skew 100 ps across both levels | partitions only: port_group 328 ps mean, 45 ps skew at SS | r04 | open (no top tree) |
-| Hold buffers under 10% of cell area | port_group 3.7%, middle_stage 3.3% | r04 | met in partitions |
-| SLVT at most 32% of cells | port_group 12.2%, middle_stage 11.9%, xbar 0.9% | r02, r03 | met |
-| Utilization 48% port group, 50% middle stage | 49%, 43% | r02 | middle stage missed (outline set by wires and pins) |
-| Plain channels at most 12 um | 8.0 um (SRAM channels), 10.0 um (top channel) | r03 | met |
-| Static IR drop 3% per rail | not measured | | open |
-| Flat timing at SS and FF with extracted parasitics | not run | | open |
+| Throughput 16 cells per cycle | 16.0 | bench `test=workload` | met |
+| Cell written within 11 cycles of its last byte | 10 | bench `test=workload` | met |
+| Read data within 4 cycles | 4 | bench `test=workload` | met |
+| Setup and hold at SS and FF, partitions (sign-off) | port_group +6.8 / +4.8 ps, middle_stage +1.3 / +6.5 ps | r06 | met |
+| Setup and hold at SS and FF, flat across both levels | setup +17.9 ps at SS; hold -7.0 ps at FF | r07 | hold open |
+| Insertion at most 600 ps to every flop and SRAM clock pin | 523.7 ps at SS, 344.8 ps at FF | r07 | met |
+| Skew within 100 ps across both levels | 59.8 ps at SS, 42.8 ps at FF | r07 | met |
+| Registers on both sides of a boundary within 20 ps | up to 33.6 ps at SS, 14.4 ps at FF | r07 | open |
+| Hold buffers under 10% of cell area | port_group 3.1%, middle_stage 3.4%, top 1.1% | r06, r07 | met |
+| SLVT at most 32% of cells | port_group 1.8%, middle_stage 11.9%, top 0.9% | r06, r02, r03 | met |
+| Utilization 48% port group, 50% middle stage | 49.1%, 44.8% | r06 | middle stage missed (outline set by wires and pins) |
+| Plain channels at most 12 um | 8.0 um (SRAM channels), 10.0 um (top channel) | r05, r03 | met |
+| Static IR drop, 1% per partition and 2% at the top | 0.59% and 0.49% | r06 | partitions met; top open |
 | About 123,000 cells and 32 SRAMs | 121,148 cells at synthesis, 32 SRAMs, `BANKS` = 8 | r01 | met |
+
+Figures marked SS and FF rest on the SRAM's typical-only timing view, derated by
+10%, so they are estimates at the SRAM's pins.
 
 ## Layout of the repository
 
@@ -55,8 +64,10 @@ Besides them the project needs the installed sign-off command `signoff`, which i
 the project's sign-off: only its SIGNOFF PASS signs a level off.
 
     make place                  # synthesis, floorplan and placement of every level
-    make cts-port_group         # clock tree of a partition (route-*, finish-* follow)
-    make check-floorplan-port_group check-scan-port_group check-targets-port_group
+    make finish-port_group      # clock tree, routing, finish and ECO of a partition
+    make finish-xbar            # the top on the partitions' views
+    make flat-timing            # timing across both levels at SS and FF
+    make signoff                # every level from scratch, sign-off and the own checks
     signoff run signoff/xbar.toml --only design,bench --out build/signoff/bench
 
 Stages are redone when the content of their inputs changes. `build/` holds every
