@@ -222,8 +222,10 @@ yet.
 With them come the per-partition budgets and each level's measured clock latency,
 and the flat timing across both levels with extracted parasitics. The hand-off is
 complete when that flat timing meets every target at SS and FF with the outline and
-pin edges unchanged. No layout run exists yet, so the table below has no measured
-figure.
+pin edges unchanged. The latencies below are from the clock pin at the slice's
+southwest corner to the registers, measured by flat timing in run r07 (SS with
+the partitions of r06). The flat timing does not meet every target yet: hold at FF
+and the boundary spread at SS are open (runs record r07).
 
 .. list-table::
    :header-rows: 1
@@ -235,16 +237,17 @@ figure.
      - Mean clock latency at FF
    * - ``xbar`` (top registers)
      - port budgets above
-     - not yet measured
-     - not yet measured
+     - 498.4 ps
+     - 315.0 ps
    * - ``port_group``
-     - 227 ps inside the partition (25% of the period)
-     - not yet measured
-     - not yet measured
+     - 227 ps inside the partition (25% of the period); ingress 489 ps and reads
+       399 ps inside
+     - 480.7 to 492.8 ps (groups 2 and 0 to 1)
+     - 310.1 to 318.3 ps
    * - ``middle_stage``
      - 227 ps inside the partition (25% of the period)
-     - not yet measured
-     - not yet measured
+     - 469.5 ps
+     - 308.1 ps
    * - Between partitions
      - 455 ps of wire (50% of the period)
      -
