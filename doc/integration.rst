@@ -242,8 +242,8 @@ and the boundary spread at SS are open (runs record r07).
    * - ``port_group``
      - 227 ps inside the partition (25% of the period); ingress 489 ps and reads
        399 ps inside
-     - 480.7 to 492.8 ps (groups 2 and 0 to 1)
-     - 310.1 to 318.3 ps
+     - 480.7 (group 2) to 492.8 ps (group 1)
+     - 310.1 (group 2) to 318.3 ps (group 1)
    * - ``middle_stage``
      - 227 ps inside the partition (25% of the period)
      - 469.5 ps
