@@ -188,14 +188,14 @@ sites over the slice. The slice holds its static IR drop within 3% of the supply
 each rail, from those straps down, which is shared out as 2% for its top level and
 1% for each partition. The drop in the chip's grid above the straps is outside that
 share. Each SRAM counts 4 mW (an estimate, as its model is typical only), 128 mW
-for the 32. The power of the logic is to come from the workload run, which does not
-exist yet.
+for the 32. The power of the logic comes from sign-off's run of the workload on the
+final netlist of each level.
 
 Hand-off
 --------
 
-The Makefile is to build these views from a clean checkout. None of them exists
-yet.
+The Makefile builds these views from a clean checkout (``make finish-LEVEL`` and
+``make views-port_group views-middle_stage``); nothing built is committed.
 
 .. list-table::
    :header-rows: 1

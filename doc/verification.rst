@@ -12,8 +12,9 @@ levels and the floorplan.
 
 The reference model and the SRAM's simulation model
 (``tb/models/fakeram_256x128.v``, in which a write replaces the word and a read
-returns the word held before the edge) are written. The testbench, its runs and
-every script on this page do not exist yet, and no result is quoted here.
+returns the word held before the edge), the testbench with its twelve runs and
+every script on this page exist. Their results stand in the runs records and the
+README, each with the run that made it.
 
 Reference model
 ---------------
@@ -217,12 +218,14 @@ Own scripts
      - 5, 8, 10
 
 The hold-buffer share (under 10% of cell area) and the SLVT share (at most 32% of
-cells) are not measured by sign-off either. A short script counts them in each
-final netlist. It does not exist yet.
+cells) are not measured by sign-off either. The target scripts
+(``make check-targets-LEVEL``) count them in each level's database, together with
+utilization, channel widths, insertion and skew.
 
 Later runs
 ----------
 
-The global routes of ``port_group`` and ``middle_stage`` must finish without
-overflow (review row 8), and sign-off's port budgets at the top must pass with
-delays counted from the mean arrival (review row 12). Neither has run yet.
+The global routes of ``port_group`` and ``middle_stage`` leave 9 and 3 gcell edges
+one track over capacity (review row 8), and detailed routing then ends with no
+router marker (runs r05 and r06). Sign-off's port budgets at the top, with delays
+counted from the mean arrival (review row 12), wait for the top's whole run.
