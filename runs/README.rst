@@ -139,4 +139,4 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - 4,921
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
-partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing. Pictures stand in ``img/``; each names its run.
+partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level. Pictures stand in ``img/``; each names its run.

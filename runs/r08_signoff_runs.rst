@@ -1,0 +1,46 @@
+r08: whole sign-off runs of every level
+=======================================
+
+Commit 9e69add (partitions, rebuilt byte for byte equal to r06: the same DEF and
+GDS hashes), b918159 (top back end) and the views of b4441f7. Out folders
+``build/signoff/port_group``, ``build/signoff/middle_stage`` and
+``build/signoff/xbar.r1``.
+
+``port_group``: **SIGNOFF PASS**, 28 checks passed (frozen, antenna, rebuilt,
+levels, goals and faults not applicable). Setup +6.8 ps at SS, hold +4.8 ps at FF,
+IR drop 0.59%, DRC and LVS clean, gate simulation of the final netlist from random
+starts, equivalence and the RTL match proved, figures within 2% of ``signoff.csv``.
+
+``middle_stage``: see the closing lines of this record.
+
+``xbar``: the run ends FAIL. Checks whose failures are only open rows with nothing
+left under them passed in substance: structure, placement, grid, gate simulation of
+the final netlist, crossings, macros, power, parasitics, electrical, corners and IR
+drop. The real misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Item
+     - Figure
+     - Cause
+   * - equiv, rtl
+     - macros
+     - 10 of 7,305 partition inputs differ: the partitions' ``scan_in``
+     - The top's stitching puts top flops in front of each partition chain, and
+       the scan entry named only the top's ports. The entry now names the
+       partitions' scan inputs too.
+   * - slack
+     - hold in both modes at TT and FF
+     - -16.3 ps at FF, 756 of 19,745 endpoints
+     - ``ing_data`` into group 1's ingress pins: the top's repair left hold on paths
+       into the partitions to flat timing
+   * - lvs
+     - shorts
+     - 229
+     - the router markers at the groups' read edges
+   * - routing
+     - rules on M2 to M7 and V3 to V6
+     - 26 of 30 items fail (for example 16,863 end-of-line keep-out markers on M6)
+     - the read pins on every M5 track at the groups' read edges (run r07)

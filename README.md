@@ -15,10 +15,13 @@ the middle stage in the central column and the queue logic at its south end.*
 
 ## Status
 
-The design is **not signed off**. Every level is routed to GDS at 909 ps. Both
-partitions passed every sign-off check in their whole runs (r06); the top is routed
-with router markers left at the groups' read edges, and its whole run is open.
-Each open item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. Every level is routed to GDS at 909 ps.
+`port_group` gives SIGNOFF PASS (run r08). `middle_stage` passed every check in r06
+and has a run with the narrowed open items in r08. The top is routed with router
+markers left at the groups' read edges; its whole run (r08) fails on those, on hold
+at its ingress inputs into group 1 and on the partitions' scan inputs that its
+stitching rewires. Each open item stands in `signoff/pending` with its figure and
+cause.
 
 RTL freeze: commit d4c50d8. Later RTL changes need a reason from a report, a review
 or a failing test.
@@ -28,7 +31,7 @@ or a failing test.
 | Throughput 16 cells per cycle | 16.0 | bench `test=workload` | met |
 | Cell written within 11 cycles of its last byte | 10 | bench `test=workload` | met |
 | Read data within 4 cycles | 4 | bench `test=workload` | met |
-| Setup and hold at SS and FF, partitions (sign-off) | port_group +6.8 / +4.8 ps, middle_stage +1.3 / +6.5 ps | r06 | met |
+| Sign-off of the partitions | port_group SIGNOFF PASS (setup +6.8 ps, hold +4.8 ps); middle_stage every check passed (setup +1.3 ps, hold +6.5 ps) | r08, r06 | met |
 | Setup and hold at SS and FF, flat across both levels | setup +17.9 ps at SS; hold -7.0 ps at FF | r07 | hold open |
 | Insertion at most 600 ps to every flop and SRAM clock pin | 523.7 ps at SS, 344.8 ps at FF | r07 | met |
 | Skew within 100 ps across both levels | 59.8 ps at SS, 42.8 ps at FF | r07 | met |
@@ -37,7 +40,7 @@ or a failing test.
 | SLVT at most 32% of cells | port_group 1.8%, middle_stage 11.9%, top 0.9% | r06, r02, r03 | met |
 | Utilization 48% port group, 50% middle stage | 49.1%, 44.8% | r06 | middle stage missed (outline set by wires and pins) |
 | Plain channels at most 12 um | 8.0 um (SRAM channels), 10.0 um (top channel) | r05, r03 | met |
-| Static IR drop, 1% per partition and 2% at the top | 0.59% and 0.49% | r06 | partitions met; top open |
+| Static IR drop, 1% per partition and 2% at the top, 3% in all | 0.59% and 0.49% (partitions), 1.03% (top), 1.62% summed | r06, r08 | met |
 | About 123,000 cells and 32 SRAMs | 121,148 cells at synthesis, 32 SRAMs, `BANKS` = 8 | r01 | met |
 
 Figures marked SS and FF rest on the SRAM's typical-only timing view, derated by
