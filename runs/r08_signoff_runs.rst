@@ -28,9 +28,10 @@ drop. The real misses:
    * - equiv, rtl
      - macros
      - 10 of 7,305 partition inputs differ: the partitions' ``scan_in``
-     - The top's stitching puts top flops in front of each partition chain, and
-       the scan entry named only the top's ports. The entry now names the
-       partitions' scan inputs too.
+     - The top's stitching puts top flops in front of each partition chain. The
+       scan entry of the configuration takes only top ports: naming the
+       partitions' scan inputs there was refused ("matches no port of the final
+       netlist"), so the stitching itself must change.
    * - slack
      - hold in both modes at TT and FF
      - -16.3 ps at FF, 756 of 19,745 endpoints

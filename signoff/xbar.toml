@@ -36,6 +36,6 @@ lib = { slow = "build/middle_stage/views/middle_stage_slow.lib", typical = "buil
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_group*/scan_in*", "u_middle/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow adds scan at every level after synthesis and the top joins its own segments to the partitions' chains, which rewires the partitions' scan inputs, while scan_en is also the clock gates' test enable"
+reason = "the layout flow adds scan at every level after synthesis and the top joins its own segments to the partitions' chains, while scan_en is also the clock gates' test enable"

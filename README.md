@@ -20,7 +20,7 @@ The design is **not signed off**. Every level is routed to GDS at 909 ps.
 and has a run with the narrowed open items in r08. The top is routed with router
 markers left at the groups' read edges; its whole run (r08) fails on those, on hold
 at its ingress inputs into group 1 and on the partitions' scan inputs that its
-stitching rewires. Each open item stands in `signoff/pending` with its figure and
+stitching rewires, which the scan entry cannot name. Each open item stands in `signoff/pending` with its figure and
 cause.
 
 RTL freeze: commit d4c50d8. Later RTL changes need a reason from a report, a review
