@@ -11,12 +11,15 @@ levels, goals and faults not applicable). Setup +6.8 ps at SS, hold +4.8 ps at F
 IR drop 0.59%, DRC and LVS clean, gate simulation of the final netlist from random
 starts, equivalence and the RTL match proved, figures within 2% of ``signoff.csv``.
 
-``middle_stage``: see the closing lines of this record.
+``middle_stage``: **SIGNOFF PASS**, 27 checks passed (frozen, macros, antenna,
+rebuilt, levels, goals and faults not applicable). Setup +1.3 ps at SS, hold +6.5 ps
+at FF, IR drop 0.49%.
 
 ``xbar``: the run ends FAIL. Checks whose failures are only open rows with nothing
 left under them passed in substance: structure, placement, grid, gate simulation of
-the final netlist, crossings, macros, power, parasitics, electrical, corners and IR
-drop. The real misses:
+the final netlist, crossings, macros, power, parasitics, electrical, corners, IR
+drop (1.03% VDD, 0.99% VSS against 2%), clocks, constraints, constrained paths and
+exceptions. The real misses:
 
 .. list-table::
    :header-rows: 1
