@@ -81,7 +81,4 @@ cells 3.5%, utilization 49.1%, widest channel 8 um); ``middle_stage`` misses onl
 utilization (45.8%). Scan shift passes through every chain of both, and the final
 netlists are proved equal to the RTL.
 
-.. image:: img/port_group_final.png
-   :width: 300
-
-``port_group`` after routing, run r05.
+The routed ``port_group`` as signed off later stands in r08.

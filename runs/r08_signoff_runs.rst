@@ -48,3 +48,12 @@ exceptions. The real misses:
      - rules on M2 to M7 and V3 to V6
      - 26 of 30 items fail (for example 16,863 end-of-line keep-out markers on M6)
      - the read pins on every M5 track at the groups' read edges (run r07)
+
+.. image:: img/port_group_final.png
+   :width: 300
+
+.. image:: img/middle_stage_final.png
+   :width: 100
+
+``port_group`` and ``middle_stage`` as signed off in run r08.
+
