@@ -57,3 +57,8 @@ exceptions. The real misses:
 
 ``port_group`` and ``middle_stage`` as signed off in run r08.
 
+The scan shift check on the routed netlists of all three levels (``make
+check-scan-xbar SCAN_STAGE=final``) shifted a pattern through all ten top chains
+(3,578 flops in each of chains 0 to 7, 2,864 and 2,863 in chains 8 and 9, 34,351
+flops in all) and passed.
+
