@@ -44,6 +44,15 @@ exceptions. The real misses:
      - shorts
      - 229
      - the router markers at the groups' read edges
+   * - drc
+     - 7 of 10 rule items
+     - 128 M6 spacing, 17 M6 bends, M4 width and spacing markers
+     - the same read edges, along the die's north and south edges
+   * - levels
+     - both partitions
+     - the partitions' earlier reports said FAIL
+     - the run read the reports of r06, whose verdicts failed only on stale open
+       rows; both partitions have since passed
    * - routing
      - rules on M2 to M7 and V3 to V6
      - 26 of 30 items fail (for example 16,863 end-of-line keep-out markers on M6)
