@@ -26,7 +26,8 @@ RTL_FILES   := $(foreach f,$(RTL_LISTED),$(if $(wildcard $(f)),$(f),$(wildcard $
 # Constraints of a level, or the stand-in while they are missing
 sdc_of = $(if $(wildcard constraints/$(1)_func.sdc),constraints/$(1)_func.sdc,$(BUILD)/$(1)/interim_func.sdc)
 
-FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+# The views' script is left out: it runs after the layout and changes none of its stages
+FLOW_COMMON := $(sort $(filter-out flow/common/abstract.tcl,$(wildcard flow/common/*.tcl)))
 flow_of     = $(FLOW_COMMON) $(sort $(wildcard flow/$(1)/*.tcl)) $(sort $(wildcard $(PNR_HOOK_DIR)/*.tcl))
 
 # Content stamps: a stamp file changes only when the hash of its inputs does, so

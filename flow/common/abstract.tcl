@@ -64,9 +64,154 @@ puts "abstract of $level at $corner from [file tail $::env(DB_FILE)] and [file t
 
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 
+# Metal shapes of the block beyond its outline, by layer: {x1 y1 x2 y2} in um
+# The supply straps' vias to the rails on the outline reach up to 23 nm past the south and north
+# edges; a via counts on both of its metal layers.
+proc outside_shapes {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set shapes [dict create]
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] \
+                        && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$box getTechLayer] getName]]
+                }
+                set rect [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                    expr {double($value) / $dbu}
+                }]
+                foreach layer $layers {
+                    dict lappend shapes $layer $rect
+                }
+            }
+        }
+        # Signal wires are checked too: none may leave the outline unseen
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            set box [$wire getBBox]
+            if {$box ne "" && $box ne "NULL" && ([$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] \
+                    || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax])} {
+                error "abstract: signal net [$net getName] leaves the outline"
+            }
+        }
+    }
+    return $shapes
+}
+
+# LEF rectangles of one layer's shapes beyond the outline
+proc added_rects {outside layer} {
+    set rects {}
+    if {[dict exists $outside $layer]} {
+        foreach rect [dict get $outside $layer] {
+            lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
+        }
+    }
+    return $rects
+}
+
+# Obstructions held to the outline
+# write_abstract_lef bloats each layer's obstruction to cover every shape, so on M5 it reached
+# 23 nm past the south and north edges and closed over the read pins there: the top's router
+# then reached them only from above, through the block's M6 (r08: 39,188 router markers, all at
+# the read edges). Each metal layer's obstruction is held to the outline, and the shapes beyond
+# it are added as they are, so that nothing of the block is hidden from the top.
+proc hold_obstructions_to_outline {lef_file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}] \
+        x_min y_min x_max y_max
+    set outside [outside_shapes]
+    set file [open $lef_file]
+    set lines [split [read $file] "\n"]
+    close $file
+    set result {}
+    set in_obs 0
+    set layer ""
+    set clipped 0
+    set added 0
+    set seen {}
+    foreach line $lines {
+        if {!$in_obs && [regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+            lappend result $line
+            continue
+        }
+        if {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            # The last layer's shapes beyond the outline, then layers that have such shapes but
+            # no obstruction of their own
+            if {[regexp {^M\d$} $layer] && $layer ni $seen} {
+                foreach rect [added_rects $outside $layer] {
+                    lappend result $rect
+                    incr added
+                }
+                lappend seen $layer
+            }
+            dict for {other rects} $outside {
+                if {$other ni $seen} {
+                    lappend result "    LAYER $other ;"
+                    foreach rect [added_rects $outside $other] {
+                        lappend result $rect
+                        incr added
+                    }
+                }
+            }
+            set in_obs 0
+            lappend result $line
+            continue
+        }
+        if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+            # Close the layer before: its shapes beyond the outline follow its rectangles
+            if {[regexp {^M\d$} $layer]} {
+                foreach rect [added_rects $outside $layer] {
+                    lappend result $rect
+                    incr added
+                }
+                lappend seen $layer
+            }
+            set layer $name
+            lappend result $line
+            continue
+        }
+        if {$in_obs && [regexp {^M\d$} $layer] && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+            set clip [list [expr {max($x1, $x_min)}] [expr {max($y1, $y_min)}] \
+                [expr {min($x2, $x_max)}] [expr {min($y2, $y_max)}]]
+            if {[lindex $clip 0] >= [lindex $clip 2] || [lindex $clip 1] >= [lindex $clip 3]} {
+                incr clipped
+                continue
+            }
+            if {$clip ne [list $x1 $y1 $x2 $y2]} {
+                incr clipped
+            }
+            lappend result [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$clip]
+            continue
+        }
+        lappend result $line
+    }
+    if {$in_obs} {
+        error "abstract: $lef_file has an OBS section without its END"
+    }
+    set file [open $lef_file w]
+    puts -nonewline $file [join $result "\n"]
+    close $file
+    puts "abstract: $clipped metal obstructions held to the outline, $added shapes beyond it added"
+}
+
 # Outline, pins and blockages
 # Every layer that the block uses is blocked over the whole outline, so the top routes over
 # it only on M7 and above and reaches the pins from outside.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+    hold_obstructions_to_outline $view_dir/$level.lef
 }

@@ -63,6 +63,9 @@ for cell in merged.each_cell():
         else:
             print(f"error: cell {cell.name} has no layout")
             faults += 1
-merged.write(gds_file)
+# No time stamps in the library header, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(gds_file, save_options)
 print(f"wrote {gds_file}: {merged.cells()} cells, {faults} faults")
 sys.exit(1 if faults else 0)
