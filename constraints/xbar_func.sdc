@@ -38,3 +38,12 @@ set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max 500 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# Scan inputs into the partitions: no setup check in this mode
+# Each scan_in port feeds one partition's scan_in pin straight, as the RTL wires it, and nothing
+# else (the floorplan check traces it). The partitions' timing views, which serve every mode,
+# keep their scan arcs. In this mode scan_en is 0, and a partition's scan_in moves no register:
+# sign-off's equivalence of each partition holds scan_en at 0 and finds the layout equal to the
+# RTL, in which scan_in is read by nothing. The wire from the south edge to group 3 is about
+# 380 um, and shift mode times it; hold stays checked here.
+set_false_path -setup -from [get_ports scan_in*]

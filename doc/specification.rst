@@ -221,10 +221,11 @@ Every flop is a mux-scan flop. The RTL of each level carries ``scan_en``,
 ``scan_in`` and ``scan_out``; synthesis maps to plain flops, and the layout flow
 swaps them for scan flops after the floorplan and stitches them by location after
 global placement. Each partition has two chains. The top has ten: chain 2 *g* + *k*
-(*k* = 0, 1) passes half a segment of top flops, chain *k* of group *g* and the other
-half; chains 8 and 9 do the same with chain 0 or 1 of the middle stage. Each scan port
-thus sees a top flop beside it, and the long wires to the partitions run between
-flops.
+(*k* = 0, 1) runs from its ``scan_in`` port straight into chain *k* of group *g*, as
+the RTL wires it, and from that chain's ``scan_out`` through a tenth of the top's
+flops to its ``scan_out`` port; chains 8 and 9 do the same with chain 0 or 1 of the
+middle stage. Each segment ends on the top flop nearest its ``scan_out`` port, and the
+layout buffers the long ``scan_in`` wires.
 ``scan_out`` is 0 in the RTL.
 
 Sizes

@@ -441,8 +441,8 @@ if {$level eq "port_group"} {
 }
 
 # Scan: no plain flop left, and two chains from scan_in to scan_out through every scan flop; at
-# the top, ten chains, chain 2g + k through top flops into chain k of group g, chains 8 and 9 into
-# the middle stage's, each leaving its partition for scan_out
+# the top, ten chains, chain 2g + k from its port straight into chain k of group g, chains 8 and 9
+# into the middle stage's, each leaving its partition through top flops for scan_out
 set scan_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -499,6 +499,25 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set net [[$block findBTerm "scan_in\[$k\]"] getNet]
     set reached 0
     set length 0
+    set entered 1
+    # At the top the port feeds its partition's chain straight, through buffers at most
+    if {$level eq "xbar"} {
+        set entered 0
+        set stage [next_stage $net "scan_out\[$k\]"]
+        set expected [expr {$k < 8 ? "u_group[expr {$k / 2}]" : "u_middle"}]
+        set pin "scan_in\[[expr {$k % 2}]\]"
+        if {[lindex $stage 0] ne "partition"} {
+            puts "scan chain $k: scan_in\[$k\] feeds [expr {$stage eq "" ? "nothing" : "a [lindex $stage 0]"}] before any partition"
+            set net NULL
+        } elseif {[[[lindex $stage 1] getInst] getName] ne $expected || [[[lindex $stage 1] getMTerm] getName] ne $pin} {
+            puts "scan chain $k enters [[[lindex $stage 1] getInst] getName]/[[[lindex $stage 1] getMTerm] getName], expected $expected/$pin"
+            set net NULL
+        } else {
+            puts "scan chain $k: into $expected/$pin"
+            set entered 1
+            set net [[[[lindex $stage 1] getInst] findITerm "scan_out\[[expr {$k % 2}]\]"] getNet]
+        }
+    }
     while {$net ne "NULL" && $length <= $scan_flops} {
         set stage [next_stage $net "scan_out\[$k\]"]
         if {$stage eq ""} {
@@ -507,24 +526,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
         }
         lassign $stage kind object
         if {$kind eq "port"} {
-            set reached [expr {$level ne "xbar"}]
-            if {!$reached} {
-                puts "scan chain $k passes no partition"
-            }
+            set reached $entered
             break
         }
         if {$kind eq "partition"} {
-            set partition [[$object getInst] getName]
-            set expected [expr {$k < 8 ? "u_group[expr {$k / 2}]" : "u_middle"}]
-            set pin "scan_in\[[expr {$k % 2}]\]"
-            if {$partition ne $expected || [[$object getMTerm] getName] ne $pin} {
-                puts "scan chain $k enters $partition/[[$object getMTerm] getName], expected $expected/$pin"
-                break
-            }
-            set net [[[$object getInst] findITerm "scan_out\[[expr {$k % 2}]\]"] getNet]
-            set stage [next_stage $net "scan_out\[$k\]"]
-            set reached [expr {[lindex $stage 0] eq "port"}]
-            puts "scan chain $k: into $partition/$pin"
+            puts "scan chain $k enters [[$object getInst] getName]/[[$object getMTerm] getName] after $length flops"
             break
         }
         incr length
