@@ -476,22 +476,14 @@ foreach inst $scan_tree {
     $inst setDoNotTouch 0
 }
 
-# Hold at the partitions' ports
-# The partitions' views carry about 60% of their routed trees' latency (port_group 152 to 191 ps
-# at SS behind a 40 ps edge, against 265 to 287 ps on its routed database; the session that
-# writes them leaves the clock nets without wire). The top then reads hold misses into and out of
-# every partition that flat timing does not have: 16,000 hold buffers at one try, 4,096 of them
-# on the read data. Each partition meets hold at its ports against a minimum delay of 0 from the
-# mean clock arrival, which the top's tree aligns; these paths are judged by the flat timing, and
-# repair here takes the top's own.
-set partition_cells [get_cells {u_group0 u_group1 u_group2 u_group3 u_middle}]
-set_false_path -hold -from $partition_cells
-set_false_path -hold -to $partition_cells
-
-# Hold repair with scan_en free, on the top's own paths
-# The margin is the partitions' own: flat timing read hold inside a block 4 to 6 ps worse than
-# the block alone.
-set hold_margin 5
+# Hold repair with scan_en free, paths into and out of the partitions included
+# The partitions' views are written from their routed databases with the finish stage's
+# parasitics, one corner a session, so they carry the trees' whole latency at each corner, and the
+# top repairs hold at the partitions' pins as sign-off times it there (r08: -16.3 ps at FF on
+# group 1's ingress inputs, which an earlier exclusion had left to flat timing). The margin
+# covers what flat timing reads beyond the views: 4 to 6 ps inside a block, up to 9 ps at group
+# 1's ingress pins in r07 and r08, and at a margin of 10 ps, -3.4 ps at group 0's in r09.
+set hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells

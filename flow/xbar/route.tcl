@@ -36,6 +36,18 @@ if {[llength $delay_nets] > 0} {
     set_net_routing -layers $clock_delay_layers $delay_nets
 }
 
+# Twice the spacing on these nets
+# In r09 group 0's branch ran beside a signal on the next M7 track for most of its 80 um and read
+# 18.4 fF against 9.7 fF for group 3's; its pin saw a 37 ps edge against 22 ps, and the group's
+# registers arrived 11 ps after group 3's at SS. With a free track on each side on M6 and M7 the
+# four branches and the trunk keep the capacitance that the tree stage planned them with. The
+# chains stay at the stock spacing: on M4 and M5 too it left a gcell edge over capacity at the
+# middle stage's clock pin, where its chain ends.
+create_ndr -name clock_spacing -spacing {M6:M7 *2}
+foreach net [concat $trunk_nets $branch_nets] {
+    assign_ndr -ndr clock_spacing -net [get_full_name $net]
+}
+
 # Global route
 # The partitions' capacities: a quarter of M2 and M3 kept back for the detailed router, which the
 # cell pins crowd, and a tenth of the upper layers, here M4 to M7.
@@ -113,17 +125,11 @@ if {$overflow > 10 || $excess > 1} {
 puts "global route: $overflow gcell edges one track over capacity, none at partition pins or the queue-manager span"
 estimate_parasitics -global_routing
 
-# Hold at the partitions' ports
-# As at the tree stage: the views carry about 60% of the partitions' tree latency, so hold into
-# and out of them is judged by the flat timing, and repair here takes the top's own paths.
-set partition_cells [get_cells {u_group0 u_group1 u_group2 u_group3 u_middle}]
-set_false_path -hold -from $partition_cells
-set_false_path -hold -to $partition_cells
-
 # Repair on the global routes
-# The tree stage's margins and cells, with the scan_en tree held for setup repair.
+# The tree stage's margins and cells, with the scan_en tree held for setup repair; hold at the
+# partitions' pins is repaired against their views, as at the tree stage.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 global_route -start_incremental
 set scan_tree [scan_enable_tree]

@@ -133,15 +133,19 @@ set trim_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_AS
 
 # What routing moves each sink set's mean clock arrival against the groups' (ps): flat timing of
 # the routed slice, midway between early and late, less the placement's estimate at the tree
-# stage; the mean of two routed tops with the leaf trees held, which agreed within 4 ps at SS
-# and FF (7 ps for the channel at SS). The leaf trees and chains routed faster than the
-# estimates said, the hops over the groups and the middle stage most. The chains aim at the
+# stage (cts_clock_balance.rpt), from the last routed top. In r10, the first with twice the
+# spacing on the trunk and branches, the middle stage's flops arrived 14.8 ps after the groups'
+# mean at SS and 12.3 ps at FF, against 3.6 and 7.2 at placement; the taps' flops (flat timing
+# by tap; south, channel, north) 11.1, 11.4 and 6.6 ps after it at SS and 5.5, 10.2 and 5.5 at
+# FF, against 18.6, 40.6 and 35.6, and 8.0, 30.3 and 23.6 at placement. The routed tops before
+# read 16.2, 5.1 and -6.2 ps for the middle stage at SS: the figures follow the chains' length
+# and the trunk's wiring, so each top is set from the one before. The chains aim at the
 # negative of it.
 set clock_route_shift [dict create \
-    middle {slow 16.2 fast 12.1} \
-    south {slow -26.3 fast -16.5} \
-    channel {slow -34.3 fast -23.7} \
-    north {slow -33.7 fast -21.6}]
+    middle {slow 11.2 fast 5.1} \
+    south {slow -7.6 fast -2.5} \
+    channel {slow -29.3 fast -20.1} \
+    north {slow -29.1 fast -18.1}]
 
 # The top's registers hang on taps, one for each of their places (the column's south end, the
 # channel's west half, the column's north end); the tree builder makes the leaf trees below them.

@@ -25,6 +25,35 @@ proc verdict {name figure limit passed} {
     puts $line
 }
 
+# The top's clock tap ahead of a register's clock pin (clk_tap_south and so on), up through the
+# leaf tree's buffers; "none" if the pin hangs on no tap
+proc clock_tap {pin} {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 16 && $net ne ""} {incr depth} {
+        if {[regexp {^clk_tap_([a-z]+)} [get_full_name $net] -> place]} {
+            return $place
+        }
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set input [lindex [get_pins -quiet -of_objects $cell -filter "direction == input"] 0]
+        foreach name {A CLK} {
+            set named [get_pins -quiet [get_full_name $cell]/$name]
+            if {$named ne ""} {
+                set input $named
+                break
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        set net [get_nets -quiet -of_objects $input]
+    }
+    return none
+}
+
 # Inputs
 if {$corner ni {slow fast} || $mode ni {func shift}} {
     fail "no corner $corner or mode $mode"
@@ -211,6 +240,24 @@ if {$mode eq "func"} {
         set times [dict get $arrivals $key]
         lappend every {*}$times
         set line [format "insertion %s: %d pins, min %.1f mean %.1f max %.1f ps" $key [llength $times] \
+            [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            [tcl::mathfunc::max {*}$times]]
+        lappend summary $line
+        puts $line
+    }
+    # The top's flops by the tap whose leaf tree clocks them, for the tree stage's aims
+    set tap_arrivals [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $arrival_of $cell] || [string first / $name] != [string last / $name]} {
+            continue
+        }
+        dict lappend tap_arrivals [clock_tap $pin] [dict get $arrival_of $cell]
+    }
+    foreach tap [lsort [dict keys $tap_arrivals]] {
+        set times [dict get $tap_arrivals $tap]
+        set line [format "insertion top flops on tap %s: %d pins, min %.1f mean %.1f max %.1f ps" $tap [llength $times] \
             [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
             [tcl::mathfunc::max {*}$times]]
         lappend summary $line
