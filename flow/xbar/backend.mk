@@ -50,13 +50,15 @@ partition_gds := $(wildcard $(foreach partition,$(PARTITIONS),$(BUILD)/$(partiti
 
 $(XBAR_DIR)/stamps/finish: FORCE $(XBAR_DIR)/4_route.odb
 	$(call stamp,$(XBAR_DIR)/4_route.odb $(partition_gds) $(call sdc_of,xbar) $(wildcard constraints/*.tcl) \
-	  $(call xbar_stage_flow,finish) flow/xbar/gds_merge.py tools/tools.mk,$(THREADS))
+	  $(call xbar_stage_flow,finish) flow/xbar/gds_merge.py flow/xbar/picture.tcl tools/tools.mk,$(THREADS))
 
 $(XBAR_DIR)/final.odb $(XBAR_DIR)/final.def $(XBAR_DIR)/final.v $(XBAR_DIR)/final.gds &: $(XBAR_DIR)/stamps/finish
 	$(xbar_run) $(call run_pnr,flow/xbar/finish.tcl,$(XBAR_DIR)/logs/5_finish.log) > /dev/null
 	$(KLAYOUT) -zz -r flow/xbar/gds_merge.py -rd def_file=$(XBAR_DIR)/final.def -rd gds_file=$(XBAR_DIR)/final.gds \
 	  -rd views=$(call joined,$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views)) \
 	  -rd partition_gds=$(call joined,$(partition_gds)) > $(XBAR_DIR)/logs/5_gds.log 2>&1
+	LEVEL=xbar BUILD_DIR=$(XBAR_DIR) STAGE=final \
+	  $(call run_view,flow/xbar/picture.tcl,$(XBAR_DIR)/logs/5_picture.log) > /dev/null
 
 finish-xbar: $(XBAR_DIR)/final.gds
 

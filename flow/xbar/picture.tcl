@@ -1,4 +1,4 @@
-# Picture of the top at a stage: LEVEL=xbar BUILD_DIR=... STAGE=1_floorplan|2_place
+# Picture of the top at a stage: LEVEL=xbar BUILD_DIR=... STAGE=1_floorplan|2_place|final
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir $::env(BUILD_DIR)
 set stage $::env(STAGE)
@@ -11,8 +11,10 @@ foreach partition {port_group middle_stage} {
 }
 read_def $build_dir/$stage.def
 
-# The floorplan shows the grid; the placement is drawn without it, so that the cells show
-set picture [dict get {1_floorplan floorplan 2_place place} $stage]
+# The floorplan shows the grid; the placement and the routed top are drawn without it, so that
+# the cells and wires show. The routed top is drawn at 0.5 um a pixel, small enough to pass round.
+set picture [dict get {1_floorplan floorplan 2_place place final final} $stage]
+set resolution [dict get {1_floorplan 0.1 2_place 0.1 final 0.5} $stage]
 if {$stage ne "1_floorplan"} {
     foreach net_name {VDD VSS} {
         set net [[ord::get_db_block] findNet $net_name]
@@ -26,4 +28,4 @@ if {$stage ne "1_floorplan"} {
         }
     }
 }
-save_image -resolution 0.1 $build_dir/reports/$picture.png
+save_image -resolution $resolution $build_dir/reports/$picture.png
