@@ -39,3 +39,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow adds scan at every level after synthesis and the top joins its own segments to the partitions' chains, while scan_en is also the clock gates' test enable"
+
+# Scan inputs in the functional mode
+# Each scan_in port feeds one partition's scan_in straight. The functional mode cuts setup on
+# these paths (constraints/xbar_func.sdc), which makes the ports asynchronous here: with scan_en
+# at 0 they move no register, as each partition's equivalence with the RTL shows. Shift mode
+# times them as data.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_group*.scan_in", "u_middle.scan_in"]
+modes = ["func"]
+reason = "scan input, unused while scan_en is 0 in this mode; shift mode times it as data"
