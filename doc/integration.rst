@@ -223,9 +223,9 @@ With them come the per-partition budgets and each level's measured clock latency
 and the flat timing across both levels with extracted parasitics. The hand-off is
 complete when that flat timing meets every target at SS and FF with the outline and
 pin edges unchanged. The latencies below are from the clock pin at the slice's
-southwest corner to the registers, measured by flat timing in run r07 (SS with
-the partitions of r06). The flat timing does not meet every target yet: hold at FF
-and the boundary spread at SS are open (runs record r07).
+southwest corner to the registers, measured by flat timing in run r11 (with the
+partitions of r06). That flat timing meets setup and hold at SS and FF in both modes,
+insertion, skew and the boundary spread (runs record r09 to r11).
 
 .. list-table::
    :header-rows: 1
@@ -237,17 +237,17 @@ and the boundary spread at SS are open (runs record r07).
      - Mean clock latency at FF
    * - ``xbar`` (top registers)
      - port budgets above
-     - 498.4 ps
-     - 315.0 ps
+     - 478.9 ps
+     - 305.6 ps
    * - ``port_group``
      - 227 ps inside the partition (25% of the period); ingress 489 ps and reads
        399 ps inside
-     - 480.7 (group 2) to 492.8 ps (group 1)
-     - 310.1 (group 2) to 318.3 ps (group 1)
+     - 476.6 (group 2) to 478.7 ps (group 0)
+     - 307.3 (group 2) to 308.6 ps (group 0)
    * - ``middle_stage``
      - 227 ps inside the partition (25% of the period)
-     - 469.5 ps
-     - 308.1 ps
+     - 473.7 ps
+     - 306.3 ps
    * - Between partitions
      - 455 ps of wire (50% of the period)
      -

@@ -397,9 +397,9 @@ never times it.
 Exceptions
 ~~~~~~~~~~
 
-No level has a false path, a multicycle path, a maximum delay or a clock group. The
-reset is synchronous and is timed as data. The only exceptions are the case analyses
-on ``scan_en``.
+No level has a multicycle path, a maximum delay or a clock group. The reset is
+synchronous and is timed as data. Besides the case analyses on ``scan_en``, the top's
+functional mode has one false path, for setup only, from its ``scan_in`` ports.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +414,12 @@ on ``scan_en``.
    * - ``scan_en`` held at 1
      - Scan shift
      - Every flop takes its scan input and the clock gates stay open
+   * - No setup check from ``scan_in`` (top)
+     - Function
+     - Each port feeds one partition's ``scan_in`` straight, as the RTL wires it,
+       up to 380 um from the south edge. With ``scan_en`` at 0 that input moves no
+       register: sign-off's equivalence of each partition holds ``scan_en`` at 0 and
+       finds the layout equal to the RTL, which reads ``scan_in`` nowhere. The
+       partitions' timing views serve every mode and keep the scan arcs, so the
+       path would otherwise be timed at 909 ps. Shift mode times it, and hold
+       stays checked in both modes.

@@ -212,8 +212,9 @@ Own scripts
    * - Floorplan check (``tests/floorplan_check``, CI)
      - Holds the placed design and the flow's settings to the floorplan:
        utilization, keep-outs, pin edges and the queue-manager span, macro
-       orientation, every pin of every copy on the top's tracks, scan chains and
-       routing layers. It must be seen to fail once on a copy moved off its
+       orientation, every pin of every copy on the top's tracks, scan chains (at
+       the top, each ``scan_in`` port straight into its partition's chain, the
+       premise of the functional mode's one false path) and routing layers. It must be seen to fail once on a copy moved off its
        origin.
      - 5, 8, 10
 

@@ -137,6 +137,37 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - 0 edges
      - 39,188
      - 4,921
+   * - r09
+     - 6ebc3b5 at a hold margin of 10 ps, no spacing rule, r07's chain aims
+     - xbar
+     - route (flat timing)
+     - +17.9 (flat, SS)
+     - 0
+     - -3.4 (flat, FF)
+     - 0 edges
+     - 0
+     - 5,031
+   * - r10
+     - 6ebc3b5 with r09's chain aims
+     - xbar
+     - route (flat timing)
+     - -5.9 (flat, SS)
+     - -5.9
+     - -0.7 (flat, FF)
+     - 0 edges
+     - 0
+     - 5,053
+   * - r11
+     - 6ebc3b5
+     - xbar
+     - route (flat timing)
+     - +13.6 (flat, SS)
+     - 0
+     - +7.0 (flat, FF)
+     - 0 edges
+     - 0
+     - 4,985
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
-partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level. Pictures stand in ``img/``; each names its run.
+partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
+the top routed clean with its scan order, hold and clock balance. Pictures stand in ``img/``; each names its run.
