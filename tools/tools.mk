@@ -8,6 +8,10 @@ VIEW_TOOL   := openroad
 
 SYNTH_SCRIPT := tools/synth.tcl
 
+# The platform's files: the machine's environment names them, and this is where they lie when
+# it does not
+FLOW_HOME ?= /opt/orfs/flow
+
 # synthesis: $(call run_synth,LEVEL,OUT_DIR,SDC,FILES)
 run_synth = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3) $(4)
 
