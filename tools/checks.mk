@@ -14,7 +14,8 @@ show_target = grep -v -E '^(\[(INFO|WARNING)|generated-by|read |wrote )' $(1)
 run_target = LEVEL=$(1) DB_FILE=$(BUILD)/$(1)/$(TARGET_STAGE).odb $(4) \
 	$(call run_pnr,tests/targets/$(2).tcl,$(3)) > /dev/null 2>&1
 
-# The flat top: every level's final netlist and parasitics, as sign-off writes them
+# The flat top: every level's final netlist and parasitics, as sign-off writes them; sign-off
+# names its parasitics by the corner's tag (SS, FF)
 flat_netlists = $(SIGNOFF_OUT)/xbar/layout/final.v $(SIGNOFF_OUT)/port_group/layout/final.v $(SIGNOFF_OUT)/middle_stage/layout/final.v
 flat_spefs    = $(SIGNOFF_OUT)/xbar/parasitics/$(1).spef \
 	$(foreach group,0 1 2 3,u_group$(group)=$(SIGNOFF_OUT)/port_group/parasitics/$(1).spef) \
@@ -22,7 +23,9 @@ flat_spefs    = $(SIGNOFF_OUT)/xbar/parasitics/$(1).spef \
 ir_reports    = $(SIGNOFF_OUT)/xbar/report.json $(SIGNOFF_OUT)/port_group/report.json $(SIGNOFF_OUT)/middle_stage/report.json
 
 # Every check runs, and the target fails if any did. These are pattern rules, which make does
-# not look up for a phony target, so they are not declared phony.
+# not look up for a phony target, so they are not declared phony. At the top, insertion and skew
+# count across both levels, from the clock port to every flop and SRAM clock pin inside the
+# partitions: flat timing measures them there, with every level's parasitics.
 check-targets-%:
 	@test -n "$(filter $*,$(LEVELS))" || { echo "no level $*" ; exit 1 ; }
 	@mkdir -p $(BUILD)/targets/$*
@@ -31,13 +34,18 @@ check-targets-%:
 	  $(call run_target,$*,$$check,$(BUILD)/targets/$*/$$check.log) || failed="$$failed $$check" ; \
 	  $(call show_target,$(BUILD)/targets/$*/$$check.log) ; \
 	done ; \
-	for corner in $(TARGET_CORNERS) ; do \
-	  $(call run_target,$*,clock_tree,$(BUILD)/targets/$*/clock_tree_$$corner.log,CORNER=$$corner) || failed="$$failed clock_tree_$$corner" ; \
-	  $(call show_target,$(BUILD)/targets/$*/clock_tree_$$corner.log) ; \
-	done ; \
-	if [ $* = xbar ] ; then \
+	if [ $* != xbar ] ; then \
 	  for corner in $(TARGET_CORNERS) ; do \
-	    NETLISTS="$(flat_netlists)" SPEFS="$(call flat_spefs,$$corner)" CORNER=$$corner \
+	    $(call run_target,$*,clock_tree,$(BUILD)/targets/$*/clock_tree_$$corner.log,CORNER=$$corner) || failed="$$failed clock_tree_$$corner" ; \
+	    $(call show_target,$(BUILD)/targets/$*/clock_tree_$$corner.log) ; \
+	  done ; \
+	fi ; \
+	if [ $* = xbar ] ; then \
+	  $(MAKE) --no-print-directory flat-timing > $(BUILD)/targets/$*/flat_timing.log 2>&1 || failed="$$failed flat_timing" ; \
+	  grep -h -E '^(insertion delay|skew|flat timing)' $(BUILD)/flat_timing/func_*.rpt ; \
+	  for corner in $(TARGET_CORNERS) ; do \
+	    tag=$$(case $$corner in slow) echo SS ;; fast) echo FF ;; *) echo $$corner ;; esac) ; \
+	    NETLISTS="$(flat_netlists)" SPEFS="$(call flat_spefs,$$tag)" CORNER=$$corner \
 	      $(call run_pnr,tests/targets/boundary.tcl,$(BUILD)/targets/$*/boundary_$$corner.log) > /dev/null 2>&1 || failed="$$failed boundary_$$corner" ; \
 	    $(call show_target,$(BUILD)/targets/$*/boundary_$$corner.log) ; \
 	  done ; \
