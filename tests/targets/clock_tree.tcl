@@ -13,16 +13,17 @@ if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
     source $::env(CASE)
 }
 
-# Sinks: every flop and SRAM clock pin, and at the top the partitions' clock pins
+# Sinks: every flop and SRAM clock pin of a partition. At the top the target counts across both
+# levels, to the registers inside the partitions, which only flat timing sees: a partition's
+# clock pin is no sink, since its tree lies behind it.
+if {$level eq "xbar"} {
+    puts "FAIL: the top's insertion and skew span both levels; make flat-timing measures them"
+    exit 1
+}
 set sinks {}
 foreach pin [all_registers -clock_pins] {
     if {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
         lappend sinks $pin
-    }
-}
-if {$level eq "xbar"} {
-    foreach partition {u_group0 u_group1 u_group2 u_group3 u_middle} {
-        lappend sinks [get_pins $partition/clk]
     }
 }
 if {[llength $sinks] == 0} {
