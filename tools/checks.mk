@@ -73,6 +73,9 @@ check-targets-bad-%:
 	  $(BUILD)/targets/$*/bad/clock_tree.log,^(insertion delay|skew) at slow: .*FAIL$$,clock_tree))
 	@$(if $(filter xbar,$*),$(call expect_failure,REPORTS="$(foreach level,xbar port_group middle_stage,tests/cases/ir_drop_over/$(level).json)" tclsh tests/targets/ir_drop.tcl > $(BUILD)/targets/$*/bad/ir_drop.log,\
 	  $(BUILD)/targets/$*/bad/ir_drop.log,^ir drop of .*FAIL$$,ir_drop),true)
+	@$(if $(filter xbar,$*),$(call expect_failure,NETLISTS="$(flat_netlists)" SPEFS="$(call flat_spefs,SS)" CORNER=slow CASE=tests/cases/boundary_late_middle.tcl \
+	  $(call run_pnr,tests/targets/boundary.tcl,$(BUILD)/targets/$*/bad/boundary.log) > /dev/null 2>&1,\
+	  $(BUILD)/targets/$*/bad/boundary.log,^boundary registers at slow: .*FAIL$$,boundary),true)
 	@echo "check-targets-bad-$*: every check failed on its bad input"
 
 # The Makefile's own first target stays the default
