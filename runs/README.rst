@@ -167,7 +167,38 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - 0 edges
      - 0
      - 4,985
+   * - r12
+     - 8ebf7fb
+     - port_group
+     - sign-off
+     - +6.8
+     - 0
+     - +4.8
+     - 9 edges, 1 track
+     - 0
+     - 4,414
+   * - r12
+     - 8ebf7fb
+     - middle_stage
+     - sign-off
+     - +1.3
+     - 0
+     - +6.5
+     - 3 edges, 1 track
+     - 0
+     - 2,674
+   * - r12
+     - cbeeaf4
+     - xbar
+     - sign-off (SIGNOFF PASS)
+     - +12.4
+     - 0
+     - +1.0
+     - 0 edges
+     - 0
+     - 4,985
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
-the top routed clean with its scan order, hold and clock balance. Pictures stand in ``img/``; each names its run.
+the top routed clean with its scan order, hold and clock balance, r12 whole sign-off
+of every level (all three SIGNOFF PASS) and make signoff from a clean checkout. Pictures stand in ``img/``; each names its run.

@@ -33,3 +33,20 @@ port_group,setup_slack_ns,0.006758
 port_group,synth_cells,21817
 port_group,timed_endpoints,29248
 port_group,wire_length_um,401608
+xbar,bench_read_latency_cycles,4
+xbar,bench_workload_window_end_ns,2758.4
+xbar,bench_workload_window_start_ns,69.5
+xbar,bench_write_cells_per_cycle,16
+xbar,bench_write_latency_cycles,10
+xbar,cell_area_um2,4984.54
+xbar,core_area_um2,174014
+xbar,die_area_um2,174049
+xbar,excepted_endpoints,10
+xbar,exceptions,3
+xbar,hold_slack_ns,0.00102
+xbar,period_ns,0.909
+xbar,power_mw,391.851
+xbar,setup_slack_ns,0.012438
+xbar,synth_cells,26074
+xbar,timed_endpoints,48524
+xbar,wire_length_um,429473

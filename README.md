@@ -15,12 +15,20 @@ the middle stage in the central column and the queue logic at its south end.*
 
 ## Status
 
-The design is **not signed off**. Every level is routed to GDS at 909 ps.
-Both partitions give SIGNOFF PASS (`port_group` and `middle_stage`, run r08). The top is routed with router
-markers left at the groups' read edges; its whole run (r08) fails on those, on hold
-at its ingress inputs into group 1 and on the partitions' scan inputs that its
-stitching rewires, which the scan entry cannot name. Each open item stands in `signoff/pending` with its figure and
-cause.
+Every level is routed to GDS at 909 ps and gives **SIGNOFF PASS**: `port_group`,
+`middle_stage` and the `xbar` top (run r12, on the layouts of r06 and r11). Flat
+timing across both levels with extracted parasitics meets setup and hold at SS and
+FF in both modes, insertion, skew and the boundary spread (r11). One target is
+missed and stands in `signoff/pending`: the middle stage's utilization (44.8%
+against 50%), whose outline is set by the wires that cross it and by its link pins.
+`make signoff` ran from a clean checkout of commit 6ebc3b5 and rebuilt every level
+byte for byte (r12).
+
+![Top level as routed](runs/img/xbar_final.png)
+
+*The top as routed in run r11, drawn without its supply grid: the four groups
+mirrored into the quadrants, the middle stage in the central column and the queue
+logic at its south end.*
 
 RTL freeze: commit d4c50d8. Later RTL changes need a reason from a report, a review
 or a failing test.
@@ -30,16 +38,16 @@ or a failing test.
 | Throughput 16 cells per cycle | 16.0 | bench `test=workload` | met |
 | Cell written within 11 cycles of its last byte | 10 | bench `test=workload` | met |
 | Read data within 4 cycles | 4 | bench `test=workload` | met |
-| Sign-off of the partitions | SIGNOFF PASS at both: port_group setup +6.8 ps, hold +4.8 ps; middle_stage setup +1.3 ps, hold +6.5 ps | r08 | met |
-| Setup and hold at SS and FF, flat across both levels | setup +17.9 ps at SS; hold -7.0 ps at FF | r07 | hold open |
-| Insertion at most 600 ps to every flop and SRAM clock pin | 523.7 ps at SS, 344.8 ps at FF | r07 | met |
-| Skew within 100 ps across both levels | 59.8 ps at SS, 42.8 ps at FF | r07 | met |
-| Registers on both sides of a boundary within 20 ps | up to 33.6 ps at SS, 14.4 ps at FF | r07 | open |
-| Hold buffers under 10% of cell area | port_group 3.1%, middle_stage 3.4%, top 1.1% | r06, r07 | met |
-| SLVT at most 32% of cells | port_group 1.8%, middle_stage 11.9%, top 0.9% | r06, r02, r03 | met |
+| Sign-off of every level | SIGNOFF PASS: port_group setup +6.8 ps, hold +4.8 ps; middle_stage setup +1.3 ps, hold +6.5 ps; xbar setup +12.4 ps, hold +1.0 ps | r12 | met |
+| Setup and hold at SS and FF, flat across both levels | setup +13.6 ps at SS; hold +7.0 ps at FF, in both modes | r11 | met |
+| Insertion at most 600 ps to every flop and SRAM clock pin | 509.6 ps at SS, 335.1 ps at FF | r11 | met |
+| Skew within 100 ps across both levels | 44.6 ps at SS, 35.6 ps at FF | r11 | met |
+| Registers on both sides of a boundary within 20 ps | 10.3 ps at SS, 7.9 ps at FF (flow's parasitics); 18.9 and 12.3 ps (sign-off's) | r11, r12 | met |
+| Hold buffers under 10% of cell area | port_group 3.1%, middle_stage 3.4%, top 2.4% | r06, r11 | met |
+| SLVT at most 32% of cells | port_group 1.8%, middle_stage 11.9%, top 0.0% | r06, r02, r11 | met |
 | Utilization 48% port group, 50% middle stage | 49.1%, 44.8% | r06 | middle stage missed (outline set by wires and pins) |
-| Plain channels at most 12 um | 8.0 um (SRAM channels), 10.0 um (top channel) | r05, r03 | met |
-| Static IR drop, 1% per partition and 2% at the top, 3% in all | 0.59% and 0.49% (partitions), 1.03% (top), 1.62% summed | r06, r08 | met |
+| Plain channels at most 12 um | 8.0 um (SRAM channels), 10.0 um (top channel) | r05, r12 | met |
+| Static IR drop, 1% per partition and 2% at the top, 3% in all | 0.59% and 0.49% (partitions), 1.03% (top), 1.62% summed | r12 | met |
 | About 123,000 cells and 32 SRAMs | 121,148 cells at synthesis, 32 SRAMs, `BANKS` = 8 | r01 | met |
 
 Figures marked SS and FF rest on the SRAM's typical-only timing view, derated by
