@@ -98,8 +98,8 @@ The plan's review
      - The flow's constraints leave ``scan_en`` free. Only sign-off's shift mode
        holds it at 1.
      - the scan shift simulation (``make check-scan-LEVEL``) and hold repair with
-       ``scan_en`` free in the flow; planned: sign-off shift-mode hold at FF on the
-       routed levels
+       ``scan_en`` free in the flow; sign-off's shift-mode hold at FF on the routed
+       levels, met at every level (run r12)
    * - 8
      - A middle stage 26 um wide would carry 2,224 wires across its north-south
        cut, in the phases in which both south groups send north on every link,
@@ -110,8 +110,9 @@ The plan's review
        before the crossing (1,112 wires). The column is about 60 um wide and the
        middle stage about 56 x 130 um. Its utilization may stay under the
        specification's 50% and is measured after the first synthesis.
-     - the floorplan check's utilization figure (43%, listed as a miss); planned:
-       ``middle_stage`` global route with no overflow (r04 left 2 edges over)
+     - the floorplan check's utilization figure (44.8% as routed, listed as a
+       miss); ``middle_stage`` routed with no router marker (runs r05, r06), after
+       global route left 3 edges one track over
    * - 9
      - The middle stage cuts the horizontal channel, and the top has only M7 over
        a partition. A clock trunk along that channel could reach groups 2 and 3
@@ -121,7 +122,10 @@ The plan's review
      - The root sits at the south end of the column, fed along the south band.
        Equal branches run up the slivers beside the middle stage, are matched
        with wire and are checked at SS and FF.
-     - planned: flat timing across both levels at SS and FF (later run)
+     - flat timing across both levels at SS and FF (run r11): insertion 509.6 ps
+       and skew 44.6 ps at SS, boundary registers within 10.3 ps; the four
+       branches got twice the spacing on M6 and M7 after one ran beside a signal
+       and clocked its group 11 ps late (r09)
    * - 10
      - About 670 queue-manager pins do not fit in a 30 um span of the south edge,
        which has 546 slots on M5 and M7 at two-track spacing.
@@ -176,7 +180,10 @@ A second review of the plan
      - Matched wire is used only between the identical groups. The middle
        stage's difference is made up with buffers and wire in the same proportion
        as a group's tree, and skew is checked at both corners.
-     - planned: flat timing across both levels at SS and FF (later run)
+     - flat timing across both levels at SS and FF (run r11): insertion 509.6 ps
+       and skew 44.6 ps at SS, boundary registers within 10.3 ps; the four
+       branches got twice the spacing on M6 and M7 after one ran beside a signal
+       and clocked its group 11 ps late (r09)
    * - 14
      - Two sections of the plan gave opposite rules for a port disabled in
        mid-packet. One let an enable change only between the port's packets, and
