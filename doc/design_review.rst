@@ -110,8 +110,8 @@ The plan's review
        before the crossing (1,112 wires). The column is about 60 um wide and the
        middle stage about 56 x 130 um. Its utilization may stay under the
        specification's 50% and is measured after the first synthesis.
-     - the floorplan check's utilization figure (44.8% as routed, listed as a
-       miss); ``middle_stage`` routed with no router marker (runs r05, r06), after
+     - the utilization figure of the floorplan check (43% at placement) and of
+       the target check (44.8% as routed), listed as a miss; ``middle_stage`` routed with no router marker (runs r05, r06), after
        global route left 3 edges one track over
    * - 9
      - The middle stage cuts the horizontal channel, and the top has only M7 over
