@@ -54,6 +54,17 @@ the windows drawn, LVS, routing, equivalence with ``scan_en`` at 0, crossings,
 levels (both partitions' runs PASS on the same GDS and RTL), IR drop 1.03%. The
 target checks above were run again on this run's outputs, with the same figures.
 
+Thin margins
+------------
+
+The top's hold slack at sign-off is +1.0 ps, with the partitions timed by their
+views; flat timing reads +7.0 ps at FF. The boundary spread reads 18.9 ps at SS
+against 20 with sign-off's parasitics and 10.3 ps with the flow's: sign-off's
+extraction reads the west groups' branches slower. The flat timing script, run by
+hand on sign-off's netlists and parasitics at SS, put groups 0 to 3 at 489.4, 487.2,
+481.1 and 483.0 ps and the middle stage at 475.6 ps, against 476.6 to 478.7 ps and
+473.7 ps with the flow's, and the chains are aimed from the flow's flat timing.
+
 make signoff from a clean checkout
 ----------------------------------
 

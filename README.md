@@ -22,7 +22,9 @@ FF in both modes, insertion, skew and the boundary spread (r11). One target is
 missed and stands in `signoff/pending`: the middle stage's utilization (44.8%
 against 50%), whose outline is set by the wires that cross it and by its link pins.
 `make signoff` ran from a clean checkout of commit 6ebc3b5 and rebuilt every level
-byte for byte (r12).
+byte for byte (r12). Two margins are thin: the top's hold slack at sign-off is
++1.0 ps, and the boundary spread with sign-off's parasitics is 18.9 ps against 20
+(runs record r12).
 
 ![Top level as routed](runs/img/xbar_final.png)
 
