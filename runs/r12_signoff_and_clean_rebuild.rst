@@ -68,16 +68,20 @@ hand on sign-off's netlists and parasitics at SS, put groups 0 to 3 at 489.4, 48
 make signoff from a clean checkout
 ----------------------------------
 
-``make signoff`` ran in a fresh clone of commit 6ebc3b5 with an empty build
-folder (8 threads for the layout, 4 for each sign-off run) and took 144 minutes. It
-rebuilt every level from the RTL to GDS, and each level's final DEF and GDS came
-out byte for byte equal to those signed off here. Its verdicts: both partitions
-SIGNOFF PASS; the top FAIL on the stale rows and the crossings above; scan shift
-through every chain of all three levels, the four-state check and flat timing
-passed; ``check-targets-port_group`` met every target; ``check-targets-middle_stage``
-reported the known utilization miss (44.8%); ``check-targets-xbar`` failed on the
-two faults of the target checks that the later commits mend (the per-level clock
-check at the top, and the parasitics' names). The run was not repeated on the
-later commits, which change no layout step: a picture at the top's finish stage,
-a default for the platform's folder, the crossing entry, the open rows and the
-target checks.
+``make signoff`` ran twice in a fresh clone with an empty build folder (8 threads
+for the layout).
+
+Commit 6ebc3b5, 4 cores for each sign-off run, 144 minutes: it rebuilt every level
+from the RTL to GDS, and each level's final DEF and GDS came out byte for byte
+equal to those signed off here. Both partitions gave SIGNOFF PASS; the top FAIL on
+the stale rows and the crossings above; ``check-targets-xbar`` failed on the two
+faults of the target checks that later commits mend (the per-level clock check at
+the top, and the parasitics' names).
+
+Commit 539049f, 8 cores for each sign-off run, 78 minutes: the same DEF and GDS
+hashes again, and **SIGNOFF PASS** at all three levels (the top with 30 checks,
+its figures within 2% of ``signoff.csv``). Scan shift through every chain of all
+three levels, the four-state check, flat timing and ``check-targets-port_group``
+and ``check-targets-xbar`` passed (boundary registers 18.9 ps at SS, IR drop 1.62%
+summed). ``check-targets-middle_stage`` reported the known utilization miss
+(44.8%), so the target ends with that one failure, as ``signoff/pending`` lists.

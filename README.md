@@ -21,8 +21,9 @@ timing across both levels with extracted parasitics meets setup and hold at SS a
 FF in both modes, insertion, skew and the boundary spread (r11). One target is
 missed and stands in `signoff/pending`: the middle stage's utilization (44.8%
 against 50%), whose outline is set by the wires that cross it and by its link pins.
-`make signoff` ran from a clean checkout of commit 6ebc3b5 and rebuilt every level
-byte for byte (r12). Two margins are thin: the top's hold slack at sign-off is
+`make signoff` ran from a clean checkout of commit 539049f in 78 minutes: it rebuilt
+every level byte for byte, all three levels gave SIGNOFF PASS and every own check
+passed but the middle stage's utilization (r12). Two margins are thin: the top's hold slack at sign-off is
 +1.0 ps, and the boundary spread with sign-off's parasitics is 18.9 ps against 20
 (runs record r12).
 
