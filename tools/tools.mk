@@ -18,6 +18,10 @@ run_synth = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3) $(4)
 # layout step: $(call run_pnr,SCRIPT,LOG)
 run_pnr = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1)
 
+# extraction of a routed DEF (flow/common/extract.tcl), which the layout stages call: the layout
+# tool's own extractor read the top's clock branches up to 2.8 fF lighter than OpenROAD's
+export EXTRACT_COMMAND := $(VIEW_TOOL) -no_init -no_splash -threads 1 -exit
+
 # picture of a DEF: the layout tool draws none
 run_view = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_init -no_splash -exit -log $(2) $(1)
 
