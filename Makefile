@@ -26,8 +26,8 @@ RTL_FILES   := $(foreach f,$(RTL_LISTED),$(if $(wildcard $(f)),$(f),$(wildcard $
 # Constraints of a level, or the stand-in while they are missing
 sdc_of = $(if $(wildcard constraints/$(1)_func.sdc),constraints/$(1)_func.sdc,$(BUILD)/$(1)/interim_func.sdc)
 
-# The views' script is left out: it runs after the layout and changes none of its stages
-FLOW_COMMON := $(sort $(filter-out flow/common/abstract.tcl,$(wildcard flow/common/*.tcl)))
+# The views' and the extraction's scripts are left out: they serve only the stages after routing
+FLOW_COMMON := $(sort $(filter-out flow/common/abstract.tcl flow/common/extract.tcl,$(wildcard flow/common/*.tcl)))
 flow_of     = $(FLOW_COMMON) $(sort $(wildcard flow/$(1)/*.tcl)) $(sort $(wildcard $(PNR_HOOK_DIR)/*.tcl))
 
 # Content stamps: a stamp file changes only when the hash of its inputs does, so
@@ -117,7 +117,7 @@ define view_rules
 .PHONY: views-$(1)
 
 $(BUILD)/$(1)/stamps/views: FORCE $(BUILD)/$(1)/$(VIEW_SOURCE).odb
-	$$(call stamp,$(BUILD)/$(1)/$(VIEW_SOURCE).odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) flow/common/abstract.tcl tools/tools.mk,$(VIEW_CORNERS))
+	$$(call stamp,$(BUILD)/$(1)/$(VIEW_SOURCE).odb $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(VIEW_SOURCE)_$(corner).spef) $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) flow/common/abstract.tcl tools/tools.mk,$(VIEW_CORNERS))
 
 $(call views_of,$(1)) &: $(BUILD)/$(1)/stamps/views
 	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
@@ -146,7 +146,7 @@ clean:
 # change reruns the stages from that one on. Clock arrivals are measured one corner a session.
 BACKEND_CORNERS := slow fast
 KLAYOUT         := klayout
-stage_flow_of    = flow/common/platform.tcl flow/common/stage.tcl flow/common/$(2).tcl \
+stage_flow_of    = flow/common/platform.tcl flow/common/stage.tcl flow/common/extract.tcl flow/common/$(2).tcl \
                    flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(wildcard $(PNR_HOOK_DIR)/$(2).tcl)
 
 # Clock reports of a stage: $(call clock_reports,LEVEL,STAGE,DATABASE,ENVIRONMENT)

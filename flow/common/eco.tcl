@@ -144,15 +144,9 @@ write_db $build_dir/5_eco.odb
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow typical fast} {
-    write_spef $build_dir/final_$corner.spef
-}
+extract_routed $build_dir/final.def [lmap corner {slow typical fast} {file join $build_dir final_$corner.spef}]
 
 # Reports on the written parasitics, as the timing before the repair
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final_$corner.spef
-}
 write_summary eco
 set summary [open $reports/eco_summary.rpt a]
 puts $summary "before: setup_wns_ps [format %.1f [lindex $before 0]] setup_tns_ps [format %.1f [lindex $before 1]]\

@@ -18,10 +18,7 @@ write_verilog $build_dir/final.v
 
 # Parasitics a corner
 # ASAP7 has one set of extraction rules, so the three files hold the same extraction.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow typical fast} {
-    write_spef $build_dir/final_$corner.spef
-}
+extract_routed $build_dir/final.def [lmap corner {slow typical fast} {file join $build_dir final_$corner.spef}]
 
 # Static IR drop, fed over the M6 pins as the top's grid feeds them
 # Cell powers come from the timer's default activity, sign-off's from its own: with the port

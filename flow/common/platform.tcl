@@ -6,11 +6,14 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 
 # Technology and cells
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram_256x128.lef
+lappend lef_files $platform_dir/lef/fakeram_256x128.lef
+foreach lef $lef_files {
+    read_lef $lef
+}
 
 # Slow and fast corners
 # The SRAM has a typical view only, which serves both corners.
@@ -43,4 +46,30 @@ proc load_timing {} {
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use_cells
     set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Extraction of a routed stage, written to every SPEF file named and read for both corners
+# The router's own extractor read the top's clock branches up to 2.8 fF lighter than sign-off's
+# extraction does (group 1's branch 9.5 fF against 12.4), and so put the groups' clocks 4 to
+# 10 ps early at SS. Each stage therefore writes its DEF and extracts it with the extractor that
+# the make include names (EXTRACT_COMMAND), the one that sign-off runs.
+set extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
+
+proc extract_routed {def_file spef_files} {
+    global lef_files extract_script
+    set ::env(EXTRACT_DEF) $def_file
+    set ::env(EXTRACT_SPEF) [lindex $spef_files 0]
+    set ::env(EXTRACT_LEFS) $lef_files
+    set log [file rootname [lindex $spef_files 0]]_extract.log
+    file delete -force [lindex $spef_files 0]
+    exec -ignorestderr {*}$::env(EXTRACT_COMMAND) $extract_script > $log 2>@1
+    if {![file exists [lindex $spef_files 0]]} {
+        error "extraction wrote no [lindex $spef_files 0] (see $log)"
+    }
+    foreach spef [lrange $spef_files 1 end] {
+        file copy -force [lindex $spef_files 0] $spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner [lindex $spef_files 0]
+    }
 }

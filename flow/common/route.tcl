@@ -107,7 +107,6 @@ write_db $build_dir/4_route.odb
 write_def $build_dir/4_route.def
 
 # Reports on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/4_route.spef
+extract_routed $build_dir/4_route.def [list $build_dir/4_route.spef]
 write_summary route
 report_wire_length -summary > $reports/route_wire_length.rpt

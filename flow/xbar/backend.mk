@@ -9,7 +9,7 @@ empty           :=
 space           := $(empty) $(empty)
 comma           := ,
 joined           = $(subst $(space),$(comma),$(strip $(1)))
-xbar_stage_flow  = flow/common/platform.tcl flow/common/stage.tcl flow/xbar/setup.tcl flow/xbar/views.tcl \
+xbar_stage_flow  = flow/common/platform.tcl flow/common/stage.tcl flow/common/extract.tcl flow/xbar/setup.tcl flow/xbar/views.tcl \
                    flow/xbar/$(1).tcl $(wildcard $(PNR_HOOK_DIR)/xbar/$(1).tcl)
 partition_trees := $(foreach partition,$(PARTITIONS),$(wildcard $(BUILD)/$(partition)/final.odb \
                    $(foreach corner,$(BACKEND_CORNERS),$(BUILD)/$(partition)/final_$(corner).spef)))

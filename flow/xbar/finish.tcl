@@ -20,9 +20,5 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # Parasitics a corner
-# ASAP7 has one set of extraction rules, so the three files hold the same extraction. The faults
-# at the groups' read edges are kept as they stand, as in the routing stage.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
-foreach corner {slow typical fast} {
-    write_spef $build_dir/final_$corner.spef
-}
+# ASAP7 has one set of extraction rules, so the three files hold the same extraction.
+extract_routed $build_dir/final.def [lmap corner {slow typical fast} {file join $build_dir final_$corner.spef}]

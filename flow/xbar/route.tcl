@@ -176,11 +176,7 @@ write_db $build_dir/4_route.odb
 write_def $build_dir/4_route.def
 
 # Reports on extracted wires
-# The groups' read pins fill every M5 track of their spans, and the router reaches them only
-# through the groups' blocked M6, which leaves markers at the four read edges; the extraction
-# keeps the parasitics of those nets as they stand, so that timing goes on.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
-write_spef $build_dir/4_route.spef
+extract_routed $build_dir/4_route.def [list $build_dir/4_route.spef]
 write_summary route
 report_wire_length -summary > $reports/route_wire_length.rpt
 

@@ -2,6 +2,7 @@
 foreach partition {port_group middle_stage} {
     set view_dir [file join [file dirname $build_dir] $partition views]
     read_lef $view_dir/$partition.lef
+    lappend lef_files $view_dir/$partition.lef
     read_liberty -corner slow $view_dir/${partition}_slow.lib
     read_liberty -corner fast $view_dir/${partition}_fast.lib
 }
