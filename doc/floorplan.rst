@@ -295,10 +295,11 @@ The first synthesis and placement moved the figures below (runs r01 to r05).
        each read port's buffer and register under its pin
    * - Middle stage
      - about 56 x 130 um
-     - 47.52 x 127.44 um
+     - 44.064 x 121.23 um, no rows in the 12.048 um band between its two link
+       spans (47.52 x 127.44 um until r12)
    * - Column and slivers
      - about 60 um
-     - 60.024 um, with slivers of 6.264 and 6.24 um that hold no rows
+     - 60.024 um, with slivers of 7.992 and 7.968 um that hold no rows
    * - Horizontal channel
      - about 10 um
      - 10.008 um
@@ -317,7 +318,7 @@ The first synthesis and placement moved the figures below (runs r01 to r05).
 An MX copy cannot keep both M4 and M6 pins on the top's tracks, so the link pins
 use M4 alone. Every copy's origin is a multiple of 0.048 um in x and y, which keeps
 every M4 and M5 pin on the top's tracks in all four orientations. The middle
-stage's origin is group 0's plus 128.16 um in y, and group 1's is group 0's plus
+stage's origin is group 0's plus 131.088 um in y, and group 1's is group 0's plus
 196.848 um (the group's height and the channel).
 
 All 32 free-address queues stand at the south end of the column, the north groups'
@@ -325,7 +326,84 @@ too. Their path to a north group is register to register and measured at most
 362 ps of wire with 324 ps of slack, so queues in the north end would only split
 the queue-manager logic.
 
-The middle stage's outline is set by its crossing wires and its link pins. Its
-9,009 cells reach 45.8% of it, which misses the specification's 50%. The miss is
-listed in the open items.
+The middle stage's first outline (47.52 x 127.44 um, 6,056 um2) was set by its
+crossing wires and its link pins, and its 2,674 um2 of cells reached 44.8% of it
+after routing (r06). The section below derives the outlines tried for 50%.
+
+Middle stage outline
+--------------------
+
+At 50% the 2,674 um2 of cells need at most 5,350 um2. The first outline holds
+1,120 link pins a group on every M4 track of a long edge (53.71 um a group), the
+two groups' spans 12.048 um apart where the top's channel runs, and about 4 um at
+both ends. The 1,112 crossing wires run north to south through the band between the
+two spans, on M3 (36 nm) and M5 (48 nm). At global route the first outline ended 3
+gcell edges one track over (r06). Each outline below removes a different cause of
+area, and each was judged at global route before any was routed (run r13).
+
+**1. Narrower, at the same height.** 5,350 um2 over 127.44 um allows 41.98 um, and
+the grid of sites and M5 tracks (0.432 um) gives 41.904 um. The crossing wires then
+take about 55% of the M3 and M5 tracks, against 48%, with the switches' own wires
+on top. Global route ended 584 gcell edges over capacity, up to 4 tracks: 577 of
+them vertical (M3 515, M5 227 by the router's per-layer count), all within 16 um of
+the cut, none at the pin edges. The cut binds, not the pins.
+
+**2. Shorter, at the same width, with link pins on M4 and M6.** 5,350 um2 over
+47.52 um allows 112.6 um. We took 108 um (400 rows), which leaves 44.1 um a group
+for 1,120 pins: every M4 track gives 919, and 201 go to M6 tracks spread evenly
+over the span. The stock tracks keep M4 at 12 nm on a 48 nm pitch and M6 at 16 nm
+on 64 nm. A copy mirrored about x maps a track at *t* from its origin to
+*y0* + *H* - *t*, so its M4 pins stay on the top's tracks when *y0* + *H* is 24 nm
+modulo 48 nm, and its M6 pins when *y0* + *H* is twice the M6 offset modulo 64 nm.
+Both hold together only when the two offsets agree modulo 8 nm (gcd(48, 64) = 16):
+16 nm does not, 12 and 20 nm do. With M6 at 12 nm at every level, an R0 copy needs
+*y0* at 0 modulo 192 nm and an MX copy *y0* + *H* at 24 nm modulo 192 nm, which
+moves group 0 by 48 nm and group 1 by 96 nm and leaves the die and the groups'
+outline as they are. The attempt was placed and globally routed at the middle
+stage's level alone, with M6 at 12 nm there: 10 gcell edges over, one of them by 2
+tracks, 8 of the 10 vertical and at the cut again. Carried through, it would have
+moved the groups' link pins and tracks at every level.
+
+**3. Both sides trimmed, and no rows in the cut.** The first two show the cut as
+the limit in both outlines, and the cut's own cells add to it: the band between
+the two spans holds the switches' logic, whose pins need vertical wires where the
+crossing wires run. This outline keeps the link pins on M4 alone (so the groups
+and the top's tracks stay as they are), trims both ends to about 1 um (121.23 um,
+449 rows) and takes the width that the area then allows on the 0.432 um grid,
+44.064 um (5,341.9 um2). The 44 rows that lie wholly in the 12.048 um band get no
+cells, taps or rails, so the band carries only wires. The same outline with rows
+in the band ended 40 edges over at global route, and without them 17, all one
+track over on M3 or M5 in the rows beside the band, with free tracks on the other
+layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Area (um2)
+     - Global route
+     - Setup, hold after the tree (ps)
+   * - First, 47.52 x 127.44 (r06)
+     - 6,056.0
+     - 3 edges one track over
+     - +10.3, +6.3
+   * - 1, 41.904 x 127.44
+     - 5,340.2
+     - 584 edges over, up to 4 tracks
+     - +10.6, +5.5
+   * - 2, 47.52 x 108.0, pins on M4 and M6
+     - 5,132.2
+     - 10 edges over, up to 2 tracks
+     - +10.3, +5.2
+   * - 3, 44.064 x 121.23, no rows in the cut
+     - 5,341.9
+     - 17 edges one track over
+     - see r13
+
+Outline 3 is carried through: it is the only one that meets the area goal with the
+groups, their pins and the top's tracks left as they are, and its overflow is one
+track on 17 of about 70,000 gcell edges. The middle stage's routing stage takes up
+to 20 such edges into detailed routing, where the partitions' rule is 10. The
+middle stage's origin at the top is group 0's plus 131.088 um in y, and the slivers
+beside it are 7.992 and 7.968 um wide.
 

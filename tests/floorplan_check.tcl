@@ -248,7 +248,7 @@ if {$level eq "xbar"} {
     }
     if {[array size origin] == 5} {
         set south [lindex $origin(u_group0) 1]
-        foreach {name expected} [list u_middle [expr {$south + 128160}] u_group1 [expr {$south + 196848}] \
+        foreach {name expected} [list u_middle [expr {$south + 131088}] u_group1 [expr {$south + 196848}] \
                                       u_group2 $south u_group3 [expr {$south + 196848}]] {
             if {[lindex $origin($name) 1] != $expected} {
                 fail "$name at y = [lindex $origin($name) 1] nm, the pin rule gives $expected nm"

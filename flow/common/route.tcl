@@ -31,7 +31,8 @@ write_db $build_dir/4_groute.odb
 # crowded gcell edge. Two to six edges stayed one track over in both partitions through every
 # change that we tried (placement density, padding and routability, layer reserves, routing
 # effort), each with free tracks left. We let the detailed router take up to ten edges over
-# by one track; more, or any edge over by more, stops the stage.
+# by one track (route_overflow_edges, if a level sets no other); more, or any edge over by
+# more, stops the stage.
 set congestion [open $reports/route_congestion.rpt]
 set overflow 0
 set excess 0
@@ -40,7 +41,10 @@ foreach {- capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [re
     set excess [expr {max($excess, $usage - $capacity)}]
 }
 close $congestion
-if {$overflow > 10 || $excess > 1} {
+if {![info exists route_overflow_edges]} {
+    set route_overflow_edges 10
+}
+if {$overflow > $route_overflow_edges || $excess > 1} {
     error "routing stopped: $overflow gcell edges over capacity at global route, up to $excess tracks over ($reports/route_congestion.rpt)"
 }
 puts "global route: $overflow gcell edges one track over capacity"

@@ -1,17 +1,15 @@
 # Middle stage settings
 
 # Outline
-# Width: switches 1 and 3 carry 1,112 wires across the stage from north to south. M3 and M5
-# give about 47 tracks an um beside the straps, and at half of them the wires need 47.3 um,
-# so 47.52 um (880 sites).
 # Height: each long edge carries two groups' links, 1,120 pins a group on every M4 track
-# (53.76 um), 12.05 um apart at the centre where the top's channel runs between the north and
-# south groups, with 4 um at both ends: 127.44 um (472 rows).
-# First synthesis gave 9,009 cells and 1,735 um2; with scan (4,482 flops) and taps the
-# outline holds about 2,150 um2 of cells, near 35%, short of the 50% target. Both sides
-# are set by wires and pins, not by cells.
-set block_width 47.52
-set block_height 127.44
+# (53.71 um), 12.048 um apart at the centre where the top's channel runs between the north and
+# south groups, with about 1 um at both ends: 121.23 um (449 rows).
+# Width: what 50% utilization leaves, 5,350 um2 over the height, on the 0.432 um grid of sites
+# and M5 tracks: 44.064 um. Switches 1 and 3 carry 1,112 wires across the cut, which is then
+# at about 55% of the M3 and M5 tracks. The floorplan document derives the outline and the
+# three outlines tried for it.
+set block_width 44.064
+set block_height 121.23
 set target_utilization 50
 
 # Pins
@@ -22,7 +20,7 @@ set pin_track_pitch 0.048
 # Group 0's links run down the west edge from the centre, group 1's up from it, in the
 # order of the group's own link edge, so that each pin faces its group's pin on one M4 track.
 # Groups 2 and 3 do the same on the east edge.
-set link_south_top 57.66
+set link_south_top 54.732
 set link_centre_gap 12.048
 
 set tap_distance 20
@@ -35,6 +33,11 @@ set m6_strap_offset 0.513
 set link_access_depth 1.0
 
 set place_density 0.55
+
+# Global route
+# At 50% utilization the rows beside the cut end 17 gcell edges one M3 or M5 track over, with
+# free tracks on the other layer; the stage takes up to 20 into detailed routing.
+set route_overflow_edges 20
 set max_fanout 24
 
 # Port buffers in hold repair

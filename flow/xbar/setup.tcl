@@ -5,7 +5,7 @@
 # which keeps each partition pin on the top's M4 and M5 tracks in R0, MX, MY and R180.
 set group_width 172.584
 set group_height 186.84
-set middle_width 47.52
+set middle_width 44.064
 
 # Outline
 # Across: a 6 um band for the port buffers, group 0, a sliver, the middle stage, a sliver, group 2
@@ -14,10 +14,10 @@ set middle_width 47.52
 # sets the column's, and the column's south end holds the queue logic: 32 free queues and the
 # report lanes, 6,080 registers and their logic, 4,040 um2 of cells with scan at the first
 # placement. Slivers of about 6.25 um make the column 60 um wide, and its south end (57.9 um of
-# rows by 149 um) about 8,600 um2, under half full. The group width is 0.024 um off the 0.048 um
-# grid, so the middle stage's origin needs a sliver of 6.264 um on the west side and group 2's
-# one of 6.24 um on the east side.
-# 6 + 172.584 + 6.264 + 47.52 + 6.24 + 172.584 + 6 = 417.192 um.
+# rows by 149 um) about 8,600 um2, under half full. The column stayed at 60.024 um when the
+# middle stage narrowed to its utilization, so its origin is the multiple of 0.048 um nearest the
+# column's centre, with slivers of 7.992 um on the west side and 7.968 um on the east.
+# 6 + 172.584 + 7.992 + 44.064 + 7.968 + 172.584 + 6 = 417.192 um.
 # Up: the die is square, so the groups, the 10.008 um channel and the north band leave
 # 417.192 - 2 x 186.84 - 10.008 - 6 = 27.504 um at the south: the 6 um band and 21.5 um more for
 # the queue logic, beside its pins.
@@ -25,8 +25,8 @@ proc on_nanometres {value} {
     return [expr {round($value * 1000) / 1000.0}]
 }
 set band 6.0
-set west_sliver 6.264
-set east_sliver 6.24
+set west_sliver 7.992
+set east_sliver 7.968
 set channel 10.008
 set west_x $band
 set middle_x [on_nanometres [expr {$west_x + $group_width + $west_sliver}]]
@@ -36,9 +36,9 @@ set die_height $die_width
 set south_y [on_nanometres [expr {$die_height - $band - 2 * $group_height - $channel}]]
 set north_y [on_nanometres [expr {$south_y + $group_height + $channel}]]
 
-# The middle stage's link pins face group 0's 128.16 um above group 0's origin, group 1's across
+# The middle stage's link pins face group 0's 131.088 um above group 0's origin, group 1's across
 # the channel, on the same M4 tracks.
-set middle_y [on_nanometres [expr {$south_y + 128.16}]]
+set middle_y [on_nanometres [expr {$south_y + 131.088}]]
 
 # Copies by quadrant: ingress edge to the die's west or east edge, read edge to its south or north
 # edge, link edge to the column. No copy is rotated, so every gate keeps its direction.
@@ -90,7 +90,7 @@ set queue_span 80.0
 # branch's last buffer stands at the column's south end, below the middle stage, and drives some
 # 78 um of wire up the sliver. The buffers of groups 0 and 2 stand 11 um lower than those of
 # groups 1 and 3, so that the four last wires have one length. The middle stage's pin is on its
-# south edge (207.9, 155.8 um). No branch crosses the centre sideways, as the middle stage cuts
+# south edge (207.9, 158.7 um). No branch crosses the centre sideways, as the middle stage cuts
 # the channel.
 set clock_port_buffer {3.0 3.0}
 set clock_trunk_buffers {{105.0 12.0}}
