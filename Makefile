@@ -223,7 +223,7 @@ SIGNOFF_THREADS ?= 4
 signoff:
 	$(MAKE) finish-port_group finish-middle_stage
 	$(MAKE) views-port_group views-middle_stage
-	$(MAKE) finish-xbar
+	$(MAKE) eco-xbar
 	@status=0 ; \
 	for level in port_group middle_stage xbar ; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level || status=1 ; \

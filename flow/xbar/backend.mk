@@ -2,7 +2,7 @@
 # The top's tree is balanced to the partitions' own trees, measured on their routed databases,
 # so the tree stage also depends on those. Each stage reads the database of the one before it.
 
-.PHONY: cts-xbar route-xbar finish-xbar flat-timing flat-timing-bad
+.PHONY: cts-xbar route-xbar finish-xbar eco-xbar flat-timing flat-timing-bad
 
 XBAR_DIR        := $(BUILD)/xbar
 empty           :=
@@ -61,6 +61,21 @@ $(XBAR_DIR)/final.odb $(XBAR_DIR)/final.def $(XBAR_DIR)/final.v $(XBAR_DIR)/fina
 	  $(call run_view,flow/xbar/picture.tcl,$(XBAR_DIR)/logs/5_picture.log) > /dev/null
 
 finish-xbar: $(XBAR_DIR)/final.gds
+
+# ECO on the routed database and its extraction, which writes the finish stage's files again
+$(XBAR_DIR)/stamps/eco: FORCE $(XBAR_DIR)/final.gds
+	$(call stamp,$(XBAR_DIR)/4_route.odb $(XBAR_DIR)/4_route.spef $(XBAR_DIR)/stamps/finish $(call sdc_of,xbar) \
+	  $(wildcard constraints/*.tcl) $(call xbar_stage_flow,eco) flow/xbar/gds_merge.py flow/xbar/picture.tcl tools/tools.mk,$(THREADS))
+
+$(XBAR_DIR)/5_eco.odb: $(XBAR_DIR)/stamps/eco
+	$(xbar_run) $(call run_pnr,flow/xbar/eco.tcl,$(XBAR_DIR)/logs/6_eco.log) > /dev/null
+	$(KLAYOUT) -zz -r flow/xbar/gds_merge.py -rd def_file=$(XBAR_DIR)/final.def -rd gds_file=$(XBAR_DIR)/final.gds \
+	  -rd views=$(call joined,$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views)) \
+	  -rd partition_gds=$(call joined,$(partition_gds)) > $(XBAR_DIR)/logs/6_gds.log 2>&1
+	LEVEL=xbar BUILD_DIR=$(XBAR_DIR) STAGE=final \
+	  $(call run_view,flow/xbar/picture.tcl,$(XBAR_DIR)/logs/6_picture.log) > /dev/null
+
+eco-xbar: $(XBAR_DIR)/5_eco.odb
 
 # Flat timing: every level's final netlist and parasitics, one session a corner and mode
 FLAT_DIR      := $(BUILD)/flat_timing

@@ -1,0 +1,166 @@
+# Top ECO: the last setup and hold misses on the routed database, against the extracted wires
+# It starts from the routed database and its extraction, never from its own output, so a rerun
+# gives the same result. Only new and changed cells move, and only their nets are routed again.
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] views.tcl]
+
+read_db $build_dir/4_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+load_timing
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. common stage.tcl]
+set reports $build_dir/reports
+
+# Tool-only settings for this stage, when the layout tool has any
+set hook [file join $::env(PNR_HOOK_DIR) xbar eco.tcl]
+if {[file exists $hook]} {
+    source $hook
+}
+
+# Extracted wires
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/4_route.spef
+}
+
+# Margins
+# Routing repaired hold on global routes to 15 ps, and sign-off then read 1.0 ps at the
+# partitions' pins (r12): the extracted branches came out slower than the estimates. Here the
+# wires are extracted as sign-off extracts them, so the margins only cover the router's changes
+# around the new cells and the flat timing's 4 to 6 ps of worse hold inside a block.
+set eco_setup_margin 5
+set eco_hold_margin 10
+
+# Timing as routed
+set_case_analysis 0 [get_ports scan_en]
+set before [list [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+    [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+unset_case_analysis [get_ports scan_en]
+puts "eco: before, setup [format %.1f [lindex $before 0]] ps (TNS [format %.1f [lindex $before 1]]),\
+    hold [format %.1f [lindex $before 2]] ps (TNS [format %.1f [lindex $before 3]])"
+
+# Cells as routed, by name and master
+set start_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Clock nets stay as built
+set clock_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_} [$inst getName]] || [string match {*clkbuf*} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend clock_cells $inst
+    }
+}
+
+# Setup repair, with the scan_en tree held
+set scan_tree [scan_enable_tree]
+foreach inst $scan_tree {
+    $inst setDoNotTouch 1
+}
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+foreach inst $scan_tree {
+    $inst setDoNotTouch 0
+}
+unset_case_analysis [get_ports scan_en]
+
+# Hold repair with scan_en free, the partitions' pins by their views
+# Only ends under the margin are repaired: padding every end further took 2,758 hold cells on
+# the first extracted top.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_cell_moves -hold_missed_only
+
+# Hold ends that repair leaves
+# Each gets a delay cell of its own in front of its pin, where it delays no other end.
+set stubborn 0
+foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_full_name [$path_end pin]]
+        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] \
+            -buffer_name eco_hold -net_name eco_hold
+        incr stubborn
+    }
+}
+puts "eco: $stubborn hold ends given a delay cell of their own"
+set_dont_use $hold_cells
+foreach inst $clock_cells {
+    $inst setDoNotTouch 0
+}
+
+# New and resized cells
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_masters $name]} {
+        lappend changed $inst
+        incr added
+    } elseif {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] cells changed, $added of them new"
+
+# Legalize the changed cells alone
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets of the changed cells lose their wires and are routed again
+set touched [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_antennas.rpt
+
+# Fill, as in the routing stage
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# The finish stage's files, written anew
+write_db $build_dir/5_eco.odb
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+extract_routed $build_dir/final.def [lmap corner {slow typical fast} {file join $build_dir final_$corner.spef}]
+
+# Reports on the written parasitics
+write_summary eco
+set summary [open $reports/eco_summary.rpt a]
+puts $summary "before: setup_wns_ps [format %.1f [lindex $before 0]] setup_tns_ps [format %.1f [lindex $before 1]]\
+    hold_wns_fast_ps [format %.1f [lindex $before 2]] hold_tns_fast_ps [format %.1f [lindex $before 3]]"
+puts $summary "cells_changed [llength $changed] cells_added $added stubborn_hold_ends $stubborn\
+    nets_rerouted [dict size $touched]"
+close $summary
