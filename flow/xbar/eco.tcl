@@ -40,113 +40,132 @@ unset_case_analysis [get_ports scan_en]
 puts "eco: before, setup [format %.1f [lindex $before 0]] ps (TNS [format %.1f [lindex $before 1]]),\
     hold [format %.1f [lindex $before 2]] ps (TNS [format %.1f [lindex $before 3]])"
 
-# Cells as routed, by name and master
-set start_masters [dict create]
-foreach inst [$block getInsts] {
-    dict set start_masters [$inst getName] [[$inst getMaster] getName]
-}
+# One round of repair: the repairs, then the changed cells legalized and their nets routed again
+# and extracted. Rerouting moved the first top's worst hold from 10.1 ps in the repair's own
+# estimate to 5.8 ps as extracted, so a second round starts from the new extraction.
+proc eco_round {round} {
+    global block build_dir reports eco_setup_margin eco_hold_margin
+    remove_fillers
+    global_route -start_incremental
 
-remove_fillers
-global_route -start_incremental
-
-# Clock nets stay as built
-set clock_cells {}
-foreach inst [$block getInsts] {
-    if {[regexp {^clk_} [$inst getName]] || [string match {*clkbuf*} [$inst getName]]} {
-        $inst setDoNotTouch 1
-        lappend clock_cells $inst
-    }
-}
-
-# Setup repair, with the scan_en tree held
-set scan_tree [scan_enable_tree]
-foreach inst $scan_tree {
-    $inst setDoNotTouch 1
-}
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-foreach inst $scan_tree {
-    $inst setDoNotTouch 0
-}
-unset_case_analysis [get_ports scan_en]
-
-# Hold repair with scan_en free, the partitions' pins by their views
-# Only ends under the margin are repaired: padding every end further took 2,758 hold cells on
-# the first extracted top.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_cell_moves -hold_missed_only
-
-# Hold ends that repair leaves
-# Each gets a delay cell of its own in front of its pin, where it delays no other end.
-set stubborn 0
-foreach corner {fast slow} {
-    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100 \
-        -endpoint_path_count 1 -slack_max 0] {
-        set pin [get_full_name [$path_end pin]]
-        insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] \
-            -buffer_name eco_hold -net_name eco_hold
-        incr stubborn
-    }
-}
-puts "eco: $stubborn hold ends given a delay cell of their own"
-set_dont_use $hold_cells
-foreach inst $clock_cells {
-    $inst setDoNotTouch 0
-}
-
-# New and resized cells
-set changed {}
-set added 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_masters $name]} {
-        lappend changed $inst
-        incr added
-    } elseif {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    }
-}
-puts "eco: [llength $changed] cells changed, $added of them new"
-
-# Legalize the changed cells alone
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Nets of the changed cells lose their wires and are routed again
-set touched [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    # Clock nets stay as built
+    set clock_cells {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clk_} [$inst getName]] || [string match {*clkbuf*} [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend clock_cells $inst
         }
     }
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # Setup repair, with the scan_en tree held
+    set scan_tree [scan_enable_tree]
+    foreach inst $scan_tree {
+        $inst setDoNotTouch 1
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+    foreach inst $scan_tree {
+        $inst setDoNotTouch 0
+    }
+    unset_case_analysis [get_ports scan_en]
+
+    # Hold repair with scan_en free, the partitions' pins by their views
+    # Only ends under the margin are repaired: padding every end further took 2,758 hold cells
+    # on the first extracted top.
+    set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_cell_moves \
+        -hold_missed_only
+
+    # Hold ends that repair leaves get a delay cell of their own in front of their pin
+    set stubborn 0
+    foreach corner {fast slow} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100 \
+            -endpoint_path_count 1 -slack_max 0] {
+            set pin [get_full_name [$path_end pin]]
+            insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] \
+                -buffer_name eco_hold -net_name eco_hold
+            incr stubborn
+        }
+    }
+    set_dont_use $hold_cells
+    foreach inst $clock_cells {
+        $inst setDoNotTouch 0
+    }
+
+    # New and resized cells of this round
+    set changed {}
+    set added 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            lappend changed $inst
+            incr added
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+
+    # Legalize the changed cells alone
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Nets of the changed cells lose their wires and are routed again
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 1
+
+    # Fill, as in the routing stage
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    global_connect
+
+    write_def $build_dir/5_eco.def
+    extract_routed $build_dir/5_eco.def [list $build_dir/5_eco.spef]
+    puts "eco: round $round, [llength $changed] cells changed, $added of them new, $stubborn given a delay\
+        cell of their own, [dict size $touched] nets routed again"
+    return [list [llength $changed] $added $stubborn [dict size $touched]]
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+set counts {0 0 0 0}
+for {set round 1} {$round <= 2} {incr round} {
+    set figures [eco_round $round]
+    set counts [lmap total $counts figure $figures {expr {$total + $figure}}]
+    set hold_wns [worst_slack -min -corner fast]
+    puts "eco: round $round, hold [format %.1f $hold_wns] ps at FF as extracted"
+    if {$hold_wns >= $eco_hold_margin - 1.0} {
+        break
     }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 1
+lassign $counts changed added stubborn touched
 check_antennas -report_file $reports/eco_antennas.rpt
-
-# Fill, as in the routing stage
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
 check_placement -verbose
 
 # The finish stage's files, written anew
@@ -161,6 +180,6 @@ write_summary eco
 set summary [open $reports/eco_summary.rpt a]
 puts $summary "before: setup_wns_ps [format %.1f [lindex $before 0]] setup_tns_ps [format %.1f [lindex $before 1]]\
     hold_wns_fast_ps [format %.1f [lindex $before 2]] hold_tns_fast_ps [format %.1f [lindex $before 3]]"
-puts $summary "cells_changed [llength $changed] cells_added $added stubborn_hold_ends $stubborn\
-    nets_rerouted [dict size $touched]"
+puts $summary "eco_rounds [expr {min($round, 2)}] cells_changed $changed cells_added $added\
+    stubborn_hold_ends $stubborn nets_rerouted $touched"
 close $summary

@@ -140,12 +140,15 @@ set trim_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_AS
 # FF, against 18.6, 40.6 and 35.6, and 8.0, 30.3 and 23.6 at placement. The routed tops before
 # read 16.2, 5.1 and -6.2 ps for the middle stage at SS: the figures follow the chains' length
 # and the trunk's wiring, so each top is set from the one before. The chains aim at the
-# negative of it.
+# negative of it. The figures below come from the first top that was extracted as sign-off
+# extracts it (r13), on the narrower middle stage: the middle stage's flops 5.6 ps before the
+# groups' mean at SS and 1.8 at FF, the taps' -0.2, 8.8 and 4.8 ps after it at SS and -6.5, 7.8
+# and 5.1 at FF.
 set clock_route_shift [dict create \
-    middle {slow 11.2 fast 5.1} \
-    south {slow -7.6 fast -2.5} \
-    channel {slow -29.3 fast -20.1} \
-    north {slow -29.1 fast -18.1}]
+    middle {slow 6.1 fast 2.6} \
+    south {slow -12.3 fast -5.0} \
+    channel {slow -26.1 fast -17.7} \
+    north {slow -25.1 fast -15.4}]
 
 # The top's registers hang on taps, one for each of their places (the column's south end, the
 # channel's west half, the column's north end); the tree builder makes the leaf trees below them.
