@@ -213,6 +213,7 @@ endef
 $(foreach partition,$(PARTITIONS),$(eval $(call backend_rules,$(partition))))
 
 include flow/xbar/backend.mk
+include flow/handoff/handoff.mk
 
 # Whole sign-off
 # Every level from its sources to GDS, the partitions' views from their routed databases, the

@@ -1,0 +1,117 @@
+# Hand-off views of the slice for chip integration, and their read-back
+
+.PHONY: handoff handoff-readback handoff-readback-bad
+
+HANDOFF_DIR      := $(BUILD)/handoff
+READBACK_DIR     := $(HANDOFF_DIR)/readback
+HANDOFF_LEVELS   := xbar $(PARTITIONS)
+HANDOFF_CORNERS  := slow typical fast
+READBACK_CORNERS := slow fast
+HANDOFF_MODES    := func shift
+handoff_spefs     = $(call flat_parasitics,$(1))
+
+# Results of the layout that the views are taken from
+HANDOFF_LAYOUT := $(XBAR_DIR)/final.gds $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/5_eco.odb \
+                  $(call views_of,$(partition)))
+FLAT_REPORTS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
+
+$(FLAT_REPORTS) &: $(HANDOFF_LAYOUT) tests/flat_timing/flat_timing.tcl $(wildcard constraints/xbar_*.sdc constraints/*.tcl)
+	$(MAKE) flat-timing
+
+HANDOFF_VIEWS := $(HANDOFF_DIR)/xbar.gds $(HANDOFF_DIR)/xbar.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/xbar_$(corner).lib) \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef)) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS),$(HANDOFF_DIR)/xbar_$(mode)_$(corner).sdc)) \
+	$(HANDOFF_DIR)/budgets.rst
+
+# The read-back ends the hand-off; it runs here as a recipe rather than a second make, which
+# would not see the options of this one
+handoff: $(HANDOFF_DIR)/manifest.txt
+	$(call readback,$(HANDOFF_DIR)/xbar.lef,$(HANDOFF_DIR)/xbar,$(READBACK_DIR))
+
+# Manifest: rewritten at every run, since the commit may change while the views do not
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS) flow/handoff/manifest.py FORCE
+	$(PYTHON) flow/handoff/manifest.py $@ $(HANDOFF_VIEWS)
+
+# GDS, netlists and parasitics as the layout wrote them
+$(HANDOFF_DIR)/xbar.gds: $(HANDOFF_LAYOUT)
+	@mkdir -p $(@D)
+	cp $(XBAR_DIR)/final.gds $@
+
+$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v): $(HANDOFF_DIR)/%.v: $(HANDOFF_LAYOUT)
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/final.v $@
+
+define handoff_spef_rule
+$(HANDOFF_DIR)/$(1)_$(2).spef: $(HANDOFF_LAYOUT)
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final_$(2).spef $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rule,$(level),$(corner)))))
+
+# LEF
+$(HANDOFF_DIR)/xbar.lef: $(HANDOFF_LAYOUT) flow/handoff/lef.tcl
+	@mkdir -p $(@D)/logs
+	DB_FILE=$(XBAR_DIR)/final.odb LEF=$@ $(call run_pnr,flow/handoff/lef.tcl,$(HANDOFF_DIR)/logs/lef.log) > /dev/null
+
+# Liberty, one corner a session, from the flat netlist and every level's parasitics
+define handoff_liberty_rule
+$(HANDOFF_DIR)/xbar_$(1).lib: $(HANDOFF_LAYOUT) flow/handoff/liberty.tcl flow/handoff/model.sdc constraints/common.tcl
+	@mkdir -p $$(@D)/logs
+	NETLISTS="$(flat_netlists)" SPEFS="$(call handoff_spefs,$(1))" CORNER=$(1) LIBERTY=$$@ \
+	  $$(call run_pnr,flow/handoff/liberty.tcl,$(HANDOFF_DIR)/logs/liberty_$(1).log) > /dev/null
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(corner))))
+
+# Flat figures of the ports, which the constraints take their clock arrivals from and the
+# read-back compares against
+define handoff_flat_rule
+$(HANDOFF_DIR)/flat/$(1)_$(2).txt: $(HANDOFF_LAYOUT) flow/handoff/flat_figures.tcl flow/handoff/ports.tcl \
+    constraints/xbar_$(1).sdc constraints/common.tcl
+	@mkdir -p $$(@D)
+	NETLISTS="$(flat_netlists)" SPEFS="$(call handoff_spefs,$(2))" CORNER=$(2) MODE=$(1) FIGURES=$$@ \
+	  $$(call run_pnr,flow/handoff/flat_figures.tcl,$(HANDOFF_DIR)/flat/$(1)_$(2).log) > /dev/null
+
+$(HANDOFF_DIR)/xbar_$(1)_$(2).sdc: $(HANDOFF_DIR)/flat/$(1)_$(2).txt flow/handoff/sdc.tcl flow/handoff/constraints_reader.tcl
+	tclsh flow/handoff/sdc.tcl $(1) $(2) $$< $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS),$(eval $(call handoff_flat_rule,$(mode),$(corner)))))
+
+# Budgets and clock latency
+$(HANDOFF_DIR)/budgets.rst: $(FLAT_DIR)/func_slow.rpt $(FLAT_DIR)/func_fast.rpt flow/handoff/budgets.tcl \
+    flow/handoff/constraints_reader.tcl $(wildcard constraints/*_func.sdc constraints/*.tcl)
+	@mkdir -p $(@D)
+	tclsh flow/handoff/budgets.tcl $(FLAT_DIR)/func_slow.rpt $(FLAT_DIR)/func_fast.rpt $@
+
+# Read-back: $(call readback,LEF,LIBERTY_PREFIX,OUT_DIR); the figures of each mode and corner, then the report
+readback = mkdir -p $(3) && \
+	$(PYTHON) flow/handoff/wrapper.py $(1) xbar $(3)/xbar_wrapper.v && \
+	for corner in $(READBACK_CORNERS) ; do for mode in $(HANDOFF_MODES) ; do \
+	  CORNER=$$corner MODE=$$mode LEF=$(1) LIBERTY=$(2)_$$corner.lib WRAPPER=$(3)/xbar_wrapper.v \
+	    SDC=$(HANDOFF_DIR)/xbar_$${mode}_$$corner.sdc FIGURES=$(3)/$${mode}_$$corner.txt \
+	    $(call run_pnr,flow/handoff/readback.tcl,$(3)/$${mode}_$$corner.log) > /dev/null || exit 1 ; \
+	done ; done && \
+	$(PYTHON) flow/handoff/readback_report.py --lef $(1) --def $(XBAR_DIR)/final.def --out $(3)/readback.rst \
+	  $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+	    --case $(mode):$(corner):$(HANDOFF_DIR)/flat/$(mode)_$(corner).txt:$(3)/$(mode)_$(corner).txt))
+
+handoff-readback: $(HANDOFF_VIEWS)
+	$(call readback,$(HANDOFF_DIR)/xbar.lef,$(HANDOFF_DIR)/xbar,$(READBACK_DIR))
+
+# The read-back must fail on a LEF with one pin moved by a track and on a Liberty with one
+# clock-to-output arc 60 ps late
+handoff-readback-bad: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)/bad
+	$(PYTHON) tests/cases/handoff_moved_pin.py $(HANDOFF_DIR)/xbar.lef $(HANDOFF_DIR)/bad/xbar.lef
+	for corner in $(READBACK_CORNERS) ; do \
+	  cp $(HANDOFF_DIR)/xbar_$$corner.lib $(HANDOFF_DIR)/bad/xbar_$$corner.lib || exit 1 ; done
+	! $(call readback,$(HANDOFF_DIR)/bad/xbar.lef,$(HANDOFF_DIR)/bad/xbar,$(HANDOFF_DIR)/bad/moved_pin) \
+	  > $(HANDOFF_DIR)/bad/moved_pin.log 2>&1
+	grep -q '^FAIL: pin ing_valid\[3\]: LEF shapes' $(HANDOFF_DIR)/bad/moved_pin.log
+	for corner in $(READBACK_CORNERS) ; do \
+	  $(PYTHON) tests/cases/handoff_late_arc.py $(HANDOFF_DIR)/xbar_$$corner.lib $(HANDOFF_DIR)/bad/xbar_$$corner.lib || exit 1 ; done
+	! $(call readback,$(HANDOFF_DIR)/xbar.lef,$(HANDOFF_DIR)/bad/xbar,$(HANDOFF_DIR)/bad/late_arc) \
+	  > $(HANDOFF_DIR)/bad/late_arc.log 2>&1
+	grep -q '^FAIL: func slow: qm_wr_valid\[0\] out_max' $(HANDOFF_DIR)/bad/late_arc.log
+	@echo "handoff-readback-bad: the read-back failed on the moved pin and on the late arc, as it should"
