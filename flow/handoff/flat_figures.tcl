@@ -1,5 +1,5 @@
 # Figures of the slice's ports from flat timing: every level's final netlist and parasitics under
-# the slice's own constraints. CORNER=slow|fast MODE=func|shift NETLISTS=... SPEFS=... FIGURES=FILE
+# the slice's own constraints. CORNER=slow|typical|fast MODE=func|shift NETLISTS=... SPEFS=... FIGURES=FILE
 set corner $::env(CORNER)
 set mode $::env(MODE)
 source [file join [file dirname [info script]] ports.tcl]
@@ -66,8 +66,10 @@ puts $figures [format "clock reference_late %.3f" [get_property $reference arriv
 puts $figures [format "clock reference_early %.3f" [get_property $reference arrival_min_rise]]
 puts $figures "clock reference_pin [get_full_name $reference]"
 
-# Register clock pins: the mean of their early and of their late arrivals, which the model's
-# clock tree paths stand for, and the earliest and latest of them. Clock gates are no sinks.
+# Register clock pins, flops and SRAMs; clock gates are no sinks
+# The model's clock tree paths stand for the middle of the range of the early arrivals and of
+# the late ones. On this slice that is 9 to 10 ps above their means at SS, so the read-back
+# compares against the middle, and the means are given beside.
 set early {}
 set late {}
 foreach pin [all_registers -clock_pins] {
@@ -77,10 +79,16 @@ foreach pin [all_registers -clock_pins] {
     lappend early [get_property $pin arrival_min_rise]
     lappend late [get_property $pin arrival_max_rise]
 }
-puts $figures [format "clock tree_early %.2f" [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
-puts $figures [format "clock tree_late %.2f" [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
-puts $figures [format "clock earliest %.2f" [tcl::mathfunc::min {*}$early]]
-puts $figures [format "clock latest %.2f" [tcl::mathfunc::max {*}$late]]
+foreach side {early late} {
+    set times [set $side]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $figures [format "clock tree_%s %.2f" $side [expr {($low + $high) / 2}]]
+    puts $figures [format "clock %s_min %.2f" $side $low]
+    puts $figures [format "clock %s_mean %.2f" $side [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    puts $figures [format "clock %s_max %.2f" $side $high]
+}
 
 port_figures $figures
+every_port_slack $figures
 close $figures

@@ -1,16 +1,16 @@
 # Hand-off views of the slice for chip integration, and their read-back
 
-.PHONY: handoff handoff-readback handoff-readback-bad
+.PHONY: handoff handoff-readback handoff-readback-bad handoff-budgets-bad
 
 HANDOFF_DIR      := $(BUILD)/handoff
 READBACK_DIR     := $(HANDOFF_DIR)/readback
 HANDOFF_LEVELS   := xbar $(PARTITIONS)
 HANDOFF_CORNERS  := slow typical fast
-READBACK_CORNERS := slow fast
+READBACK_CORNERS := slow typical fast
 HANDOFF_MODES    := func shift
-handoff_spefs     = $(call flat_parasitics,$(1))
 
-# Results of the layout that the views are taken from
+# Results of the layout that the views are taken from; from a clean checkout they bring in the
+# whole flow
 HANDOFF_LAYOUT := $(XBAR_DIR)/final.gds $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/5_eco.odb \
                   $(call views_of,$(partition)))
 FLAT_REPORTS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
@@ -59,7 +59,7 @@ $(HANDOFF_DIR)/xbar.lef: $(HANDOFF_LAYOUT) flow/handoff/lef.tcl
 define handoff_liberty_rule
 $(HANDOFF_DIR)/xbar_$(1).lib: $(HANDOFF_LAYOUT) flow/handoff/liberty.tcl flow/handoff/model.sdc constraints/common.tcl
 	@mkdir -p $$(@D)/logs
-	NETLISTS="$(flat_netlists)" SPEFS="$(call handoff_spefs,$(1))" CORNER=$(1) LIBERTY=$$@ \
+	NETLISTS="$(flat_netlists)" SPEFS="$(call flat_parasitics,$(1))" CORNER=$(1) LIBERTY=$$@ \
 	  $$(call run_pnr,flow/handoff/liberty.tcl,$(HANDOFF_DIR)/logs/liberty_$(1).log) > /dev/null
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(corner))))
@@ -70,7 +70,7 @@ define handoff_flat_rule
 $(HANDOFF_DIR)/flat/$(1)_$(2).txt: $(HANDOFF_LAYOUT) flow/handoff/flat_figures.tcl flow/handoff/ports.tcl \
     constraints/xbar_$(1).sdc constraints/common.tcl
 	@mkdir -p $$(@D)
-	NETLISTS="$(flat_netlists)" SPEFS="$(call handoff_spefs,$(2))" CORNER=$(2) MODE=$(1) FIGURES=$$@ \
+	NETLISTS="$(flat_netlists)" SPEFS="$(call flat_parasitics,$(2))" CORNER=$(2) MODE=$(1) FIGURES=$$@ \
 	  $$(call run_pnr,flow/handoff/flat_figures.tcl,$(HANDOFF_DIR)/flat/$(1)_$(2).log) > /dev/null
 
 $(HANDOFF_DIR)/xbar_$(1)_$(2).sdc: $(HANDOFF_DIR)/flat/$(1)_$(2).txt flow/handoff/sdc.tcl flow/handoff/constraints_reader.tcl
@@ -99,19 +99,33 @@ readback = mkdir -p $(3) && \
 handoff-readback: $(HANDOFF_VIEWS)
 	$(call readback,$(HANDOFF_DIR)/xbar.lef,$(HANDOFF_DIR)/xbar,$(READBACK_DIR))
 
-# The read-back must fail on a LEF with one pin moved by a track and on a Liberty with one
-# clock-to-output arc 60 ps late
+# The read-back must fail on a LEF with one pin moved by a track, on one whose M5 obstruction
+# reaches 23 nm past the south edge, and on a Liberty with one clock-to-output arc 60 ps late
 handoff-readback-bad: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_DIR)/bad
 	$(PYTHON) tests/cases/handoff_moved_pin.py $(HANDOFF_DIR)/xbar.lef $(HANDOFF_DIR)/bad/xbar.lef
 	for corner in $(READBACK_CORNERS) ; do \
 	  cp $(HANDOFF_DIR)/xbar_$$corner.lib $(HANDOFF_DIR)/bad/xbar_$$corner.lib || exit 1 ; done
-	! $(call readback,$(HANDOFF_DIR)/bad/xbar.lef,$(HANDOFF_DIR)/bad/xbar,$(HANDOFF_DIR)/bad/moved_pin) \
+	! ( $(call readback,$(HANDOFF_DIR)/bad/xbar.lef,$(HANDOFF_DIR)/bad/xbar,$(HANDOFF_DIR)/bad/moved_pin) ) \
 	  > $(HANDOFF_DIR)/bad/moved_pin.log 2>&1
 	grep -q '^FAIL: pin ing_valid\[3\]: LEF shapes' $(HANDOFF_DIR)/bad/moved_pin.log
+	$(PYTHON) tests/cases/handoff_obstruction_past_edge.py $(HANDOFF_DIR)/xbar.lef $(HANDOFF_DIR)/bad/xbar.lef
+	! ( $(call readback,$(HANDOFF_DIR)/bad/xbar.lef,$(HANDOFF_DIR)/bad/xbar,$(HANDOFF_DIR)/bad/past_edge) ) \
+	  > $(HANDOFF_DIR)/bad/past_edge.log 2>&1
+	grep -q '^FAIL: pin clk: an obstruction on M5 covers its access' $(HANDOFF_DIR)/bad/past_edge.log
 	for corner in $(READBACK_CORNERS) ; do \
 	  $(PYTHON) tests/cases/handoff_late_arc.py $(HANDOFF_DIR)/xbar_$$corner.lib $(HANDOFF_DIR)/bad/xbar_$$corner.lib || exit 1 ; done
-	! $(call readback,$(HANDOFF_DIR)/xbar.lef,$(HANDOFF_DIR)/bad/xbar,$(HANDOFF_DIR)/bad/late_arc) \
+	! ( $(call readback,$(HANDOFF_DIR)/xbar.lef,$(HANDOFF_DIR)/bad/xbar,$(HANDOFF_DIR)/bad/late_arc) ) \
 	  > $(HANDOFF_DIR)/bad/late_arc.log 2>&1
 	grep -q '^FAIL: func slow: qm_wr_valid\[0\] out_max' $(HANDOFF_DIR)/bad/late_arc.log
-	@echo "handoff-readback-bad: the read-back failed on the moved pin and on the late arc, as it should"
+	@echo "handoff-readback-bad: the read-back failed on the moved pin, the obstruction past the edge and the late arc, as it should"
+
+# The table must fail on a flat timing report cut short, rather than give a latency of 0
+handoff-budgets-bad: $(FLAT_DIR)/func_slow.rpt $(FLAT_DIR)/func_fast.rpt
+	@mkdir -p $(HANDOFF_DIR)/bad
+	head -n 14 $(FLAT_DIR)/func_slow.rpt > $(HANDOFF_DIR)/bad/func_slow.rpt
+	! tclsh flow/handoff/budgets.tcl $(HANDOFF_DIR)/bad/func_slow.rpt $(FLAT_DIR)/func_fast.rpt \
+	  $(HANDOFF_DIR)/bad/budgets.rst > $(HANDOFF_DIR)/bad/budgets.log 2>&1
+	grep -q 'is incomplete: it has no verdict' $(HANDOFF_DIR)/bad/budgets.log
+	test ! -e $(HANDOFF_DIR)/bad/budgets.rst
+	@echo "handoff-budgets-bad: the table failed on the report cut short, as it should"

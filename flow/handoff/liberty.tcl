@@ -39,4 +39,33 @@ if {![regexp {Found (\d+) partially unannotated drivers} $annotation - partial] 
 }
 
 write_timing_model -library_name xbar_$corner -cell_name xbar $::env(LIBERTY)
+
+# Supply pins
+# The flat netlist has no supply nets, so the model comes without the VDD and VSS that the LEF
+# gives. They are added as the partitions' views carry them, at the corner's voltage.
+set channel [open $::env(LIBERTY)]
+set text [read $channel]
+close $channel
+if {![regexp {\n(\s*)nom_voltage : ([\d.]+);\n} $text -> indent voltage]} {
+    error "liberty: the model has no nominal voltage"
+}
+set supplies "${indent}voltage_map(\"VDD\", $voltage);\n${indent}voltage_map(\"VSS\", 0.00);\n"
+if {[regsub {(\n\s*nom_voltage : [\d.]+;\n)} $text "\\1$supplies" text] != 1} {
+    error "liberty: no place for the voltage map"
+}
+set pg_pins {
+    pg_pin("VDD") {
+      pg_type : primary_power;
+      voltage_name : "VDD";
+    }
+    pg_pin("VSS") {
+      pg_type : primary_ground;
+      voltage_name : "VSS";
+    }}
+if {[regsub {(\n\s*timing_model_type : extracted;)} $text "\\1$pg_pins" text] != 1} {
+    error "liberty: no place for the supply pins"
+}
+set channel [open $::env(LIBERTY) w]
+puts -nonewline $channel $text
+close $channel
 puts "liberty: xbar at $corner written to $::env(LIBERTY)"

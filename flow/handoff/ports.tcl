@@ -22,7 +22,8 @@ set interface_patterns {
 #                        the clock's uncertainty
 #   out_max, out_min     the arrival at an output after the clock edge at clk's pin
 #   slack_max, slack_min the slack against the port budget
-# and one line "INTERFACE worst_slack_max|worst_slack_min VALUE" an interface.
+# one line "INTERFACE worst_slack_max|worst_slack_min VALUE" an interface, and the slacks of
+# every port but the clock as "PORT port_slack_max|port_slack_min VALUE" ("none" where no path is timed).
 proc port_figures {channel} {
     global interface_ports interface_patterns
     set period [get_property [get_clocks clk] period]
@@ -75,6 +76,30 @@ proc port_figures {channel} {
                 error "ports: no path at the $interface interface"
             }
             puts $channel [format "%s worst_slack_%s %.2f" $interface $side [tcl::mathfunc::min {*}$slacks]]
+        }
+    }
+}
+
+# The clock port is left out: its slack is that of the paths inside the slice
+proc every_port_slack {channel} {
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend sources [get_full_name $source]
+        }
+    }
+    foreach port [get_ports *] {
+        if {[get_full_name $port] in $sources} {
+            continue
+        }
+        foreach side {max min} {
+            set slack [get_property $port slack_$side]
+            if {![string is double -strict $slack] || abs($slack) > 1e20} {
+                set slack none
+            } else {
+                set slack [format %.2f $slack]
+            }
+            puts $channel "[get_full_name $port] port_slack_$side $slack"
         }
     }
 }

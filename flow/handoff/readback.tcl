@@ -39,6 +39,7 @@ puts $figures [format "clock tree_early %.2f" $early]
 puts $figures [format "clock tree_late %.2f" $late]
 
 port_figures $figures
+every_port_slack $figures
 close $figures
 puts $latency
 report_checks -from [get_ports ing_valid[0]] -format full_clock_expanded

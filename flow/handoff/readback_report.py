@@ -8,7 +8,7 @@ import sys
 # derate), or by more than 5 ps where that is larger
 DERATE = 0.05
 FLOOR_PS = 5.0
-PROBE_UM = 0.1
+PROBE_DBU = 100
 
 
 class Fault(Exception):
@@ -167,13 +167,13 @@ def check_pins(lef, die, def_pins, lines):
             if pin["use"] in ("POWER", "GROUND"):
                 probes.append((max(x1, 0), max(y1, 0), min(x2, width), min(y2, height)))
             if x1 <= 0:
-                probes.append((-PROBE_UM * 1000, y1, 0, y2))
+                probes.append((-PROBE_DBU, y1, 0, y2))
             if x2 >= width:
-                probes.append((width, y1, width + PROBE_UM * 1000, y2))
+                probes.append((width, y1, width + PROBE_DBU, y2))
             if y1 <= 0:
-                probes.append((x1, -PROBE_UM * 1000, x2, 0))
+                probes.append((x1, -PROBE_DBU, x2, 0))
             if y2 >= height:
-                probes.append((x1, height, x2, height + PROBE_UM * 1000))
+                probes.append((x1, height, x2, height + PROBE_DBU))
             if pin["use"] not in ("POWER", "GROUND") and not probes:
                 faults.append(f"pin {name}: {layer} shape {rect} is on no edge")
             for probe in probes:
@@ -245,9 +245,13 @@ def check_timing(cases, lines):
                   "   * - Port or interface", "     - Figure", "     - Flat", "     - Liberty", "     - Difference",
                   "     - Verdict"]
         compared = 0
+        every = {"compared": 0, "worst": 0.0, "worst_port": "", "none": 0, "model_only": 0}
         for key, flat_text in flat.items():
             port, figure = key
             if port == "clock" and figure not in ("tree_early", "tree_late"):
+                continue
+            if figure.startswith("port_slack"):
+                check_port_slack(mode, corner, key, flat_text, readback.get(key), every, faults)
                 continue
             if key not in readback:
                 raise Fault(f"{readback_file}: no figure {port} {figure}")
@@ -274,8 +278,49 @@ def check_timing(cases, lines):
                       f"     - {difference}", f"     - {verdict}"]
         if compared == 0:
             raise Fault(f"{mode} {corner}: no figure compared")
-        lines += ["", f"{compared} figures compared.", ""]
+        if every["compared"] == 0:
+            raise Fault(f"{mode} {corner}: no port slack compared")
+        lines += ["", f"{compared} figures compared. The slack of every port, setup and hold: "
+                  f"{every['compared']} compared, {every['none']} with no path in either, {every['model_only']} timed "
+                  f"through the model only; the largest difference is "
+                  f"{every['worst']:.2f} ps ({every['worst_port']})."]
+        clock = {figure: value for (port, figure), value in flat.items() if port == "clock"}
+        try:
+            lines += ["", "Flat clock arrival at the register clock pins (ps): early {early_min} to {early_max}, mean "
+                      "{early_mean}; late {late_min} to {late_max}, mean {late_mean}. The budgets' reference "
+                      "register ({reference_pin}) sees {reference_early} early and {reference_late} late.".format(**clock), ""]
+        except KeyError as missing:
+            raise Fault(f"{flat_file}: no clock {missing}")
     return faults
+
+
+def check_port_slack(mode, corner, key, flat_text, readback_text, every, faults):
+    port, figure = key
+    if readback_text is None:
+        raise Fault(f"{mode} {corner}: the read-back has no {figure} of {port}")
+    if flat_text == "none" and readback_text == "none":
+        every["none"] += 1
+        return
+    flat_value, readback_value = number(flat_text), number(readback_text)
+    if flat_value is None and flat_text != "none":
+        raise Fault(f"{mode} {corner}: unreadable {figure} of {port}: {flat_text}")
+    if readback_value is None and readback_text != "none":
+        raise Fault(f"{mode} {corner}: unreadable {figure} of {port}: {readback_text}")
+    if flat_value is None:
+        # The model serves every mode, so it may time a port that this mode leaves untimed
+        every["model_only"] += 1
+        return
+    if readback_value is None:
+        faults.append(f"{mode} {corner}: {port} {figure}: no path through the model")
+        return
+    every["compared"] += 1
+    off = readback_value - flat_value
+    if abs(off) > every["worst"]:
+        every["worst"], every["worst_port"] = abs(off), f"{port} {figure}"
+    limit = max(FLOOR_PS, DERATE * abs(flat_value))
+    if abs(off) > limit:
+        faults.append(f"{mode} {corner}: {port} {figure}: flat {flat_value:.2f}, Liberty {readback_value:.2f}, "
+                      f"{off:+.2f} ps against {limit:.1f} ps")
 
 
 def main():
