@@ -1,7 +1,6 @@
-# Reads a level's constraints in a plain Tcl interpreter, with the timing commands replaced by
-# procs that keep each command as text, its object queries unexpanded. The helper that finds the
-# mean clock arrival is not read: at_mean_arrival answers with a virtual clock's name instead.
-# Gives the commands as a list, each one a list of words.
+# A level's constraints read in a plain Tcl interpreter, each timing command kept as a list of
+# words with its object queries unexpanded. The helper that finds the mean clock arrival is not
+# read, and at_mean_arrival answers with a virtual clock instead.
 namespace eval constraints_reader {
     variable commands {}
     variable virtual_clock clk_neighbours

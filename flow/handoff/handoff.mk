@@ -27,7 +27,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/xbar.gds $(HANDOFF_DIR)/xbar.lef \
 
 # The read-back ends the hand-off; it runs here as a recipe rather than a second make, which
 # would not see the options of this one
-handoff: $(HANDOFF_DIR)/manifest.txt
+handoff: $(HANDOFF_DIR)/manifest.txt $(READBACK_DIR)/gds.txt
 	$(call readback,$(HANDOFF_DIR)/xbar.lef,$(HANDOFF_DIR)/xbar,$(READBACK_DIR))
 
 # Manifest: rewritten at every run, since the commit may change while the views do not
@@ -84,6 +84,11 @@ $(HANDOFF_DIR)/budgets.rst: $(FLAT_DIR)/func_slow.rpt $(FLAT_DIR)/func_fast.rpt 
 	@mkdir -p $(@D)
 	tclsh flow/handoff/budgets.tcl $(FLAT_DIR)/func_slow.rpt $(FLAT_DIR)/func_fast.rpt $@
 
+# GDS as an integrator gets it
+$(READBACK_DIR)/gds.txt: $(HANDOFF_DIR)/xbar.gds flow/handoff/gds_check.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -zz -r flow/handoff/gds_check.py -rd gds_file=$< -rd result=$@ > $(READBACK_DIR)/gds.log 2>&1
+
 # Read-back: $(call readback,LEF,LIBERTY_PREFIX,OUT_DIR); the figures of each mode and corner, then the report
 readback = mkdir -p $(3) && \
 	$(PYTHON) flow/handoff/wrapper.py $(1) xbar $(3)/xbar_wrapper.v && \
@@ -92,16 +97,18 @@ readback = mkdir -p $(3) && \
 	    SDC=$(HANDOFF_DIR)/xbar_$${mode}_$$corner.sdc FIGURES=$(3)/$${mode}_$$corner.txt \
 	    $(call run_pnr,flow/handoff/readback.tcl,$(3)/$${mode}_$$corner.log) > /dev/null || exit 1 ; \
 	done ; done && \
-	$(PYTHON) flow/handoff/readback_report.py --lef $(1) --def $(XBAR_DIR)/final.def --out $(3)/readback.rst \
+	$(PYTHON) flow/handoff/readback_report.py --lef $(1) --def $(XBAR_DIR)/final.def --gds $(READBACK_DIR)/gds.txt \
+	  --out $(3)/readback.rst \
 	  $(foreach corner,$(READBACK_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	    --case $(mode):$(corner):$(HANDOFF_DIR)/flat/$(mode)_$(corner).txt:$(3)/$(mode)_$(corner).txt))
 
-handoff-readback: $(HANDOFF_VIEWS)
+handoff-readback: $(HANDOFF_VIEWS) $(READBACK_DIR)/gds.txt
 	$(call readback,$(HANDOFF_DIR)/xbar.lef,$(HANDOFF_DIR)/xbar,$(READBACK_DIR))
 
 # The read-back must fail on a LEF with one pin moved by a track, on one whose M5 obstruction
-# reaches 23 nm past the south edge, and on a Liberty with one clock-to-output arc 60 ps late
-handoff-readback-bad: $(HANDOFF_VIEWS)
+# reaches 23 nm past the south edge, on a Liberty with one clock-to-output arc 60 ps late, and on
+# a GDS whose middle stage is empty
+handoff-readback-bad: $(HANDOFF_VIEWS) $(READBACK_DIR)/gds.txt
 	@mkdir -p $(HANDOFF_DIR)/bad
 	$(PYTHON) tests/cases/handoff_moved_pin.py $(HANDOFF_DIR)/xbar.lef $(HANDOFF_DIR)/bad/xbar.lef
 	for corner in $(READBACK_CORNERS) ; do \
@@ -118,7 +125,13 @@ handoff-readback-bad: $(HANDOFF_VIEWS)
 	! ( $(call readback,$(HANDOFF_DIR)/xbar.lef,$(HANDOFF_DIR)/bad/xbar,$(HANDOFF_DIR)/bad/late_arc) ) \
 	  > $(HANDOFF_DIR)/bad/late_arc.log 2>&1
 	grep -q '^FAIL: func slow: qm_wr_valid\[0\] out_max' $(HANDOFF_DIR)/bad/late_arc.log
-	@echo "handoff-readback-bad: the read-back failed on the moved pin, the obstruction past the edge and the late arc, as it should"
+	$(KLAYOUT) -zz -r tests/cases/handoff_empty_middle.py -rd gds_file=$(HANDOFF_DIR)/xbar.gds \
+	  -rd out_file=$(HANDOFF_DIR)/bad/xbar.gds > $(HANDOFF_DIR)/bad/empty_middle.log 2>&1
+	$(KLAYOUT) -zz -r flow/handoff/gds_check.py -rd gds_file=$(HANDOFF_DIR)/bad/xbar.gds \
+	  -rd result=$(HANDOFF_DIR)/bad/gds.txt >> $(HANDOFF_DIR)/bad/empty_middle.log 2>&1
+	grep -q '^FAIL: gds: cell middle_stage is empty' $(HANDOFF_DIR)/bad/gds.txt
+	rm -f $(HANDOFF_DIR)/bad/xbar.gds
+	@echo "handoff-readback-bad: the read-back failed on the moved pin, the obstruction past the edge, the late arc and the empty middle stage, as it should"
 
 # The table must fail on a flat timing report cut short, rather than give a latency of 0
 handoff-budgets-bad: $(FLAT_DIR)/func_slow.rpt $(FLAT_DIR)/func_fast.rpt

@@ -213,6 +213,17 @@ def check_pins(lef, die, def_pins, lines):
     return faults
 
 
+def check_gds(path, lines):
+    with open(path) as channel:
+        results = channel.read().splitlines()
+    if not results or results[-1] not in ("gds: PASS", "gds: FAIL"):
+        raise Fault(f"{path}: no verdict of the GDS check")
+    lines += ["GDS", "---", ""]
+    lines += [f"- {line[4:] if line.startswith('gds ') else line}" for line in results[:-1]]
+    lines.append("")
+    return [line[len("FAIL: "):] for line in results if line.startswith("FAIL: ")]
+
+
 def read_figures(path):
     figures = {}
     with open(path) as channel:
@@ -327,6 +338,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--gds", required=True, help="result of gds_check.py")
     parser.add_argument("--case", action="append", default=[], metavar="MODE:CORNER:FLAT:READBACK")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -340,6 +352,7 @@ def main():
         lef = parse_lef(arguments.lef)
         die, def_pins = parse_def(arguments.def_file)
         faults = check_pins(lef, die, def_pins, lines)
+        faults += check_gds(arguments.gds, lines)
         cases = [case.split(":") for case in arguments.case]
         if not cases or any(len(case) != 4 for case in cases):
             raise Fault("no timing case, or one not given as MODE:CORNER:FLAT:READBACK")
