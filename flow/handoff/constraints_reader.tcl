@@ -1,5 +1,5 @@
 # A level's constraints read in a plain Tcl interpreter, each timing command kept as a list of
-# words with its object queries unexpanded. The helper that finds the mean clock arrival is not
+# words with its object queries unexpanded. The procedure that finds the mean clock arrival is not
 # read, and at_mean_arrival answers with a virtual clock instead.
 namespace eval constraints_reader {
     variable commands {}

@@ -11,7 +11,7 @@ HANDOFF_MODES    := func shift
 
 # Results of the layout that the views are taken from; from a clean checkout they bring in the
 # whole flow
-HANDOFF_LAYOUT := $(XBAR_DIR)/final.gds $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/5_eco.odb \
+HANDOFF_LAYOUT := $(XBAR_DIR)/5_eco.odb $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/5_eco.odb \
                   $(call views_of,$(partition)))
 FLAT_REPORTS   := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
 
