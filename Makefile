@@ -138,6 +138,11 @@ $(BUILD)/xbar/reports/floorplan.png: $(BUILD)/xbar/1_floorplan.odb
 	LEVEL=xbar BUILD_DIR=$(BUILD)/xbar STAGE=1_floorplan \
 	  $(call run_view,flow/xbar/picture.tcl,$(BUILD)/xbar/logs/1_floorplan_picture.log) > /dev/null
 
+# The README's picture of the routed slice: the top's final picture at half its size
+.PHONY: readme-picture
+readme-picture: $(BUILD)/xbar/5_eco.odb
+	convert $(BUILD)/xbar/reports/final.png -resize 50% runs/img/xbar_routed_small.png
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(BUILD)/signoff
 

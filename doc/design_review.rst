@@ -110,9 +110,10 @@ The plan's review
        before the crossing (1,112 wires). The column is about 60 um wide and the
        middle stage about 56 x 130 um. Its utilization may stay under the
        specification's 50% and is measured after the first synthesis.
-     - the utilization figure of the floorplan check (43% at placement) and of
-       the target check (44.8% as routed), listed as a miss; ``middle_stage`` routed with no router marker (runs r05, r06), after
-       global route left 3 edges one track over
+     - three outlines judged at global route (run r13); the one carried,
+       44.064 x 121.23 um with no rows in the cut, routed with no router marker
+       at 52.1% (``check-targets-middle_stage``), after global route left 17
+       edges one track over; the first outline reached 44.8% (r06)
    * - 9
      - The middle stage cuts the horizontal channel, and the top has only M7 over
        a partition. A clock trunk along that channel could reach groups 2 and 3
@@ -194,8 +195,8 @@ A second review of the plan
        beat.
      - ``test=config``
 
-Row 8 leaves a known miss. The middle stage's outline is set by its wires and pins,
-not by its cells. After the first synthesis it holds 9,009 cells and reaches 43% at
-placement (run r02) against the specification's 50%. The miss stands in
-``signoff/pending`` with this cause (Floorplan, clocking and power, section The
-column and the middle stage).
+Row 8 left a miss until run r13. The middle stage's first outline was set by its
+wires and pins, not by its cells, and its 9,009 cells reached 44.8% of it as routed
+against the specification's 50%. Of three outlines tried for 50%, the one carried
+keeps the link pins on M4 and leaves the band of the north-south cut without rows
+(Floorplan, clocking and power, section Middle stage outline).
