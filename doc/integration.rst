@@ -194,38 +194,72 @@ final netlist of each level.
 Hand-off
 --------
 
-The Makefile builds these views from a clean checkout (``make finish-LEVEL`` and
-``make views-port_group views-middle_stage``); nothing built is committed.
+``make handoff`` builds every view from the routed databases into
+``build/handoff/`` and writes ``manifest.txt``, which names the commit (and whether
+the checkout was clean) and gives each file's SHA-256 and size. From a clean
+checkout it first builds every level to GDS. The views are generated, so none is
+committed, and ``make handoff`` rebuilds them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 28 72
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - The whole slice with its partitions and SRAMs, merged
-   * - LEF
-     - Outline, pins by edge and layer, and blockages on every layer up to M9
-   * - Liberty
-     - Timing model of the slice, one file per corner (SS and FF), written from a
-       constraint set without a driving cell on ``clk`` so that the clock driver is
-       not counted into every arc
-   * - Netlist
+   * - ``xbar.gds``
+     - The whole slice with its four groups and the middle stage merged in. The 32
+       ``fakeram_256x128`` cells are placed but empty, because the kit has only an
+       abstract of that SRAM.
+   * - ``xbar.lef``
+     - The 417.192 um square outline, all 7,289 pins with their shapes, layers and
+       edges (``VDD`` and ``VSS`` as the grid gives them, on M1, M2, M6, M8 and M9),
+       and obstructions on M1 to M9 that stop at the outline and leave the pins and
+       the M9 straps open
+   * - ``xbar_slow.lib``, ``xbar_typical.lib``, ``xbar_fast.lib``
+     - Timing model of the slice, written one corner a session from the routed
+       netlists of all three levels and the parasitics of every copy, with no
+       driving cell on ``clk``, so that the paths inside the partitions are in it.
+       Its setup and hold checks hold the 5% derate and its delay arcs do not: the
+       hand-off SDC keeps the derate on the slice's cell delays.
+   * - ``xbar.v``, ``port_group.v``, ``middle_stage.v``
      - Verilog of every level after routing
-   * - SPEF
-     - Extracted parasitics of every level
-   * - SDC
-     - Function and shift-mode constraints of the top, with port delays counted
-       from the mean clock arrival
+   * - ``LEVEL_slow.spef`` and so on
+     - Parasitics of every level, extracted as sign-off extracts them. The kit has
+       one set of extraction rules, so the three corners' files are the same.
+   * - ``xbar_func_CORNER.sdc``, ``xbar_shift_CORNER.sdc``
+     - Self-contained constraints of the slice for each mode and corner, with the
+       neighbours' registers on a virtual clock ``clk_neighbours`` whose latency
+       is the slice's measured arrival at that corner
+   * - ``budgets.rst``
+     - The port budgets of every level and each level's clock latency at SS and
+       FF, written from the flat timing of the same build
+   * - ``readback/readback.rst``
+     - The read-back below
 
-With them come the per-partition budgets and each level's measured clock latency,
-and the flat timing across both levels with extracted parasitics. The hand-off is
-complete when that flat timing meets every target at SS and FF with the outline and
-pin edges unchanged. The latencies below are from the clock pin at the slice's
-southwest corner to the registers, measured by flat timing in run r11 (with the
-partitions of r06). That flat timing meets setup and hold at SS and FF in both modes,
-insertion, skew and the boundary spread (runs record r09 to r11).
+The port budgets count from the mean clock arrival at the slice's own registers,
+taken midway between the early and late arrival at the register nearest that mean.
+The chip must clock the neighbours' registers at that arrival, from the slice's
+``clk`` pin, at each corner. A difference comes straight out of the port budget of
+that interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock arrival for the neighbours
+     - SS
+     - FF
+   * - Mean of the slice's registers, midway between early and late
+     - 451.4 ps
+     - 292.4 ps
+   * - Late and early, at the reference register
+     - 483.7 and 419.2 ps
+     - 312.1 and 272.8 ps
+
+The latencies below are from the ``clk`` pin to the registers of each level, as flat
+timing measured them (latest arrival) in the release run, r14. That flat timing,
+with every level's netlist and extracted parasitics, meets setup and hold at SS and
+FF in both modes, the insertion delay, the skew and the boundary spread.
 
 .. list-table::
    :header-rows: 1
@@ -233,25 +267,52 @@ insertion, skew and the boundary spread (runs record r09 to r11).
 
    * - Level
      - Boundary budget
-     - Mean clock latency at SS
-     - Mean clock latency at FF
+     - Mean flop latency at SS
+     - Mean flop latency at FF
    * - ``xbar`` (top registers)
      - port budgets above
-     - 478.9 ps
-     - 305.6 ps
+     - 487.5 ps
+     - 311.8 ps
    * - ``port_group``
-     - 227 ps inside the partition (25% of the period); ingress 489 ps and reads
-       399 ps inside
-     - 476.6 (group 2) to 478.7 ps (group 0)
-     - 307.3 (group 2) to 308.6 ps (group 0)
+     - 200.25 ps inside the partition toward the middle stage and the top;
+       ingress 462 ps and reads 372 ps inside
+     - 480.8 (group 2) to 487.5 ps (group 1)
+     - 311.2 (group 2) to 316.0 ps (group 1)
    * - ``middle_stage``
-     - 227 ps inside the partition (25% of the period)
-     - 473.7 ps
-     - 306.3 ps
+     - 200.25 ps inside the partition
+     - 478.2 ps
+     - 309.7 ps
    * - Between partitions
      - 455 ps of wire (50% of the period)
      -
      -
 
-The mean latency of the top's registers is the reference for the port budgets, and
-the latencies of the partitions show how the top's branches were set.
+The SRAMs' clock pins see 506.4 to 513.1 ps at SS (means by group).
+
+Read-back
+---------
+
+Before the release the views were read back as an integrator would read them.
+``make handoff`` ends with ``handoff-readback``: a generated wrapper instantiates the
+slice once from its LEF and Liberty and times its ports under the hand-off SDC at
+SS, TT and FF in both modes, beside flat timing of the real netlists and parasitics
+(without the clock reconvergence credit, which no block model can carry), and the
+LEF's pins are compared with the routed DEF. A figure more than 5% or 5 ps off
+(whichever is larger) fails it, and so does any pin that differs.
+``make handoff-readback-bad`` shows it failing on a pin moved one track, an M5
+obstruction 23 nm past the south edge, a clock-to-output arc 60 ps late and a GDS
+with an empty middle stage.
+
+Not checked, or resting on an estimate
+--------------------------------------
+
+- The SRAM has a typical-only timing view, derated by 10% at SS and FF, so every
+  figure at its pins is an estimate, and so is its power of 4 mW.
+- The SRAM has no layout in the kit: the GDS holds its abstract only, and DRC and
+  LVS read no device inside it.
+- DRC: sign-off judges every rule of the kit except the classes that a stock block
+  of the kit also breaks, which the specification allows. Their markers are counted
+  in the release record, not judged.
+- The TT views have no flat-timing run of their own beyond the read-back.
+- In shift mode the read-back's 5% limit is loose, since slacks are about 5 ns;
+  the functional mode's figures check the same arcs.
