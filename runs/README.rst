@@ -197,8 +197,50 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - 0 edges
      - 0
      - 4,985
+   * - r13
+     - e2b0cff
+     - middle_stage
+     - global route (three outlines)
+     - +10.3 to +10.6 (after the tree)
+     - 0
+     - +5.2 to +5.5
+     - 584, 10 and 17 edges
+     - not routed
+     - 2,674 to 2,748
+   * - r13
+     - 7538f86
+     - port_group
+     - sign-off (SIGNOFF PASS)
+     - +7.0
+     - 0
+     - +4.5
+     - 9 edges, 1 track
+     - 0
+     - 4,413
+   * - r13
+     - 7538f86
+     - middle_stage
+     - sign-off (SIGNOFF PASS), 44.064 x 121.23 um
+     - +2.2
+     - 0
+     - +5.3
+     - 17 edges, 1 track
+     - 0
+     - 2,748
+   * - r13
+     - 7538f86
+     - xbar
+     - sign-off (all but levels, see record)
+     - +7.0
+     - 0
+     - +10.9
+     - 0 edges
+     - 0
+     - 5,066
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
 the top routed clean with its scan order, hold and clock balance, r12 whole sign-off
-of every level (all three SIGNOFF PASS) and make signoff from a clean checkout. Pictures stand in ``img/``; each names its run.
+of every level (all three SIGNOFF PASS) and make signoff from a clean checkout, r13
+the middle stage's outline at 50%, sign-off's extraction in the flow and the top's ECO,
+r14 the release run of release 1.0. Pictures stand in ``img/``; each names its run.

@@ -199,3 +199,13 @@ Not done here: the flat timing's middle-stage chain still lands 5.5 ps before th
 groups' mean at SS, and the channel's registers 10.3 ps after it, because the
 channel's chain cannot be shorter than one buffer; the spread stays under 20 ps at
 both corners, with 2.2 ps to spare at SS.
+
+.. image:: img/r13_xbar_final.png
+
+The top as routed in r13, drawn without its supply grid: the narrower middle stage
+between slivers of 7.992 and 7.968 um.
+
+.. image:: img/r13_middle_stage_final.png
+
+The middle stage as routed in r13: the band without rows across its middle, where
+the top's channel runs, carries the crossing wires.
