@@ -123,10 +123,12 @@ The plan's review
      - The root sits at the south end of the column, fed along the south band.
        Equal branches run up the slivers beside the middle stage, are matched
        with wire and are checked at SS and FF.
-     - flat timing across both levels at SS and FF (run r11): insertion 509.6 ps
-       and skew 44.6 ps at SS, boundary registers within 10.3 ps; the four
-       branches got twice the spacing on M6 and M7 after one ran beside a signal
-       and clocked its group 11 ps late (r09)
+     - flat timing across both levels at SS and FF, with every level's
+       parasitics extracted as sign-off extracts them (release run r14):
+       insertion 521.4 ps and skew 53.3 ps at SS, boundary registers within
+       17.8 ps at SS and 14.6 ps at FF; the four branches got twice the spacing
+       on M6 and M7 after one ran beside a signal and clocked its group 11 ps
+       late (r09)
    * - 10
      - About 670 queue-manager pins do not fit in a 30 um span of the south edge,
        which has 546 slots on M5 and M7 at two-track spacing.
@@ -181,10 +183,12 @@ A second review of the plan
      - Matched wire is used only between the identical groups. The middle
        stage's difference is made up with buffers and wire in the same proportion
        as a group's tree, and skew is checked at both corners.
-     - flat timing across both levels at SS and FF (run r11): insertion 509.6 ps
-       and skew 44.6 ps at SS, boundary registers within 10.3 ps; the four
-       branches got twice the spacing on M6 and M7 after one ran beside a signal
-       and clocked its group 11 ps late (r09)
+     - flat timing across both levels at SS and FF, with every level's
+       parasitics extracted as sign-off extracts them (release run r14):
+       insertion 521.4 ps and skew 53.3 ps at SS, boundary registers within
+       17.8 ps at SS and 14.6 ps at FF; the four branches got twice the spacing
+       on M6 and M7 after one ran beside a signal and clocked its group 11 ps
+       late (r09)
    * - 14
      - Two sections of the plan gave opposite rules for a port disabled in
        mid-packet. One let an enable change only between the port's packets, and

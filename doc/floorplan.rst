@@ -313,7 +313,8 @@ The first synthesis and placement moved the figures below (runs r01 to r05).
        sliver straight
    * - Utilization
      - 48% (group), 50% (middle stage)
-     - 49.1% and 45.8% after routing (r05)
+     - 49.1% and 52.1% after routing (r13; the middle stage's first outline
+       reached 44.8%)
 
 An MX copy cannot keep both M4 and M6 pins on the top's tracks, so the link pins
 use M4 alone. Every copy's origin is a multiple of 0.048 um in x and y, which keeps
@@ -398,7 +399,7 @@ layer.
    * - 3, 44.064 x 121.23, no rows in the cut
      - 5,341.9
      - 17 edges one track over
-     - see r13
+     - +11.4, +5.5
 
 Outline 3 is carried through: it is the only one that meets the area goal with the
 groups, their pins and the top's tracks left as they are, and its overflow is one

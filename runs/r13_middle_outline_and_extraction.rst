@@ -53,7 +53,7 @@ edges.
      - 5,341.9
      - 17, one track
      - M3 13, M5 4
-     - see below
+     - +11.4, +5.5
 
 Attempt 1 shows the cut as the limit: at 55% of the M3 and M5 tracks, with the
 switches' own wires on top, 577 vertical edges ran over within 16 um of the cut.
