@@ -237,6 +237,36 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - 0 edges
      - 0
      - 5,066
+   * - r14
+     - 571d6c7
+     - port_group
+     - sign-off, clean checkout (SIGNOFF PASS)
+     - +7.0
+     - 0
+     - +4.5
+     - 9 edges, 1 track
+     - 0
+     - 4,413
+   * - r14
+     - 571d6c7
+     - middle_stage
+     - sign-off, clean checkout (SIGNOFF PASS)
+     - +2.2
+     - 0
+     - +5.3
+     - 17 edges, 1 track
+     - 0
+     - 2,748
+   * - r14
+     - 571d6c7
+     - xbar
+     - sign-off, clean checkout (every check but record)
+     - +7.0
+     - 0
+     - +10.9
+     - 0 edges
+     - 0
+     - 5,066
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11

@@ -186,12 +186,16 @@ The top's ``levels`` check failed on both partitions with "no run of its own has
 judged this GDS", although both partitions' runs had passed on the same GDS and
 RTL. Two scratch runs of this session, ``--only goals`` of each partition into
 ``build/signoff/goals_*``, judged no GDS; with them moved out of ``build/signoff``,
-``levels`` passed (2 of 2). The release run (r14) starts from an empty build
-folder. ``signoff run --release`` passed on both partitions (29 and 28 checks).
+``levels`` passed (2 of 2). With ``levels`` failed, the run also counted the
+top's own logic alone for power (22.9 mW) and read its IR drop with that power
+(0.58% and 0.86%), and ``--record`` wrote that power into ``runs/signoff.csv``. The
+release run (r14), with both partitions counted, read 392.0 mW and 1.03%, and its
+``record`` check failed on that power. ``signoff run --release`` passed on both partitions (29 and 28 checks).
 
 Target checks on these runs: utilization 49.1% (groups) and 52.1% (middle stage),
 hold buffers 3.11%, 7.06% and 4.07% of cell area, SLVT 1.8%, 12.6% and 0.0%, widest
-plain channel 10.008 um, IR drop 0.86% + 0.59% = 1.44% summed, boundary registers
+plain channel 10.008 um, IR drop 0.86% + 0.59% = 1.44% summed (1.62% with the
+partitions' power, r14), boundary registers
 17.8 ps at SS and 14.6 ps at FF with sign-off's parasitics. Scan shift passed through
 both chains of the middle stage and all ten of the top.
 
