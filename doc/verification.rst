@@ -226,7 +226,7 @@ utilization, channel widths, insertion and skew.
 Later runs
 ----------
 
-The global routes of ``port_group`` and ``middle_stage`` leave 9 and 3 gcell edges
+The global routes of ``port_group`` and ``middle_stage`` leave 9 and 17 gcell edges
 one track over capacity (review row 8), and detailed routing then ends with no
-router marker (runs r05 and r06). Sign-off's port budgets at the top, with delays
-counted from the mean arrival (review row 12), wait for the top's whole run.
+router marker (runs r06 and r13). Sign-off's port budgets at the top, with delays
+counted from the mean arrival (review row 12), pass in the release run (r14).
