@@ -8,30 +8,34 @@ eight `fakeram_256x128` banks each) in the quadrants, one `middle_stage` of four
 4x4 middle switches in the central column, and the `xbar` top with the
 free-address queues, write reports, configuration decoder and reset pipeline.
 
-![Top level after placement](runs/img/xbar_place.png)
+![The slice as routed](runs/img/xbar_routed_small.png)
 
-*Top level after placement, run r03: the four groups mirrored into the quadrants,
-the middle stage in the central column and the queue logic at its south end.*
+*The slice as routed in the release run r14, drawn without its supply grid: the
+four groups mirrored into the quadrants, the middle stage in the central column
+between its two slivers, and the queue logic at the column's south end.*
 
 ## Status
 
-Every level is routed to GDS at 909 ps and gives **SIGNOFF PASS**: `port_group`,
-`middle_stage` and the `xbar` top (run r12, on the layouts of r06 and r11). Flat
-timing across both levels with extracted parasitics meets setup and hold at SS and
-FF in both modes, insertion, skew and the boundary spread (r11). One target is
-missed and stands in `signoff/pending`: the middle stage's utilization (44.8%
-against 50%), whose outline is set by the wires that cross it and by its link pins.
-`make signoff` ran from a clean checkout of commit 539049f in 78 minutes: it rebuilt
-every level byte for byte, all three levels gave SIGNOFF PASS and every own check
-passed but the middle stage's utilization (r12). Two margins are thin: the top's hold slack at sign-off is
-+1.0 ps, and the boundary spread with sign-off's parasitics is 18.9 ps against 20
-(runs record r12).
+Release 1.0 is commit 571d6c7. `make signoff` and `make handoff` ran from a
+clean checkout of it, in 109 and 3 minutes (run r14). Every level was rebuilt from
+the RTL to GDS, byte for byte as in the run before it. `port_group` and
+`middle_stage` gave **SIGNOFF PASS**, and `signoff run --release` passed at both.
+The `xbar` top passed every check but `record`: its power, 392.0 mW with each
+partition counted, against the 22.9 mW that the run before had recorded while its
+own `levels` check failed and left the partitions out. That miss stands in `signoff/pending` until a run of the top with `--record` writes
+its figures again; one was started on the release files and had not ended when
+this release was written. Every own
+check passed: scan shift through all 14 chains, the four-state check, flat timing
+at SS and FF in both modes and every target check. Flat timing across both levels,
+with every level's parasitics extracted as sign-off extracts them, meets every
+target with the outline and pin edges unchanged. The thinnest margins are the
+middle stage's setup slack (+2.2 ps) and the boundary spread at SS (17.8 ps
+against 20).
 
-![Top level as routed](runs/img/xbar_final.png)
-
-*The top as routed in run r11, drawn without its supply grid: the four groups
-mirrored into the quadrants, the middle stage in the central column and the queue
-logic at its south end.*
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, parasitics, SDC
+by mode and corner, budgets and clock latencies) are built by `make handoff`; the
+integration notes (`doc/integration.rst`) describe them and give each interface's
+budget and the clock arrival that the neighbours need.
 
 RTL freeze: commit d4c50d8. Later RTL changes need a reason from a report, a review
 or a failing test.
@@ -41,20 +45,22 @@ or a failing test.
 | Throughput 16 cells per cycle | 16.0 | bench `test=workload` | met |
 | Cell written within 11 cycles of its last byte | 10 | bench `test=workload` | met |
 | Read data within 4 cycles | 4 | bench `test=workload` | met |
-| Sign-off of every level | SIGNOFF PASS: port_group setup +6.8 ps, hold +4.8 ps; middle_stage setup +1.3 ps, hold +6.5 ps; xbar setup +12.4 ps, hold +1.0 ps | r12 | met |
-| Setup and hold at SS and FF, flat across both levels | setup +13.6 ps at SS; hold +7.0 ps at FF, in both modes | r11 | met |
-| Insertion at most 600 ps to every flop and SRAM clock pin | 509.6 ps at SS, 335.1 ps at FF | r11 | met |
-| Skew within 100 ps across both levels | 44.6 ps at SS, 35.6 ps at FF | r11 | met |
-| Registers on both sides of a boundary within 20 ps | 10.3 ps at SS, 7.9 ps at FF (flow's parasitics); 18.9 and 12.3 ps (sign-off's) | r11, r12 | met |
-| Hold buffers under 10% of cell area | port_group 3.1%, middle_stage 3.4%, top 2.4% | r06, r11 | met |
-| SLVT at most 32% of cells | port_group 1.8%, middle_stage 11.9%, top 0.0% | r06, r02, r11 | met |
-| Utilization 48% port group, 50% middle stage | 49.1%, 44.8% | r06 | middle stage missed (outline set by wires and pins) |
-| Plain channels at most 12 um | 8.0 um (SRAM channels), 10.0 um (top channel) | r05, r12 | met |
-| Static IR drop, 1% per partition and 2% at the top, 3% in all | 0.59% and 0.49% (partitions), 1.03% (top), 1.62% summed | r12 | met |
+| Sign-off of every level | SIGNOFF PASS: port_group setup +7.0 ps, hold +4.5 ps; middle_stage setup +2.2 ps, hold +5.3 ps. xbar: every check but `record` passed, setup +7.0 ps, hold +10.9 ps (partitions by their views) | r14 | top: record of r13 at fault, see Status |
+| Setup and hold at SS and FF, flat across both levels | setup +11.0 ps at SS, hold +5.0 ps at FF, in both modes | r14 | met |
+| Insertion at most 600 ps to every flop and SRAM clock pin | 521.4 ps at SS, 345.0 ps at FF | r14 | met |
+| Skew within 100 ps across both levels | 53.3 ps at SS, 43.6 ps at FF | r14 | met |
+| Registers on both sides of a boundary within 20 ps | 17.8 ps at SS, 14.6 ps at FF | r14 | met |
+| Hold buffers under 10% of cell area | port_group 3.1%, middle_stage 7.1%, top 4.1% | r14 | met |
+| SLVT at most 32% of cells | port_group 1.8%, middle_stage 12.6%, top 0.0% | r14 | met |
+| Utilization 48% port group, 50% middle stage | 49.1%, 52.1% | r14 | met |
+| Outline: port_group at most 32,600 um2, middle_stage at most 5,350 um2, slice 174,000 to 174,100 um2 | 32,245.6, 5,341.9 and 174,049.2 um2 | r14 | met |
+| Plain channels at most 12 um | 8.0 um (SRAM channels), 10.008 um (top channel) | r14 | met |
+| Static IR drop, 1% per partition and 2% at the top, 3% in all | 0.59% and 0.58% (partitions), 1.03% (top), 1.62% summed | r14 | met |
 | About 123,000 cells and 32 SRAMs | 121,148 cells at synthesis, 32 SRAMs, `BANKS` = 8 | r01 | met |
 
 Figures marked SS and FF rest on the SRAM's typical-only timing view, derated by
-10%, so they are estimates at the SRAM's pins.
+10%, so they are estimates at the SRAM's pins, and so is the IR drop, which counts
+4 mW an SRAM.
 
 ## Layout of the repository
 
@@ -77,10 +83,11 @@ Besides them the project needs the installed sign-off command `signoff`, which i
 the project's sign-off: only its SIGNOFF PASS signs a level off.
 
     make place                  # synthesis, floorplan and placement of every level
-    make finish-port_group      # clock tree, routing, finish and ECO of a partition
-    make finish-xbar            # the top on the partitions' views
+    make eco-port_group         # clock tree, routing, finish and ECO of a partition
+    make eco-xbar               # the top on the partitions' views, through its ECO
     make flat-timing            # timing across both levels at SS and FF
     make signoff                # every level from scratch, sign-off and the own checks
+    make handoff                # the hand-off views, their manifest and read-back
     signoff run signoff/xbar.toml --only design,bench --out build/signoff/bench
 
 Stages are redone when the content of their inputs changes. `build/` holds every
@@ -92,4 +99,5 @@ The test command is `bash .ci/run`. It runs sign-off's function checks (lock,
 design, every bench run and the mutants), the flow of `port_group` through
 placement with its floorplan check, the equivalence proof of that netlist against
 the RTL, and early sign-off of every level, and ends with a line `N passed, N
-failed`.
+failed`. On a clean clone with an empty home folder and 8 threads it took 524 s
+(8.7 minutes) at commit 7538f86.
