@@ -70,9 +70,11 @@ not applicable; it passed in r13. The ``--release`` runs were made in the workin
 checkout on r13's build, whose files have the hashes above, each into a folder of
 its own. At the top the ``--release`` run was stopped once the release run had
 shown the record fault, which it would have repeated; the top was then run again
-with ``--record`` on the same files (12 jobs), to write the corrected figures. It had
-not ended when this record was written, so the miss stands in ``signoff/pending``
-as ``xbar:record:power_mw``, and no ``--release`` run of the top was made.
+with ``--record`` on the same files (12 jobs), to write the corrected figures: it
+gave **SIGNOFF PASS** with 29 checks (power 392.0 mW, IR drop 1.03% and 0.99%,
+setup +7.0 ps, hold +10.9 ps, ``levels`` on both partitions' passing runs) and
+wrote ``power_mw`` 391.978 in place of 22.8679. No ``--release`` run of the top was
+made in this session.
 
 DRC at the top: 258 rules ran on 353 of the die's 1,764 windows with no judged
 marker; 230,747 markers lie in the 14 rule classes that the kit's stock blocks also
@@ -167,8 +169,9 @@ timing, and the clock tree's within 5.8 ps, under the limit of 5% or 5 ps.
 Open items
 ----------
 
-One row stands in ``signoff/pending``: the top's recorded power (above). The
-thinnest margins are the middle stage's
+Nothing stands in ``signoff/pending``. The release run's one failure, the top's
+recorded power, came from r13's record and is mended by the later ``--record`` run
+above. The thinnest margins are the middle stage's
 setup slack (+2.2 ps at SS) and the boundary spread at SS (17.8 ps against 20).
 The SRAM's timing and power rest on its typical-only view, so figures at its pins
 are estimates.

@@ -45,7 +45,7 @@ xbar,excepted_endpoints,10
 xbar,exceptions,3
 xbar,hold_slack_ns,0.010886
 xbar,period_ns,0.909
-xbar,power_mw,22.8679
+xbar,power_mw,391.978
 xbar,setup_slack_ns,0.007047
 xbar,synth_cells,26074
 xbar,timed_endpoints,48524

@@ -22,9 +22,9 @@ the RTL to GDS, byte for byte as in the run before it. `port_group` and
 `middle_stage` gave **SIGNOFF PASS**, and `signoff run --release` passed at both.
 The `xbar` top passed every check but `record`: its power, 392.0 mW with each
 partition counted, against the 22.9 mW that the run before had recorded while its
-own `levels` check failed and left the partitions out. That miss stands in `signoff/pending` until a run of the top with `--record` writes
-its figures again; one was started on the release files and had not ended when
-this release was written. Every own
+own `levels` check failed and left the partitions out. A run of the top with `--record` on the same files then gave **SIGNOFF PASS** (29
+checks) and wrote the corrected figures to `runs/signoff.csv`, so nothing stands in
+`signoff/pending`; no `--release` run of the top was made. Every own
 check passed: scan shift through all 14 chains, the four-state check, flat timing
 at SS and FF in both modes and every target check. Flat timing across both levels,
 with every level's parasitics extracted as sign-off extracts them, meets every
@@ -45,7 +45,7 @@ or a failing test.
 | Throughput 16 cells per cycle | 16.0 | bench `test=workload` | met |
 | Cell written within 11 cycles of its last byte | 10 | bench `test=workload` | met |
 | Read data within 4 cycles | 4 | bench `test=workload` | met |
-| Sign-off of every level | SIGNOFF PASS: port_group setup +7.0 ps, hold +4.5 ps; middle_stage setup +2.2 ps, hold +5.3 ps. xbar: every check but `record` passed, setup +7.0 ps, hold +10.9 ps (partitions by their views) | r14 | top: record of r13 at fault, see Status |
+| Sign-off of every level | SIGNOFF PASS: port_group setup +7.0 ps, hold +4.5 ps; middle_stage setup +2.2 ps, hold +5.3 ps. xbar: every check but `record` in the release run, then SIGNOFF PASS on the same files with `--record`; setup +7.0 ps, hold +10.9 ps (partitions by their views) | r14 | met |
 | Setup and hold at SS and FF, flat across both levels | setup +11.0 ps at SS, hold +5.0 ps at FF, in both modes | r14 | met |
 | Insertion at most 600 ps to every flop and SRAM clock pin | 521.4 ps at SS, 345.0 ps at FF | r14 | met |
 | Skew within 100 ps across both levels | 53.3 ps at SS, 43.6 ps at FF | r14 | met |
