@@ -34,3 +34,11 @@ set_input_delay {*}$outside -max $across [get_ports {scan_en scan_in}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max $across [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# Spare ports
+# Nothing reads the spare inputs, and the spare outputs are held low. A metal-only fix that
+# uses one then finds it timed like any other port between the levels.
+set_input_delay {*}$outside -max $across [get_ports spare_in]
+set_input_delay {*}$outside -min 0 [get_ports spare_in]
+set_output_delay {*}$outside -max $across [get_ports spare_out]
+set_output_delay {*}$outside -min 0 [get_ports spare_out]

@@ -22,10 +22,16 @@ module middle_stage (
     output wire [15:0]   out_drop,
     output wire [79:0]   out_count,
     output wire [63:0]   out_port,
-    output wire [2047:0] out_data
+    output wire [2047:0] out_data,
+    input  wire [3:0]    spare_in,
+    output wire [3:0]    spare_out
 );
 
     assign scan_out = 2'b00;
+
+    // Spare ports for a later metal-only fix: the inputs end at a spare group inside
+    // and are not read, the outputs are held low until a fix drives them.
+    assign spare_out = 4'b0000;
 
     // Reset
     reg reset;

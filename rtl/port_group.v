@@ -54,11 +54,18 @@ module port_group #(
     output wire [15:0]          rep_port,
     output wire [15:0]          rep_bank,
     output wire [31:0]          rep_addr,
-    output wire [19:0]          rep_count
+    output wire [19:0]          rep_count,
+
+    input  wire [3:0]           spare_in,
+    output wire [3:0]           spare_out
 );
 
     // Scan chains are stitched after placement.
     assign scan_out = 2'b00;
+
+    // Spare ports for a later metal-only fix: the inputs end at a spare group inside
+    // and are not read, the outputs are held low until a fix drives them.
+    assign spare_out = 4'b0000;
 
     // Reset
     reg reset;

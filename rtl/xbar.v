@@ -133,7 +133,9 @@ module xbar #(
         .rep_port(rep_port[0 +: 16]),
         .rep_bank(rep_bank[0 +: 16]),
         .rep_addr(rep_addr[0 +: 32]),
-        .rep_count(rep_count[0 +: 20])
+        .rep_count(rep_count[0 +: 20]),
+        .spare_in(4'b0000),
+        .spare_out()
     );
 
     port_group u_group1 (
@@ -177,7 +179,9 @@ module xbar #(
         .rep_port(rep_port[16 +: 16]),
         .rep_bank(rep_bank[16 +: 16]),
         .rep_addr(rep_addr[32 +: 32]),
-        .rep_count(rep_count[20 +: 20])
+        .rep_count(rep_count[20 +: 20]),
+        .spare_in(4'b0000),
+        .spare_out()
     );
 
     port_group u_group2 (
@@ -221,7 +225,9 @@ module xbar #(
         .rep_port(rep_port[32 +: 16]),
         .rep_bank(rep_bank[32 +: 16]),
         .rep_addr(rep_addr[64 +: 32]),
-        .rep_count(rep_count[40 +: 20])
+        .rep_count(rep_count[40 +: 20]),
+        .spare_in(4'b0000),
+        .spare_out()
     );
 
     port_group u_group3 (
@@ -265,7 +271,9 @@ module xbar #(
         .rep_port(rep_port[48 +: 16]),
         .rep_bank(rep_bank[48 +: 16]),
         .rep_addr(rep_addr[96 +: 32]),
-        .rep_count(rep_count[60 +: 20])
+        .rep_count(rep_count[60 +: 20]),
+        .spare_in(4'b0000),
+        .spare_out()
     );
 
     // Middle stage
@@ -288,7 +296,9 @@ module xbar #(
         .out_drop(from_mid_drop),
         .out_count(from_mid_count),
         .out_port(from_mid_port),
-        .out_data(from_mid_data)
+        .out_data(from_mid_data),
+        .spare_in(4'b0000),
+        .spare_out()
     );
 
     // Free-address queues, one per bank

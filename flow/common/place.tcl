@@ -127,6 +127,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Unconstrained endpoints, once the scan inputs are wired
@@ -190,7 +191,9 @@ foreach inst $tree_cells {
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup
 foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
+    if {![spare_logic $inst]} {
+        $inst setDoNotTouch 0
+    }
 }
 detailed_placement
 optimize_mirroring

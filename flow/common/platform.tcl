@@ -40,6 +40,11 @@ set port_buffer BUFx3_ASAP7_75t_L
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# Spare logic cells and ties stay dont_touch through every repair; spare flops are left free
+proc spare_logic {inst} {
+    return [expr {[string match spare_* [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]]}]
+}
+
 proc load_timing {} {
     global platform_dir dont_use_cells signal_layers clock_layers
     read_sdc $::env(SDC_FILE)

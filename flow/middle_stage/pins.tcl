@@ -29,7 +29,9 @@ foreach {edge south north} {west 0 1 east 2 3} {
     place_edge_pins $edge M4 $pins [free_tracks M4 $north_bottom 1 1 [llength $pins]]
 }
 
-# Clock, reset and scan on the south edge, where the top's clock root and scan pins lie
-set south_pins [list clk rst_n scan_en {*}[bus_bits scan_in 0 2] {*}[bus_bits scan_out 0 2]]
+# Clock, reset, scan and the spare ports on the south edge, which faces the top's logic at the
+# column's south end, where the top's clock root and scan pins lie
+set south_pins [list clk rst_n scan_en {*}[bus_bits scan_in 0 2] {*}[bus_bits scan_out 0 2] \
+    {*}[bus_bits spare_in 0 4] {*}[bus_bits spare_out 0 4]]
 set south_start [expr {$block_width / 2 - 2 * [llength $south_pins] * $pin_track_pitch}]
 place_edge_pins south M5 $south_pins [free_tracks M5 $south_start 1 4 [llength $south_pins]]

@@ -45,3 +45,19 @@ set max_fanout 24
 # short wire and saves a cell at each of the 2,224 link inputs. Kept, they doubled the hold
 # cells (981 to 2,346).
 set hold_keeps_port_buffers 0
+
+# Spare groups
+# Both link spans get a 2 x 2 grid, every place within 17 um of a point, and the rows beside
+# the cut band, where global route ran one track over, get none. Every group is fast, since the
+# middle switches set the stage's closure.
+set spare_reach 22
+set spare_halo 1.08
+set spare_keepouts [list [list 0 [expr {$link_south_top - 3.0}] $block_width \
+    [expr {$link_south_top + $link_centre_gap + 3.0}]]]
+set spare_areas [list \
+    [list south_span 0.5 0.5 [expr {$block_width - 0.5}] [expr {$link_south_top - 3.0}] 26] \
+    [list north_span 0.5 [expr {$link_south_top + $link_centre_gap + 3.0}] [expr {$block_width - 0.5}] \
+        [expr {$block_height - 0.5}] 26]]
+set spare_fast_pattern {.}
+set spare_port_inset 4.0
+set spare_port_near 8.0

@@ -29,7 +29,8 @@ place_edge_pins east M4 clk [free_tracks M4 [expr {$block_height - 0.5}] -1 1 1]
 
 # Queue manager side, east edge from the top of the SRAM row
 # The top's free queues and report registers face this end of the edge. For each bank its
-# free address and credit, then the reports by link, then enables, reset and scan.
+# free address and credit, then the reports by link, then enables, reset, scan and the spare
+# ports, which thus face the top's logic at the column's end, clear of the link pins.
 set queue_pins {}
 for {set bank 0} {$bank < 8} {incr bank} {
     lappend queue_pins {*}[bus_bits free_valid $bank 1] {*}[bus_bits free_addr [expr {8 * $bank}] 8] \
@@ -43,7 +44,7 @@ for {set m 0} {$m < 4} {incr m} {
         {*}[bus_bits rep_addr [expr {8 * $m}] 8] {*}[bus_bits rep_count [expr {5 * $m}] 5]
 }
 lappend queue_pins {*}[bus_bits port_enable 0 4] {*}[bus_bits bank_enable 0 8] rst_n scan_en \
-    {*}[bus_bits scan_in 0 2] {*}[bus_bits scan_out 0 2]
+    {*}[bus_bits scan_in 0 2] {*}[bus_bits scan_out 0 2] {*}[bus_bits spare_in 0 4] {*}[bus_bits spare_out 0 4]
 place_edge_pins east M4 $queue_pins [free_tracks M4 $east_misc_bottom 1 $east_misc_pitch [llength $queue_pins]]
 
 # Ingress edge, west

@@ -59,3 +59,23 @@ set max_fanout 24
 # missed setup by 40 ps at global route. The repairs keep the port buffers, so that the delay
 # cells go beside the registers.
 set hold_keeps_port_buffers 1
+
+# Spare groups
+# Every register, clock gate and SRAM pin must lie within 25 um of a group. Groups are placed
+# for 22 um, which leaves 3 um for legalization. A 33 um grid over the logic area (6 x 3) puts
+# every place within 22 um of a point, each SRAM channel gets three groups 28 um apart on its
+# centre line, and a register that these leave out of reach gets a group of its own. Groups
+# within reach of the allocator's registers are fast.
+set spare_reach 22
+set spare_halo $sram_halo_x
+set spare_keepouts {}
+set spare_areas [list [list logic 0.5 [expr {$sram_row_y + $sram_height + 1.08}] \
+    [expr {$block_width - 0.5}] [expr {$block_height - 0.5}] 33]]
+for {set pair 0} {$pair < 4} {incr pair} {
+    set channel_x [expr {$sram_row_x + $sram_width + $pair * (2 * $sram_width + $sram_channel)}]
+    lappend spare_areas [list channel$pair $channel_x $sram_row_y [expr {$channel_x + $sram_channel}] \
+        [expr {$sram_row_y + $sram_height}] 28]
+}
+set spare_fast_pattern {^u_allocator\.}
+set spare_port_inset 4.0
+set spare_port_near 8.0

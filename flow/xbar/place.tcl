@@ -21,6 +21,7 @@ source [file join [file dirname [info script]] regions.tcl]
 # Timing weights the nets, but the placer adds no buffers: a cell added now would join no region
 # and be placed outside the one that holds its net.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+source [file join [file dirname [info script]] .. common spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # The regions have placed their logic. They go before the repairs, whose buffers would join none

@@ -173,3 +173,23 @@ set leaf_max_slew 50
 # port 0 pins reach along the west band; over a group only M7, which runs north-south, is free.
 set place_density 0.55
 set max_fanout 24
+
+# Spare groups
+# The top's registers stand at the column's south end, in the west half of the channel and, a
+# few, in the rows below the groups. The channel gets a row of groups 35 um apart in each half,
+# the column's south end a 2 x 5 grid (every place within 22 um of a point), and each
+# partition's spare ports a group outside them, which puts groups at the column's north end.
+# A register left out of reach gets a group of its own. The slivers have no rows, and the edge
+# bands hold only port buffers, so neither gets a group. No top register is on a path that
+# sets closure, so every group is regular.
+set spare_reach 22
+set spare_halo $partition_halo_x
+set spare_keepouts [list [list 0 0 $die_width $band] [list 0 [expr {$die_height - $band}] $die_width $die_height] \
+    [list 0 0 $band $die_height] [list [expr {$die_width - $band}] 0 $die_width $die_height]]
+set spare_areas [list \
+    [list channel_west $west_x [expr {$south_y + $group_height}] [expr {$west_x + $group_width}] $north_y 40] \
+    [list channel_east $east_x [expr {$south_y + $group_height}] [expr {$east_x + $group_width}] $north_y 40] \
+    [list column_south [expr {$west_x + $group_width}] $band $east_x $middle_y 31]]
+set spare_fast_pattern ""
+set spare_port_inset 4.0
+set spare_port_near 8.0
