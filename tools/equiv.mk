@@ -85,3 +85,39 @@ $(eval $(call flow_fault_rules,supply_open,supply pins off VDD and VSS))
 .PHONY: check-flow-faults-port_group
 check-flow-faults-port_group: check-flow-fault-unmatched_object check-flow-fault-unconstrained_output \
     check-flow-fault-macro_off_grid check-flow-fault-supply_open
+
+# Release 1.1 against release 1.0 at every port that 1.0 has
+# $(call release_equiv_rules,TARGET,LEVEL,FOLDER,EXIT,CHANGE)
+# The reference is written from release 1.0's RTL, taken from its commit; the netlist is the
+# level's synthesized netlist of this checkout with the spare ports made plain wires. The
+# level's own equivalence (equiv-LEVEL, and sign-off's) proves that netlist equal to this RTL.
+# The bad case changes one reset value in 1.0's port group (CHANGE, run in the copy of 1.0),
+# which the proof must find: only exit 1 passes there.
+RELEASE_1_0 := 571d6c7
+
+define release_equiv_rules
+.PHONY: $(1)
+
+$(1): $(BUILD)/$(2)/synth.v
+	rm -rf $(BUILD)/$(2)/$(3)
+	mkdir -p $(BUILD)/$(2)/$(3)/in $(BUILD)/$(2)/$(3)/release_1_0
+	git archive $(RELEASE_1_0) rtl designs | tar -x -C $(BUILD)/$(2)/$(3)/release_1_0
+	cd $(BUILD)/$(2)/$(3)/release_1_0 && $(5) && \
+	  $(SYNTH_TOOL) ref --top $(2) $(addprefix --lib ,$(EQUIV_LIBS)) --findings ../findings.txt -o ../in/ref.v \
+	    $$$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/xbar.json"))["files"]))') \
+	    > ../ref.log 2>&1
+	$(PYTHON) tests/release_equiv/strip_ports.py $(BUILD)/$(2)/synth.v $(BUILD)/$(2)/$(3)/in/net.v \
+	  $(2) spare_in spare_out
+	sed -e 's|@TOP@|$(2)|' -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
+	  -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(BUILD)/$(2)/$(3)/job.yaml
+	cd "$$$$(realpath $(BUILD)/$(2)/$(3))" && start=$$$$(date +%s) && \
+	  $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 ; status=$$$$? ; \
+	  echo "$(1): exit $$$$status in $$$$(( $$$$(date +%s) - start )) s" | tee result.txt ; \
+	  grep 'Verdict' run.log | tail -n 1 ; \
+	  test $$$$status -eq $(4)
+endef
+
+$(eval $(call release_equiv_rules,equiv-release-port_group,port_group,equiv_release,0,true))
+$(eval $(call release_equiv_rules,equiv-release-middle_stage,middle_stage,equiv_release,0,true))
+$(eval $(call release_equiv_rules,equiv-release-bad-port_group,port_group,equiv_release_bad,1,\
+  sed -i "s/port_enable_q <= 4'b1111;/port_enable_q <= 4'b0111;/" rtl/port_group.v && grep -q "4'b0111" rtl/port_group.v))
