@@ -235,7 +235,8 @@ signoff:
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$$level || status=1 ; \
 	done ; \
 	for target in check-scan-port_group check-scan-middle_stage check-scan-xbar check-xstate \
-	    check-targets-port_group check-targets-middle_stage check-targets-xbar flat-timing ; do \
+	    check-targets-port_group check-targets-middle_stage check-targets-xbar flat-timing \
+	    equiv-release-port_group equiv-release-middle_stage equiv-release-bad-port_group ; do \
 	  $(MAKE) $$target SCAN_STAGE=final TARGET_STAGE=final || { echo "failed: $$target" ; status=1 ; } ; \
 	done ; \
 	exit $$status
