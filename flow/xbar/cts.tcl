@@ -93,16 +93,24 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Taps at the registers' centre, and the leaf trees below them
+# Spare flops are sinks of their tap but leave its place alone: the channel's east half holds
+# spare groups alone, and counting them would put the channel's tap on the middle stage.
 set tap_nets {}
 dict for {place pins} $taps {
     set x 0.0
     set y 0.0
+    set counted 0
     foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_property $pin instance]] getLocation] px py
+        set inst [sta::sta_to_db_inst [get_property $pin instance]]
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] px py
         set x [expr {$x + double($px) / $dbu}]
         set y [expr {$y + double($py) / $dbu}]
+        incr counted
     }
-    set centre [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+    set centre [list [expr {$x / $counted}] [expr {$y / $counted}]]
     set tap [clock_buffer $leaf_root_buffer $pins $centre clk_tap_$place]
     dict set tap_of $place $tap
     lappend tap_nets [get_full_name [output_net $tap]]
