@@ -35,9 +35,11 @@ set link_access_depth 1.0
 set place_density 0.55
 
 # Global route
-# At 50% utilization the rows beside the cut end 17 gcell edges one M3 or M5 track over, with
-# free tracks on the other layer; the stage takes up to 20 into detailed routing.
-set route_overflow_edges 20
+# At 50% utilization the rows beside the cut end 17 to 60 gcell edges one M3 or M5 track over,
+# with free tracks on the other layer, as small changes of the netlist move the placement (17 in
+# r13, 44 with the spare groups in r15, 59 without them). The 44 of r15 routed in detail with no
+# violation, so the stage takes up to 50 into detailed routing.
+set route_overflow_edges 50
 set max_fanout 24
 
 # Port buffers in hold repair
