@@ -408,3 +408,80 @@ to 20 such edges into detailed routing, where the partitions' rule is 10. The
 middle stage's origin at the top is group 0's plus 131.088 um in y, and the slivers
 beside it are 7.992 and 7.968 um wide.
 
+Spare groups
+------------
+
+A metal-only fix can use only cells that are already placed, so every level carries
+spare groups. A group holds fourteen cells, with every input tied and every logic
+output open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Regular group
+     - Fast group
+   * - Two inverters
+     - ``INVx1``, RVT
+     - ``INVx2``, LVT
+   * - Two NAND2, two NOR2
+     - ``NAND2x1``, ``NOR2x1``, RVT
+     - ``NAND2x2``, ``NOR2x2``, LVT
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``, RVT
+     - ``AOI22x1``, ``OAI22x1``, LVT (the kit has no x2)
+   * - XOR2, AO22, buffer
+     - ``XOR2x1``, ``AO22x1``, ``BUFx2``, RVT
+     - ``XOR2x2``, ``AO22x2``, ``BUFx4``, LVT
+   * - Scan flop on ``clk``
+     - ``SDFHx1``, RVT
+     - ``SDFHx1``, LVT
+   * - Tie-high, tie-low
+     - ``TIEHIx1``, ``TIELOx1``
+     - the same
+
+NAND and OAI inputs are tied high and the rest low, so each tie cell has loads
+and every spare output sits at a known value. The flop's data input is tied low.
+Its clock pin is a sink of the tree like any flop's, and it is a link of a scan
+chain, so a fix that uses it changes no clock wire and keeps full scan. A group
+covers about 1.6 um2 (1.9 um2 when fast).
+
+The groups are placed after the first global placement and before the tree. Every
+register, clock gate and SRAM pin of a level must lie within 25 um of a complete
+group, and we place for 22 um so that legalization can move a group by up to 3 um.
+A square grid puts every point within 22 um of a grid point when its pitch is at
+most 31 um, and a rectangular one when half its diagonal is at most 22 um. Each
+grid point is moved to the nearest place in the rows clear of macros and their
+halos. A group then stands beside each partition's spare ports (inside a
+partition, outside it at the top), and any register that the grid leaves beyond
+22 um gets a group at the centre of its neighbours.
+
+Groups within reach of the paths that set closure are fast, because a fix cannot
+resize a cell or change its threshold. In a group these are the allocator's
+registers, and in the middle stage every register, since the middle switches set
+its closure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Areas and grid
+     - Groups
+   * - ``port_group``
+     - logic area above the SRAM row, 6 x 3 at 28.8 x 32.3 um; each of the four SRAM
+       channels, three on its centre line 28 um apart; one beside the spare ports
+     - 31 (2 fast)
+   * - ``middle_stage``
+     - each link span, 2 x 2 at 21.5 x 25.6 um, out of the 3 um beside the cut band;
+       one beside the spare ports
+     - 9 (all fast)
+   * - ``xbar``
+     - each half of the horizontal channel, one row 34.5 um apart; the column's
+       south end, 2 x 5 at 30 x 30.5 um; one outside each partition's spare ports,
+       which puts two at the column's north end; one beside each outlying register
+     - @TOP@
+
+The slivers beside the middle stage have no rows, and the edge bands hold only the
+port buffers, so neither holds a group. The middle stage's grid keeps out of the
+rows beside its cut band, where its global route runs over capacity.
+

@@ -89,6 +89,10 @@ or bank, index 0 in the least significant bits.
      - in, in, out
      - 1, 2, 2
      - Scan
+   * - ``spare_in``, ``spare_out``
+     - in, out
+     - 4, 4
+     - Spare ports for a metal-only fix: the inputs are not read, the outputs are 0
    * - ``ing_valid``, ``ing_start``, ``ing_end``
      - in
      - 4 each
@@ -167,6 +171,10 @@ goes to link *m* of group *d*.
      - in, in, out
      - 1, 2, 2
      - Scan
+   * - ``spare_in``, ``spare_out``
+     - in, out
+     - 4, 4
+     - Spare ports for a metal-only fix: the inputs are not read, the outputs are 0
    * - ``in_valid``, ``in_first``, ``in_last``, ``in_drop``
      - in
      - 16 each
@@ -227,6 +235,27 @@ flops to its ``scan_out`` port; chains 8 and 9 do the same with chain 0 or 1 of 
 middle stage. Each segment ends on the top flop nearest its ``scan_out`` port, and the
 layout buffers the long ``scan_in`` wires.
 ``scan_out`` is 0 in the RTL.
+
+Spare cells and ports
+---------------------
+
+Every level carries spare groups for metal-only fixes after tape-out: fourteen cells
+with their inputs tied (two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an
+XOR2, an AO22, a buffer, a scan flop on ``clk``, and a tie-high and a tie-low cell
+that feed only the group). The floorplan document derives where they stand. The
+spare flops are ordinary sinks of the clock tree and links of the scan chains, with
+their data tied low, so a fix that uses one keeps full scan and changes no clock
+wire.
+
+Each partition has four spare inputs and four spare outputs (``spare_in``,
+``spare_out``) on the edge that faces the top's logic, outside the middle stage's
+link spans, each beside a spare group inside the partition and a top group outside.
+The inputs are read by nothing and the outputs are held low, so the slice does what
+release 1.0 does at every port that release 1.0 has, which an equivalence proof of
+each partition against release 1.0's RTL shows. A fix that needs one more bit
+between a partition and the top then needs no new pin. The top ties the spare
+inputs low and leaves the spare outputs open. The spare ports keep the partition
+budgets of the other ports between levels.
 
 Sizes
 -----

@@ -19,6 +19,19 @@ sdc = ["constraints/port_group_shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# Spare ports
+# They stand on the edge that faces the top's logic, each beside a spare group inside, so that a
+# later metal-only fix that needs one more bit between this block and the top needs no new pin.
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare input for a metal-only fix: nothing reads it until a fix joins it to a spare group beside its pin"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare output for a metal-only fix: held low until a fix drives it from a spare group beside its pin"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
