@@ -80,3 +80,13 @@ check-targets-bad-%:
 
 # The Makefile's own first target stays the default
 .DEFAULT_GOAL :=
+
+# Setup endpoints under 50 ps at SS by unit, on a level's final database and sign-off's SS
+# parasitics: a report for the release, not a check
+.PHONY: $(addprefix near-endpoints-,$(LEVELS))
+$(addprefix near-endpoints-,$(LEVELS)): near-endpoints-%:
+	@mkdir -p $(BUILD)/targets/$*
+	LEVEL=$* DB_FILE=$(BUILD)/$*/5_eco.odb SPEF_FILE=$(SIGNOFF_OUT)/$*/parasitics/SS.spef \
+	  REPORT=$(BUILD)/$*/reports/near_endpoints.rpt \
+	  $(call run_pnr,tests/targets/near_endpoints.tcl,$(BUILD)/targets/$*/near_endpoints.log) > /dev/null
+	@cat $(BUILD)/$*/reports/near_endpoints.rpt
