@@ -21,6 +21,9 @@ source [file join [file dirname [info script]] regions.tcl]
 # Timing weights the nets, but the placer adds no buffers: a cell added now would join no region
 # and be placed outside the one that holds its net.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+# Global placement leaves a few top registers over the partitions, whose rows legalization then
+# finds elsewhere; the spare groups are placed for the registers' legal places.
+detailed_placement
 source [file join [file dirname [info script]] .. common spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
