@@ -90,3 +90,23 @@ $(addprefix near-endpoints-,$(LEVELS)): near-endpoints-%:
 	  REPORT=$(BUILD)/$*/reports/near_endpoints.rpt \
 	  $(call run_pnr,tests/targets/near_endpoints.tcl,$(BUILD)/targets/$*/near_endpoints.log) > /dev/null
 	@cat $(BUILD)/$*/reports/near_endpoints.rpt
+
+# Spare groups within reach of every register, clock gate and SRAM pin, on a level's DEF
+SPARE_STAGE ?= 2_place
+
+run_spares = LEVEL=$(1) DEF_FILE=$(BUILD)/$(1)/$(SPARE_STAGE).def REPORT=$(BUILD)/$(1)/reports/$(2).rpt $(3) \
+	$(call run_pnr,tests/spares/spare_check.tcl,$(BUILD)/$(1)/logs/$(2).log)
+
+check-spares-%:
+	@test -n "$(filter $*,$(LEVELS))" || { echo "no level $*" ; exit 1 ; }
+	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	@status=0 ; $(call run_spares,$*,spare_check) > /dev/null || status=1 ; \
+	  $(call show_target,$(BUILD)/$*/logs/spare_check.log) ; exit $$status
+
+# The check must fail once the group that alone reaches some register is removed
+check-spares-bad-%:
+	@test -n "$(filter $*,$(LEVELS))" || { echo "no level $*" ; exit 1 ; }
+	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	@$(call expect_failure,$(call run_spares,$*,spare_check_bad,CASE=tests/cases/spares_removed_group.tcl) > /dev/null,\
+	  $(BUILD)/$*/logs/spare_check_bad.log,^FAIL: (register|clock gate|SRAM pin) .* from the nearest complete group,check-spares-bad-$*)
+	@grep -h '^case: removed' $(BUILD)/$*/logs/spare_check_bad.log
