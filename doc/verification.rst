@@ -8,7 +8,7 @@ would (sixteen MACs, the egress side and the queue manager), and the model predi
 every output cycle by cycle. Sign-off then runs the same testbench on the netlists,
 measures coverage and injects mutants. A few scripts of the project's own cover
 what sign-off does not: scan shift, unknown states after reset, timing across both
-levels and the floorplan.
+levels, the floorplan and the reach of the spare groups.
 
 The reference model and the SRAM's simulation model
 (``tb/models/fakeram_256x128.v``, in which a write replaces the word and a read
@@ -217,6 +217,18 @@ Own scripts
        premise of the functional mode's one false path) and routing layers. It must be seen to fail once on a copy moved off its
        origin.
      - 5, 8, 10
+   * - Spare check (``tests/spares``, CI)
+     - Finds the spare groups that placement inserts and holds each to its
+       fourteen cells of their kinds and of one threshold, with every logic input
+       on the group's own tie cells, no output in use, and the flop's data on the
+       group's tie-low net, its scan enable on ``scan_en`` and its clock on the clock
+       tree. Every register, clock gate and SRAM signal pin must lie within 25 um
+       of a complete group, measured in a straight line from its centre (or the
+       pin's) to the mean of the group's cell centres. At the top only the top's
+       own registers and clock gates count. CI runs it on the placed port group and
+       ``make signoff`` on every level's final layout. It must be seen to fail once
+       on a copy without the one group that alone reaches some register.
+     - none
 
 The hold-buffer share (under 10% of cell area) and the SLVT share (at most 32% of
 cells) are not measured by sign-off either. The target scripts

@@ -74,7 +74,7 @@ Figures marked SS and FF rest on the SRAM's typical-only timing view, derated by
 | `signoff/` | Sign-off configuration of each level, locked limits, open items |
 | `doc/` | Specification, interface, floorplan, integration notes, verification plan, review table |
 | `runs/` | Run table and records |
-| `tests/` | Project checks (floorplan, scan shift, unknowns after reset, targets) and their bad cases |
+| `tests/` | Project checks (floorplan, spare groups, scan shift, unknowns after reset, targets) and their bad cases |
 
 ## Building
 
@@ -97,7 +97,7 @@ result and is never committed.
 
 The test command is `bash .ci/run`. It runs sign-off's function checks (lock,
 design, every bench run and the mutants), the flow of `port_group` through
-placement with its floorplan check, the equivalence proof of that netlist against
+placement with its floorplan and spare checks, the equivalence proof of that netlist against
 the RTL, and early sign-off of every level, and ends with a line `N passed, N
 failed`. On a clean clone with an empty home folder and 8 threads it took 524 s
 (8.7 minutes) at commit 7538f86.
