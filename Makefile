@@ -26,8 +26,9 @@ RTL_FILES   := $(foreach f,$(RTL_LISTED),$(if $(wildcard $(f)),$(f),$(wildcard $
 # Constraints of a level, or the stand-in while they are missing
 sdc_of = $(if $(wildcard constraints/$(1)_func.sdc),constraints/$(1)_func.sdc,$(BUILD)/$(1)/interim_func.sdc)
 
-# The views' and the extraction's scripts are left out: they serve only the stages after routing
-FLOW_COMMON := $(sort $(filter-out flow/common/abstract.tcl flow/common/extract.tcl,$(wildcard flow/common/*.tcl)))
+# The views' and the extraction's scripts are left out: they serve only the stages after routing.
+# The spare groups' picture serves no stage.
+FLOW_COMMON := $(sort $(filter-out flow/common/abstract.tcl flow/common/extract.tcl flow/common/spares_picture.tcl,$(wildcard flow/common/*.tcl)))
 flow_of     = $(FLOW_COMMON) $(sort $(wildcard flow/$(1)/*.tcl)) $(sort $(wildcard $(PNR_HOOK_DIR)/*.tcl))
 
 # Content stamps: a stamp file changes only when the hash of its inputs does, so
@@ -137,6 +138,16 @@ floorplan-xbar: $(BUILD)/xbar/reports/floorplan.png
 $(BUILD)/xbar/reports/floorplan.png: $(BUILD)/xbar/1_floorplan.odb
 	LEVEL=xbar BUILD_DIR=$(BUILD)/xbar STAGE=1_floorplan \
 	  $(call run_view,flow/xbar/picture.tcl,$(BUILD)/xbar/logs/1_floorplan_picture.log) > /dev/null
+
+# Spare groups ringed on a level's final layout, or on the stage that SPARE_PICTURE_STAGE names
+SPARE_PICTURE_STAGE ?= final
+
+spares-picture-%:
+	@test -n "$(filter $*,$(LEVELS))" || { echo "no level $*" ; exit 1 ; }
+	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=$(SPARE_PICTURE_STAGE) \
+	  $(call run_view,flow/common/spares_picture.tcl,$(BUILD)/$*/logs/spares_picture.log) > /dev/null
+	@grep -h '^spares picture' $(BUILD)/$*/logs/spares_picture.log
 
 # The README's picture of the routed slice: the top's final picture at half its size
 .PHONY: readme-picture
