@@ -47,15 +47,15 @@ if {[dict size $groups] == 0} {
     error "spares picture: no spare group in $build_dir/$stage.def"
 }
 
-# Rings are special wires on layers that no level uses once the grid is gone: M9 for a
-# regular group and the pad layer for a fast one, which the viewer draws in two clearly
-# different colours. Their size follows the picture's scale so that they stay visible.
+# Rings are special wires on layers that no level uses once the grid is gone: M8 for a
+# regular group and the pad layer for a fast one, which the viewer draws in violet and
+# magenta. Their size follows the picture's scale so that they stay visible.
 set resolution [expr {$stage eq "2_place" ? 0.1 : ($level eq "xbar" ? 0.5 : 0.25)}]
 set half [expr {round(max(3.0, 20 * $resolution) * $dbu)}]
-set width [expr {round(max(0.5, 3 * $resolution) * $dbu)}]
+set width [expr {round(max(0.5, 5 * $resolution) * $dbu)}]
 set tech [ord::get_db_tech]
 set counts [dict create regular 0 fast 0]
-foreach kind {regular fast} layer_name {M9 Pad} {
+foreach kind {regular fast} layer_name {M8 Pad} {
     set layer [$tech findLayer $layer_name]
     set net [odb::dbNet_create $block spare_rings_$kind]
     $net setSpecial
@@ -85,5 +85,5 @@ foreach kind {regular fast} layer_name {M9 Pad} {
         odb::dbSBox_create $wire $layer [expr {$x1 - $width}] $y0 $x1 $y1 STRIPE
     }
 }
-puts "spares picture: [dict get $counts regular] regular groups ringed on M9, [dict get $counts fast] fast on the pad layer"
+puts "spares picture: [dict get $counts regular] regular groups ringed on M8, [dict get $counts fast] fast on the pad layer"
 save_image -resolution $resolution $build_dir/reports/spares.png
