@@ -230,6 +230,7 @@ $(foreach partition,$(PARTITIONS),$(eval $(call backend_rules,$(partition))))
 
 include flow/xbar/backend.mk
 include flow/handoff/handoff.mk
+include flow/eco/eco.mk
 
 # Whole sign-off
 # Every level from its sources to GDS, the partitions' views from their routed databases, the
