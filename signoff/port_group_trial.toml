@@ -20,6 +20,18 @@ sdc = ["constraints/port_group_shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# Spare ports
+# The trial uses neither, so they stay as released: the input unread, the output held low.
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare input of the partition, which a later metal-only fix may join to the spare group beside its pin"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare output of the partition, held low until a later metal-only fix drives it from the spare group beside its pin"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,147 @@
+Metal-only ECOs
+===============
+
+A partition's released database (``build/LEVEL/5_eco.odb`` with its ``final.*`` files)
+carries spare groups, placed by the placement stage and described in the floorplan
+document. A late functional fix is made on that database by rewiring spare cells, so
+that only metal and via layers change and the masks below M1 stay as released. The
+released RTL and scripts are never edited for it: ``make`` still rebuilds the
+released database, and the fix lives here as patches that the ECO stage applies to a
+copy.
+
+An ECO is a folder ``eco/NAME/`` with two patches in ``git diff`` form, relative to
+the repository's root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - The change to ``rtl/``
+   * - ``bench.patch``
+     - The change to ``tb/`` and ``model/`` that the testbench needs with it
+
+The stage runs the ECO named by ``ECO_NAME`` (``trial`` by default) on the level
+``ECO_LEVEL`` (``port_group``). Its sign-off configuration is
+``signoff/LEVEL_NAME.toml``.
+
+Running it
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-trial``
+     - Builds the released database if needed, then the patched database, DEF,
+       netlist, parasitics, GDS and picture in ``build/port_group_trial/``
+   * - ``make signoff-trial``
+     - Runs sign-off on the patched layout into ``build/signoff/port_group_trial``
+   * - ``make check-scan-trial``
+     - Shifts a pattern through every scan chain of the patched netlist
+   * - ``make eco-trial-bad``
+     - Runs the stage on a patch that the spares cannot carry and expects it to stop
+
+How a patch is made
+-------------------
+
+The stage copies ``rtl/``, ``tb/`` and ``model/`` into ``build/LEVEL_NAME/src``,
+applies both patches and writes a design description of the copy (the level's own,
+with every file taken from the copy). It synthesizes the copy with the level's
+synthesis script, constraints and settings, exactly as ``make synth-LEVEL`` does.
+
+``flow/eco/patch.py`` then compares the new netlist with the released final netlist
+at the points that an equivalence check compares: the next state of every register,
+the enable of every clock gate, every SRAM input pin and every output port. Scan is
+held off (``scan_en`` at 0) and the scan outputs are left out, since the layout
+added them. Registers are matched by their RTL names, which synthesis keeps. Both
+netlists are evaluated on the same 4,096 random patterns of every input, register
+and SRAM output, and a point whose values differ is a changed point.
+
+For each changed point the new netlist's cone is walked back from the point, and it
+stops wherever a net of the released netlist carries the same value or its
+complement. Where both cones have 16 inputs or fewer, that match is proved by a
+truth table. Otherwise it rests on the random patterns, and the report notes it.
+Pairs of terms that the released netlist already computes are replaced by its net
+too, so only the part of each cone that differs is built. A point that ends on an
+SRAM pin with no register in between is found like any other, and so is a clock
+gate's enable.
+
+The part that differs is mapped onto the spare kinds (inverter, NAND2, NOR2, AOI22,
+OAI22, XOR2, AO22) with the fewest cells. De Morgan's forms are tried as well, and a
+NAND or NOR with a tied input serves as an inverter. Each cell goes to the nearest
+free spare of its kind within 25 um of the point, the reach that the placement
+stage gives every register and SRAM pin (22 um to a group, 3 um for legalization).
+If a kind runs out within reach, the cone is mapped again without it. Unused inputs
+stay on their group's ties, or move to the group's other tie where the mapping needs
+a constant.
+
+A released net that a patch reads can sit far from the point, or drive a path with
+little slack. The bank enables of the trial are both, since their flops drive 1.2 to
+3 fF of allocator logic, and a patch read straight from one cost its path 34 ps.
+Such a net is read through a repeater, the spare beside its driver with the
+smallest input load (a buffer, or an XOR, AO22, NAND, NOR, AOI22 or OAI22 with its
+other inputs tied). A leaf gets one when its driver stands more than 12 um from a
+point that reads it, or when its release setup slack is under 60 ps. The leaves of
+least slack choose first.
+
+The layout step
+---------------
+
+``flow/eco/apply.tcl`` reads the released database and its parasitics, connects the
+spare pins and the changed points as the patch says, takes the wires off every net
+whose pins changed, and routes those nets again with the incremental global route
+and the detailed router. No filler is removed, since no cell moves. The timing is
+then read on the new extraction at SS and FF. An end that misses hold by less than
+5 ps, the margin of the released ECO stage, gets the nearest free spare buffer (or
+a tied XOR or AO22) in front of it, and the touched nets are routed again. The step
+stops if setup misses, since no spare can mend that in place, and if any cell was
+added, removed, moved or resized.
+
+The stage stops with ``eco stopped:`` and a reason when a changed point has no
+counterpart in the release (a new register or port), when a net of the new cone has
+no equal in the release (a new register's output), when a point becomes a constant,
+when no spare within reach carries a patch or repeats a driver, when the detailed
+router fails, and on a miss that the spares cannot repair.
+
+The trial ECO
+-------------
+
+The trial takes a bank that configuration has disabled off the read path. In the
+release a read is made whether or not the bank is enabled (Interface, section Bank
+reads): the SRAM is enabled, and ``rd_valid`` rises four edges after the request.
+With the trial the read of a disabled bank is not made. Its SRAM's chip enable stays
+low and ``rd_valid`` stays low. A bank is disabled when it is not to be used, for
+example one whose SRAM was found bad, and its contents are then of no use to the
+egress side either, so a late request to stop reading it, or to save its read power,
+is a plausible one for a metal-only fix.
+
+In ``bank_channel`` the chip enable becomes ``(read & enable) | write_enable`` and
+``read_returned`` takes ``read & enable``, with ``enable`` the group's registered
+bank enable. The model expects no read data for a bank that is disabled at the edge
+that makes the read (two edges after the request). The testbench drops the latency
+sample of a read that returns nothing. Run on the released RTL, the patched bench
+fails in ``test=config`` and ``test=random``, and the patched RTL fails the released
+bench in both, so the change is seen by the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Released function
+     - Trial function
+   * - ``u_ram`` ``ce_in``, eight banks
+     - ``read | write_enable``
+     - ``(read & enable) | write_enable``
+   * - ``read_returned``, eight banks
+     - ``read`` (0 in reset)
+     - ``read & enable`` (0 in reset)
+
+The figures of the trial's run are in the runs record for the trial ECO.
+
+The trial is never part of the released RTL. ``make eco-trial-bad`` applies
+``tests/cases/eco_wide_read.patch`` instead, which clears the read data while
+``rd_valid`` is low: 1,024 registers change, and the stage stops at the first point
+that the spares near it cannot carry.
