@@ -249,7 +249,9 @@ signoff:
 	for target in check-scan-port_group check-scan-middle_stage check-scan-xbar check-xstate \
 	    check-targets-port_group check-targets-middle_stage check-targets-xbar flat-timing \
 	    equiv-release-port_group equiv-release-middle_stage equiv-release-bad-port_group \
-	    check-spares-port_group check-spares-middle_stage check-spares-xbar ; do \
+	    check-spares-port_group check-spares-middle_stage check-spares-xbar \
+	    near-endpoints-port_group near-endpoints-middle_stage near-endpoints-xbar \
+	    eco-trial signoff-trial check-scan-trial flat-timing-trial eco-trial-bad ; do \
 	  $(MAKE) $$target SCAN_STAGE=final TARGET_STAGE=final SPARE_STAGE=final || { echo "failed: $$target" ; status=1 ; } ; \
 	done ; \
 	exit $$status

@@ -35,7 +35,7 @@ eco_patch = $(call run_synth,$(ECO_LEVEL),$(1),$(call sdc_of,$(ECO_LEVEL)),$(cal
 	  --slack $(CURDIR)/$(1)/released_slack.txt \
 	  --out $(CURDIR)/$(1)/patch.tcl --report $(CURDIR)/$(1)/reports/patch.rpt
 
-.PHONY: eco-$(ECO_NAME) eco-$(ECO_NAME)-bad signoff-$(ECO_NAME) check-scan-$(ECO_NAME)
+.PHONY: eco-$(ECO_NAME) eco-$(ECO_NAME)-bad signoff-$(ECO_NAME) check-scan-$(ECO_NAME) flat-timing-$(ECO_NAME)
 
 $(ECO_DIR)/stamps/eco: FORCE $(ECO_START)/5_eco.odb
 	$(call stamp,$(ECO_PATCHES) $(ECO_START)/5_eco.odb $(ECO_START)/final.v $(RTL_FILES) tb/xbar_tb.sv model/xbar_model.sv \
@@ -70,7 +70,7 @@ eco-$(ECO_NAME)-bad: $(ECO_START)/5_eco.odb
 	@echo "eco-$(ECO_NAME)-bad: the stage stopped on the wide patch, as it should"
 
 signoff-$(ECO_NAME): $(ECO_DIR)/5_eco.odb
-	signoff run signoff/$(ECO_LEVEL)_$(ECO_NAME).toml -j 4 --out $(BUILD)/signoff/$(ECO_LEVEL)_$(ECO_NAME)
+	signoff run signoff/$(ECO_LEVEL)_$(ECO_NAME).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(ECO_LEVEL)_$(ECO_NAME)
 
 # Scan shift through every chain of the patched netlist
 check-scan-$(ECO_NAME): $(ECO_DIR)/5_eco.odb
@@ -80,3 +80,8 @@ check-scan-$(ECO_NAME): $(ECO_DIR)/5_eco.odb
 	@sh tests/scan_shift/cell_models.sh $(SIM_MODELS) > /dev/null
 	@$(call scan_shift,$(ECO_LEVEL),$(BUILD)/scan_shift/$(ECO_LEVEL)_$(ECO_NAME))
 	@echo "check-scan-$(ECO_NAME): every chain shifts"
+
+# Flat timing across both levels with the patched port group in all four copies, at SS and FF in
+# both modes; the top and the middle stage stay as released
+flat-timing-$(ECO_NAME): $(ECO_DIR)/5_eco.odb $(XBAR_DIR)/5_eco.odb
+	$(MAKE) --no-print-directory flat-timing FLAT_GROUP=$(ECO_DIR) FLAT_DIR=$(BUILD)/flat_timing_$(ECO_NAME)

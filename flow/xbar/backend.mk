@@ -77,13 +77,16 @@ $(XBAR_DIR)/5_eco.odb: $(XBAR_DIR)/stamps/eco
 
 eco-xbar: $(XBAR_DIR)/5_eco.odb
 
-# Flat timing: every level's final netlist and parasitics, one session a corner and mode
-FLAT_DIR      := $(BUILD)/flat_timing
+# Flat timing: every level's final netlist and parasitics, one session a corner and mode.
+# FLAT_GROUP names the port group's layout folder, which all four copies take: the trial ECO's
+# flat run sets it to the patched layout.
+FLAT_DIR      ?= $(BUILD)/flat_timing
+FLAT_GROUP    ?= $(BUILD)/port_group
 FLAT_CORNERS  := slow fast
 FLAT_MODES    := func shift
-flat_netlists  = $(XBAR_DIR)/final.v $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.v)
+flat_netlists  = $(XBAR_DIR)/final.v $(FLAT_GROUP)/final.v $(BUILD)/middle_stage/final.v
 flat_parasitics = $(XBAR_DIR)/final_$(1).spef \
-	$(foreach group,0 1 2 3,u_group$(group)=$(BUILD)/port_group/final_$(1).spef) \
+	$(foreach group,0 1 2 3,u_group$(group)=$(FLAT_GROUP)/final_$(1).spef) \
 	u_middle=$(BUILD)/middle_stage/final_$(1).spef
 flat_run = NETLISTS="$(flat_netlists)" SPEFS="$(call flat_parasitics,$(1))" CORNER=$(1) MODE=$(2) \
 	REPORT=$(FLAT_DIR)/$(2)_$(1).rpt $(3) $(call run_pnr,tests/flat_timing/flat_timing.tcl,$(FLAT_DIR)/$(2)_$(1).log)
