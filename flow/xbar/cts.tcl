@@ -75,34 +75,51 @@ proc output_net {inst} {
 
 # Top registers by place
 # All the top's flops hang straight on clk after placement.
-set taps [dict create south {} channel {} north {}]
+# The channel's east half holds spare groups alone; their flops get a tap of their own ("east"),
+# since the channel's tap stands in the west half and the middle stage cuts the channel between
+# them (r16: on the one tap, its leaf tree took nine levels and 295 ps over the groups' mean).
+set taps [dict create south {} channel {} east {} north {}]
 set middle_box [[$block findInst u_middle] getBBox]
 foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [get_property $pin instance]]
     if {[[$inst getMaster] isBlock]} {
         continue
     }
-    set y [lindex [$inst getLocation] 1]
+    lassign [$inst getLocation] x y
     if {$y < [$middle_box yMin]} {
         dict lappend taps south $pin
+    } elseif {$y < [$middle_box yMax] && $x >= [$middle_box xMax]} {
+        dict lappend taps east $pin
     } elseif {$y < [$middle_box yMax]} {
         dict lappend taps channel $pin
     } else {
         dict lappend taps north $pin
     }
 }
+foreach place [dict keys $taps] {
+    if {[llength [dict get $taps $place]] == 0} {
+        error "clock tree: no register at the tap $place"
+    }
+}
 
 # Taps at the registers' centre, and the leaf trees below them
-# Spare flops are sinks of their tap but leave its place alone: the channel's east half holds
-# spare groups alone, and counting them would put the channel's tap on the middle stage.
+# Spare flops are sinks of their tap but leave its place to the other registers, where a tap has
+# any; the east tap has spare flops alone and stands at their centre.
 set tap_nets {}
 dict for {place pins} $taps {
     set x 0.0
     set y 0.0
     set counted 0
+    set spares_only 1
+    foreach pin $pins {
+        if {![string match spare_* [get_property [get_property $pin instance] full_name]]} {
+            set spares_only 0
+            break
+        }
+    }
     foreach pin $pins {
         set inst [sta::sta_to_db_inst [get_property $pin instance]]
-        if {[string match spare_* [$inst getName]]} {
+        if {!$spares_only && [string match spare_* [$inst getName]]} {
             continue
         }
         lassign [$inst getLocation] px py
@@ -172,7 +189,7 @@ set_net_routing -layers $clock_trunk_layers $trunk_nets
 
 # Hops to the registers of the channel and of the north end
 set entry [dict create south [get_pins [dict get $tap_of south]/A] middle [get_pins u_middle/clk]]
-foreach {place hops} [list channel $channel_hops north $north_hops] {
+foreach {place hops} [list channel $channel_hops east $east_hops north $north_hops] {
     set hop_cells {}
     foreach location $hops {
         lappend hop_cells [clock_buffer $clock_branch_cell [list [get_pins [dict get $tap_of $place]/A]] $location clk_hop]
@@ -308,7 +325,7 @@ proc remove_chain {built} {
 # root's net keeps one shape while the chains grow behind them.
 set chains [dict create]
 set chain_index 0
-foreach place {middle south channel north} {
+foreach place {middle south channel east north} {
     set start [list [expr {[lindex $root_place 0] + 2.0}] [expr {$clock_root_y + 1.0 + 2.0 * $chain_index}]]
     dict set chain_start $place $start
     dict set chain_direction $place [expr {$chain_index % 2 ? -1 : 1}]
@@ -317,7 +334,7 @@ foreach place {middle south channel north} {
     incr chain_index
 }
 settle [dict values $chain_head]
-foreach place {middle south channel north} {
+foreach place {middle south channel east north} {
     set start [dict get $chain_start $place]
     set direction [dict get $chain_direction $place]
     set missing [list [chain_error $place slow] [chain_error $place fast]]

@@ -148,12 +148,18 @@ set clock_route_shift [dict create \
     middle {slow 6.1 fast 2.6} \
     south {slow -12.3 fast -5.0} \
     channel {slow -26.1 fast -17.7} \
+    east {slow -26.1 fast -17.7} \
     north {slow -25.1 fast -15.4}]
+# The east tap (spare flops of the channel's east half) mirrors the channel's reach over group 2,
+# so it starts from the channel's figures until a routed top measures its own.
 
 # The top's registers hang on taps, one for each of their places (the column's south end, the
-# channel's west half, the column's north end); the tree builder makes the leaf trees below them.
-# The channel's registers are reached over group 0 on M7, the north ones over the middle stage.
+# channel's west half, its east half, the column's north end); the tree builder makes the leaf
+# trees below them. The channel's registers are reached over group 0 on M7, the east half's
+# spare flops over group 2 (the channel's hops mirrored about the column's centre line), and the
+# north ones over the middle stage.
 set channel_hops {{105.0 14.0} {105.0 219.0}}
+set east_hops {{312.0 14.0} {312.0 219.0}}
 set north_hops {{208.6 150.0}}
 set leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set leaf_root_buffer BUFx12_ASAP7_75t_L
