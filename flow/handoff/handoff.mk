@@ -23,7 +23,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/xbar.gds $(HANDOFF_DIR)/xbar.lef \
 	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).v \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef)) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS),$(HANDOFF_DIR)/xbar_$(mode)_$(corner).sdc)) \
-	$(HANDOFF_DIR)/budgets.rst
+	$(HANDOFF_DIR)/budgets.rst $(HANDOFF_DIR)/spares.rst $(HANDOFF_DIR)/spares.csv
 
 # The read-back ends the hand-off; it runs here as a recipe rather than a second make, which
 # would not see the options of this one
@@ -77,6 +77,13 @@ $(HANDOFF_DIR)/xbar_$(1)_$(2).sdc: $(HANDOFF_DIR)/flat/$(1)_$(2).txt flow/handof
 	tclsh flow/handoff/sdc.tcl $(1) $(2) $$< $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS),$(eval $(call handoff_flat_rule,$(mode),$(corner)))))
+
+# Spare cells and spare ports of every level, from the final DEFs and the placement's lists
+$(HANDOFF_DIR)/spares.rst $(HANDOFF_DIR)/spares.csv &: $(HANDOFF_LAYOUT) flow/handoff/spares.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/handoff/spares.py --top $(XBAR_DIR)/final.def $(XBAR_DIR)/reports/spares.rpt \
+	  $(foreach partition,$(PARTITIONS),--level $(partition) $(BUILD)/$(partition)/final.def $(BUILD)/$(partition)/reports/spares.rpt) \
+	  --csv $(HANDOFF_DIR)/spares.csv --rst $(HANDOFF_DIR)/spares.rst
 
 # Budgets and clock latency
 $(HANDOFF_DIR)/budgets.rst: $(FLAT_DIR)/func_slow.rpt $(FLAT_DIR)/func_fast.rpt flow/handoff/budgets.tcl \
