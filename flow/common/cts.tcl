@@ -128,6 +128,88 @@ foreach inst $held_buffers {
 }
 set_dont_use $hold_cells
 detailed_placement
+
+# Clock buffers beside the rails' via stacks
+# The rails are fed where a strap's via stack meets them, every 5.4 um in open rows. A row in an
+# SRAM channel stops at the SRAM's halo, so its far end can lie 5 um from the one stack that
+# reaches it. A BUFx12 of the tree there drew 53 uA along the rails and dropped 1.05% on VDD and
+# 1.18% on VSS at sign-off (r16), against the partition's 1%; every other cell stayed under
+# 0.8%. Each clock buffer whose rails have no stack within half the strap pitch is moved to the
+# nearest stack and placed legally again.
+proc rail_vias {} {
+    set vias [dict create]
+    foreach name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "M2"} {
+                    continue
+                }
+                dict lappend vias [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    return $vias
+}
+
+# Distance (dbu) from a cell's centre to the nearest stack on the farther of its two rails, and
+# that stack's x
+proc rail_reach {inst vias} {
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set worst 0
+    set column $centre
+    foreach rail [list [$box yMin] [$box yMax]] {
+        set best inf
+        set best_x $centre
+        if {[dict exists $vias $rail]} {
+            foreach x [dict get $vias $rail] {
+                if {abs($x - $centre) < $best} {
+                    set best [expr {abs($x - $centre)}]
+                    set best_x $x
+                }
+            }
+        }
+        if {$best > $worst} {
+            set worst $best
+            set column $best_x
+        }
+    }
+    return [list $worst $column]
+}
+
+set rail_limit [expr {round($grid_strap_pitch / 2 * $dbu)}]
+set vias [rail_vias]
+set moved {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|sram_clkbuf)} [$inst getName]]} {
+        continue
+    }
+    lassign [rail_reach $inst $vias] reach column
+    if {$reach > $rail_limit && $reach ne "inf"} {
+        set width [[$inst getMaster] getWidth]
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {round($column - $width / 2)}] $y
+        lappend moved [list $inst $reach]
+    }
+}
+if {[llength $moved] > 0} {
+    detailed_placement
+    set vias [rail_vias]
+    foreach entry $moved {
+        lassign $entry inst before
+        lassign [rail_reach $inst $vias] after
+        puts [format "clock tree: %s moved to the rails' via stack, %.2f um from it before, %.2f after" \
+            [$inst getName] [expr {double($before) / $dbu}] [expr {$after eq "inf" ? -1 : double($after) / $dbu}]]
+    }
+}
+puts "clock tree: [llength $moved] clock buffers moved to the rails' via stacks"
 check_placement -verbose
 global_connect
 
