@@ -228,7 +228,32 @@ Own scripts
        own registers and clock gates count. CI runs it on the placed port group and
        ``make signoff`` on every level's final layout. It must be seen to fail once
        on a copy without the one group that alone reaches some register.
-     - none
+     - 17
+   * - Pins against release 1.0 (``flow/handoff/pins_check.py``,
+       ``make check-pins-LEVEL``)
+     - Each level's LEF pins against its routed DEF (shape, layer, place,
+       direction, use, access past the edge), then the routed DEF's outline and
+       pins against release 1.0's list (``tests/release_pins``, written from 1.0's
+       routed DEFs rebuilt from its commit): the slice must equal it, and a
+       partition may add only its eight spare ports. ``make signoff`` runs it at
+       every level. It must be seen to fail once on a port group LEF with a pin
+       moved by a track, and once on a release list with a pin moved
+       (``make check-pins-bad-port_group``).
+     - 19
+   * - Proof against release 1.0 (``make equiv-release-LEVEL``)
+     - Release 1.1's synthesized netlist of each partition, with its spare ports
+       taken out, against release 1.0's RTL, taken from 1.0's commit: every
+       register's next state and every output of 1.0 must be equal. It must be
+       seen to fail once on a copy of 1.0's RTL with one reset value changed
+       (``make equiv-release-bad-port_group``).
+     - 19
+   * - Trial ECO (``eco/``, ``make eco-trial``)
+     - The ECO stage on the released port group with the trial patch; its own
+       sign-off configuration (``signoff/port_group_trial.toml``, with
+       ``[frozen]`` against the released DEF), scan shift through its chains and
+       flat timing with it in all four copies. The stage must be seen to stop once
+       on a patch that the spares cannot carry (``make eco-trial-bad``).
+     - 15, 16, 18
 
 The hold-buffer share (under 10% of cell area) and the SLVT share (at most 32% of
 cells) are not measured by sign-off either. The target scripts
