@@ -132,26 +132,31 @@ set trim_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_AS
     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # What routing moves each sink set's mean clock arrival against the groups' (ps): flat timing of
-# the routed slice, midway between early and late, less the placement's estimate at the tree
-# stage (cts_clock_balance.rpt), from the last routed top. In r10, the first with twice the
-# spacing on the trunk and branches, the middle stage's flops arrived 14.8 ps after the groups'
-# mean at SS and 12.3 ps at FF, against 3.6 and 7.2 at placement; the taps' flops (flat timing
-# by tap; south, channel, north) 11.1, 11.4 and 6.6 ps after it at SS and 5.5, 10.2 and 5.5 at
-# FF, against 18.6, 40.6 and 35.6, and 8.0, 30.3 and 23.6 at placement. The routed tops before
-# read 16.2, 5.1 and -6.2 ps for the middle stage at SS: the figures follow the chains' length
-# and the trunk's wiring, so each top is set from the one before. The chains aim at the
-# negative of it. The figures below come from the first top that was extracted as sign-off
-# extracts it (r13), on the narrower middle stage: the middle stage's flops 5.6 ps before the
-# groups' mean at SS and 1.8 at FF, the taps' -0.2, 8.8 and 4.8 ps after it at SS and -6.5, 7.8
-# and 5.1 at FF.
+# the routed slice less the placement's estimate at the tree stage (cts_clock_balance.rpt). The
+# chains aim at the negative of it. Run r13 (the first top extracted as sign-off extracts it) gave
+# 6.1, -12.3, -26.1 and -25.1 ps at SS for the middle stage, south, channel and north. The spare
+# groups changed the leaf trees and the chains, and a shift is not a constant: it grows with the
+# chain, whose wire on M4 and M5 routes slower than placement estimates it. Two routed tops with
+# the spares (r16, with a tap of its own for the channel's east half) fix a line for each sink
+# set, flat = a + b * placement, at each corner. With those runs' figures (ps after the groups'
+# mean; placement, then flat timing):
+#
+#   sink set   SS first     SS second    FF first     FF second    b at SS, FF
+#   middle     -3.0  -8.6    6.6   3.3   -4.5  -8.6    0.8  -2.8   1.23, 1.10
+#   south      11.7  14.3   -4.5 -13.5    4.0  10.6   -9.0 -12.2   1.71, 1.75
+#   channel    26.8  -7.0   32.2  -1.1   18.4  -2.3   22.6   2.1   1.08, 1.04
+#   east       23.3 -16.1   39.3  -1.5   21.5  -6.0   28.2   2.0   0.91, 1.19
+#   north      21.3   1.2   20.4  -0.7   17.3   6.5   11.1   1.5   (slope taken as 1)
+#
+# the placement offset that each line puts at zero in flat timing gives the shifts below. The first
+# top's south tap at +14.3 ps put the group-2 and group-3 boundaries 23.5 ps apart at SS; the
+# second's at -13.5 ps put groups 0 and 1 22.8 ps apart, against the 20 ps limit.
 set clock_route_shift [dict create \
-    middle {slow 6.1 fast 2.6} \
-    south {slow -12.3 fast -5.0} \
-    channel {slow -26.1 fast -17.7} \
-    east {slow -26.1 fast -17.7} \
-    north {slow -25.1 fast -15.4}]
-# The east tap (spare flops of the channel's east half) mirrors the channel's reach over group 2,
-# so it starts from the channel's figures until a routed top measures its own.
+    middle {slow -3.9 fast -3.3} \
+    south {slow -3.4 fast 2.1} \
+    channel {slow -33.2 fast -20.6} \
+    east {slow -40.9 fast -26.5} \
+    north {slow -21.1 fast -9.7}]
 
 # The top's registers hang on taps, one for each of their places (the column's south end, the
 # channel's west half, its east half, the column's north end); the tree builder makes the leaf
