@@ -26,7 +26,10 @@ proc unit_of {pin} {
     if {[llength $parts] > 2 && [regexp {^\w+\[\d+\]$} $unit]} {
         set unit [join [lrange $parts 0 1] .]
     } elseif {[llength $parts] == 1} {
-        set unit "registers of the top module"
+        # A register of the level's own module, by its name without bits
+        regsub {\$.*$} $unit {} unit
+        regsub -all {\\?\[\d+\\?\]} $unit {} unit
+        set unit "register $unit"
     }
     regsub -all {\[\d+\]} $unit {[*]} unit
     return $unit
