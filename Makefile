@@ -250,7 +250,7 @@ signoff:
 	    check-targets-port_group check-targets-middle_stage check-targets-xbar flat-timing \
 	    equiv-release-port_group equiv-release-middle_stage equiv-release-bad-port_group \
 	    check-spares-port_group check-spares-middle_stage check-spares-xbar \
-	    check-pins-port_group check-pins-middle_stage check-pins-xbar check-pins-bad-port_group \
+	    check-pins-port_group check-pins-middle_stage check-pins-xbar check-pins-bad \
 	    near-endpoints-port_group near-endpoints-middle_stage near-endpoints-xbar \
 	    eco-trial signoff-trial check-scan-trial flat-timing-trial eco-trial-bad ; do \
 	  $(MAKE) $$target SCAN_STAGE=final TARGET_STAGE=final SPARE_STAGE=final || { echo "failed: $$target" ; status=1 ; } ; \

@@ -234,11 +234,13 @@ Own scripts
      - Each level's LEF pins against its routed DEF (shape, layer, place,
        direction, use, access past the edge), then the routed DEF's outline and
        pins against release 1.0's list (``tests/release_pins``, written from 1.0's
-       routed DEFs rebuilt from its commit): the slice must equal it, and a
-       partition may add only its eight spare ports. ``make signoff`` runs it at
-       every level. It must be seen to fail once on a port group LEF with a pin
-       moved by a track, and once on a release list with a pin moved
-       (``make check-pins-bad-port_group``).
+       routed DEFs rebuilt from its commit): the slice must equal it; a
+       partition's pins of 1.0 must keep their edge, layer, direction and use
+       (they may move along the edge, as the top is laid out anew with them), and
+       it may add only its eight spare ports. ``make signoff`` runs it at every
+       level. It must be seen to fail once on a port group LEF with a pin moved by
+       a track, and once on the slice against a release list with a pin moved
+       (``make check-pins-bad``).
      - 19
    * - Proof against release 1.0 (``make equiv-release-LEVEL``)
      - Release 1.1's synthesized netlist of each partition, with its spare ports

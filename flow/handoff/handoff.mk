@@ -151,7 +151,8 @@ handoff-budgets-bad: $(FLAT_DIR)/func_slow.rpt $(FLAT_DIR)/func_fast.rpt
 	@echo "handoff-budgets-bad: the table failed on the report cut short, as it should"
 
 # Pins of every level against its routed DEF and against release 1.0's list (tests/release_pins):
-# the slice's pins and outline unchanged, a partition's changed only by its spare ports
+# the slice's pins and outline unchanged; a partition's on their edges and layers, which the top is
+# laid out anew with, and added to only by its spare ports
 PINS_DIR     := $(BUILD)/pins
 pins_lef_of   = $(if $(filter xbar,$(1)),$(HANDOFF_DIR)/xbar.lef,$(BUILD)/$(1)/views/$(1).lef)
 pins_new_of   = $(if $(filter xbar,$(1)),,spare_(in|out)\[[0-3]\])
@@ -159,23 +160,23 @@ pins_check    = $(PYTHON) flow/handoff/pins_check.py check --level $(1) --lef $(
 	--reference tests/release_pins/$(1).txt --new '$(call pins_new_of,$(1))' \
 	$(if $(filter xbar,$(1)),,--partition) --out $(3)
 
-.PHONY: $(addprefix check-pins-,$(LEVELS)) check-pins-bad-port_group
+.PHONY: $(addprefix check-pins-,$(LEVELS)) check-pins-bad
 $(addprefix check-pins-,$(LEVELS)): check-pins-%: FORCE
 	@mkdir -p $(PINS_DIR)
 	@$(if $(filter xbar,$*),$(MAKE) --no-print-directory $(HANDOFF_DIR)/xbar.lef > /dev/null,true)
 	$(call pins_check,$*,$(call pins_lef_of,$*),$(PINS_DIR)/$*.rst)
 
-# The check must fail on a port group LEF with one pin moved by a track, and on release 1.0's list
-# with one pin moved
-check-pins-bad-port_group:
+# The check must fail on a port group LEF with one pin moved by a track, and on the slice against
+# release 1.0's list with one pin moved by a track
+check-pins-bad: $(HANDOFF_DIR)/xbar.lef
 	@mkdir -p $(PINS_DIR)/bad
 	$(PYTHON) tests/cases/handoff_moved_pin.py $(call pins_lef_of,port_group) $(PINS_DIR)/bad/port_group.lef
 	! $(call pins_check,port_group,$(PINS_DIR)/bad/port_group.lef,$(PINS_DIR)/bad/port_group.rst) \
 	  > $(PINS_DIR)/bad/port_group.log 2>&1
 	grep -q '^FAIL: pin ing_valid\[3\]: LEF shapes' $(PINS_DIR)/bad/port_group.log
-	$(PYTHON) tests/cases/release_pins_moved.py tests/release_pins/port_group.txt $(PINS_DIR)/bad/release_pins.txt
-	! $(PYTHON) flow/handoff/pins_check.py check --level port_group --lef $(call pins_lef_of,port_group) \
-	  --def $(BUILD)/port_group/final.def --reference $(PINS_DIR)/bad/release_pins.txt \
-	  --new '$(call pins_new_of,port_group)' --partition --out $(PINS_DIR)/bad/release.rst > $(PINS_DIR)/bad/release.log 2>&1
+	$(PYTHON) tests/cases/release_pins_moved.py tests/release_pins/xbar.txt $(PINS_DIR)/bad/release_pins.txt
+	! $(PYTHON) flow/handoff/pins_check.py check --level xbar --lef $(HANDOFF_DIR)/xbar.lef \
+	  --def $(XBAR_DIR)/final.def --reference $(PINS_DIR)/bad/release_pins.txt \
+	  --out $(PINS_DIR)/bad/release.rst > $(PINS_DIR)/bad/release.log 2>&1
 	grep -q '^FAIL: pin ing_valid\[3\]: shapes differs from release 1.0' $(PINS_DIR)/bad/release.log
-	@echo "check-pins-bad-port_group: the check failed on the moved pin and on a release list with a pin moved, as it should"
+	@echo "check-pins-bad: the check failed on the moved pin and on a release list with a pin moved, as it should"

@@ -4,8 +4,9 @@
       --out REPORT
       The LEF's pins against the routed DEF (shape, layer, place, direction, use, access past the
       edge, obstructions on every metal), then the DEF's outline and pins against release 1.0's
-      list REF: every pin of 1.0 must be there with the same direction, use and shapes, and a pin
-      that 1.0 lacks is a fault unless its name matches PATTERN (the spare ports of a partition).
+      list REF: every pin of 1.0 must be there with the same direction, use and shapes (with
+      --partition: on the same edge and layer, and may move along it), and a pin that 1.0 lacks is
+      a fault unless its name matches PATTERN (the spare ports of a partition).
       Exits 1 on any fault, or when a file cannot be read.
 
   pins_check.py reference --def DEF --out REF
@@ -15,7 +16,7 @@ import argparse
 import re
 import sys
 
-from readback_report import Fault, check_pins, parse_def, parse_lef
+from readback_report import Fault, check_pins, edge_of, parse_def, parse_lef
 
 
 def write_reference(def_file, out):
@@ -50,8 +51,25 @@ def read_reference(path):
     return die, pins
 
 
-def against_reference(die, pins, reference, new_pattern, lines):
+def edges_of(pin, die):
+    """Layer and edge of each of a pin's shapes, as a sorted list."""
+    width, height = die[2] - die[0], die[3] - die[1]
+    return sorted((layer, edge_of(rect, width, height)) for layer, rect in pin["shapes"])
+
+
+def displacement(pin, ref_pin):
+    """Largest move of a pin's shape centres from release 1.0's, in DBU, shapes paired in order."""
+    def centres(shapes):
+        return sorted(((x1 + x2) / 2, (y1 + y2) / 2) for _, (x1, y1, x2, y2) in shapes)
+    return max((abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(centres(pin["shapes"]), centres(ref_pin["shapes"]))),
+               default=0)
+
+
+def against_reference(die, pins, reference, new_pattern, lines, exact):
+    """The slice's pins must equal release 1.0's exactly. A partition's may move along their edge, since
+    the top is laid out anew with them, but keep their edge, layer, direction and use."""
     faults = []
+    moved = []
     ref_die, ref_pins = reference
     if die != ref_die:
         faults.append(f"outline {die}, release 1.0 {ref_die}")
@@ -64,14 +82,23 @@ def against_reference(die, pins, reference, new_pattern, lines):
     changed = 0
     for name in sorted(set(pins) & set(ref_pins)):
         for key in ("direction", "use", "shapes"):
-            if pins[name][key] != ref_pins[name][key]:
-                changed += 1
-                faults.append(f"pin {name}: {key} differs from release 1.0")
-                break
+            if pins[name][key] == ref_pins[name][key]:
+                continue
+            if key == "shapes" and not exact and edges_of(pins[name], die) == edges_of(ref_pins[name], ref_die):
+                moved.append((name, displacement(pins[name], ref_pins[name])))
+                continue
+            changed += 1
+            faults.append(f"pin {name}: {key} differs from release 1.0")
+            break
+    rule = ("every pin of 1.0 unchanged" if exact else
+            "every pin of 1.0 on its edge and layer, with its direction and use")
     lines += ["Against release 1.0", "-------------------", "",
-              f"Release 1.0: {len(ref_pins)} pins; this DEF: {len(pins)} pins, {len(added)} added "
-              f"({', '.join(added) if added else 'none'}), {changed} changed, outline "
-              f"{'equal' if die == ref_die else 'different'}.", ""]
+              f"Rule: {rule}. Release 1.0: {len(ref_pins)} pins; this DEF: {len(pins)} pins, {len(added)} added "
+              f"({', '.join(added) if added else 'none'}), {changed} changed, {len(moved)} moved along their "
+              f"edge, outline {'equal' if die == ref_die else 'different'}.", ""]
+    for name, distance in moved:
+        lines.append(f"- {name} moved {distance / 1000:.3f} um along its edge")
+    lines.append("")
     return faults
 
 
@@ -117,7 +144,8 @@ def main():
                       "pin access left out, as the top routes over the partition and joins its supplies "
                       "from above.", ""]
             faults = kept
-        faults += against_reference(die, def_pins, read_reference(arguments.reference), arguments.new, lines)
+        faults += against_reference(die, def_pins, read_reference(arguments.reference), arguments.new, lines,
+                                    exact=not arguments.partition)
     except (Fault, OSError) as error:
         print(f"FAIL: pins: {error}")
         return 1
