@@ -46,12 +46,12 @@ if {$level eq "port_group"} {
     set pin_rules {
         {ing_*} west M4
         {to_mid_* from_mid_*} east M4
-        {clk free_* rep_* port_enable* bank_enable* rst_n scan_*} east M4
+        {clk free_* rep_* port_enable* bank_enable* rst_n scan_* spare_*} east M4
         {rd_*} south M5
     }
 } elseif {$level eq "middle_stage"} {
     set pin_rules {
-        {clk rst_n scan_*} south M5
+        {clk rst_n scan_* spare_*} south M5
     }
 } else {
     set pin_rules {
