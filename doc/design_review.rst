@@ -204,3 +204,88 @@ wires and pins, not by its cells, and its 9,009 cells reached 44.8% of it as rou
 against the specification's 50%. Of three outlines tried for 50%, the one carried
 keeps the link pins on M4 and leaves the band of the north-south cut without rows
 (Floorplan, clocking and power, section Middle stage outline).
+
+Review of the plan for release 1.1
+----------------------------------
+
+The plan's section on spare cells and the metal-only ECO was reviewed before release
+1.1 was built, in the same way, and gave five more faults. Where this table names a
+run, its record is in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A fix to a bank's write enable, address select or write-data mux changes
+       only logic that ends on SRAM pins, with no register between. A stage that
+       patches only the changed registers' fan-in cones finds nothing to patch,
+       and ``equiv`` and ``rtl`` then fail on the macro inputs. A fix to a clock
+       gate's enable slips the same way.
+     - high
+     - The ECO stage compares the changed and released netlists at every point
+       that equivalence compares (register next states, clock-gate enables, SRAM
+       input pins, output ports) and patches only the part of each cone that
+       differs.
+     - the trial ECO (``eco/trial``), which changes eight SRAM chip enables and
+       eight registers' next states; its own sign-off configuration
+       (``signoff/port_group_trial.toml``) runs ``equiv``, ``rtl`` and ``frozen``
+       (run r16)
+   * - 16
+     - Release 1.0 closed at +7.0 ps (port group) and +2.2 ps (middle stage) at
+       SS. A few gates of an allocator fix moved onto x1 regular-Vt spares up to
+       25 um away add tens of ps, which no spare buffer wins back, and a
+       metal-only fix can neither resize a cell nor change its threshold.
+     - high
+     - Spare groups near the paths that set closure (the port group's allocator,
+       every middle-stage register) are LVT with x2 drive where the kit has it.
+       Each level's endpoints under 50 ps of setup slack at SS are counted by
+       unit with the release.
+     - the trial ECO's slack at SS and FF before and after the patch; the
+       endpoint table of the release record (``make near-endpoints-LEVEL``)
+   * - 17
+     - The top's spare areas named the slivers (about 8 um wide, no rows) and the
+       edge bands (only port buffers, and a spare flop there becomes a clock sink
+       where no branch runs), and left out the horizontal channel, which holds
+       the configuration decoder and the ``bank_enable`` registers 55 to 86 um
+       from any named area.
+     - high
+     - Top groups stand in both halves of the channel and at the column's ends;
+       middle-stage groups inside both link spans and out of the rows beside the
+       cut band. The channel's east half, which holds only spare groups, gets a
+       clock tap of its own.
+     - the spare check (``tests/spares``): every register, clock gate and SRAM
+       pin of each level within 25 um of a complete group, in CI on the placed
+       port group and in ``make signoff`` on every level's final layout; it
+       fails on a copy without the one group that alone reaches a register
+   * - 18
+     - Spare flops outside the scan chains: a fix that uses one leaves a flop
+       that scan can neither load nor observe, and full scan is lost with no
+       check noticing.
+     - high
+     - Spare flops are scan flops on ``clk``, with data tied low, stitched into
+       the chains like any other flop.
+     - the scan shift through every chain of every level with the spares in
+       (``make check-scan-LEVEL``), and of the trial ECO
+       (``make check-scan-trial``); the spare check holds each spare flop's scan
+       enable on ``scan_en`` and its clock on the tree
+   * - 19
+     - No partition had an unused port, so a fix that needs one more bit between
+       a group and the top cannot be made metal-only: a new pin fails ``frozen``
+       and needs a new partition LEF and base layers.
+     - medium
+     - Each partition has four spare inputs (unread) and four spare outputs
+       (held low) on the edge that faces the top's logic, outside the middle
+       stage's link spans, each beside a spare group inside and one outside.
+     - the proof of release 1.1's RTL against 1.0's at every port of 1.0
+       (``make equiv-release-port_group``, ``equiv-release-middle_stage``, and
+       its bad case); sign-off's ``lef`` check of each partition's LEF pins
+       against its routed DEF; the spare ports listed under ``[[allow]]`` in
+       each partition's sign-off configuration with their reason
+
+Row 16's delay figure is the review's estimate, not a measured figure.

@@ -479,7 +479,47 @@ its closure.
      - each half of the horizontal channel, one row 34.5 um apart; the column's
        south end, 2 x 5 at 30 x 30.5 um; one outside each partition's spare ports,
        which puts two at the column's north end; one beside each outlying register
-     - @TOP@
+     - 29 (all regular)
+
+Each level's share, as the spare check reads it on the final layout of run r16
+(standard cells without taps, fill and macros; the top without its partitions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of cells
+     - Spare cell area (um2)
+     - Share of cell area
+     - Farthest register, clock gate or SRAM pin from a group
+   * - ``port_group``
+     - 31
+     - 434
+     - 1.42% of 30,479
+     - 48.95
+     - 1.10% of 4,445.7 um2
+     - 21.31 um
+   * - ``middle_stage``
+     - 9
+     - 126
+     - 0.75% of 16,775
+     - 16.66
+     - 0.61% of 2,710.0 um2
+     - 18.71 um
+   * - ``xbar``
+     - 29
+     - 406
+     - 1.09% of 37,317
+     - 45.24
+     - 0.90% of 5,043.2 um2
+     - 21.05 um
+
+The plan's first figures were about 30, 10 and 16 groups of about 12 cells. A group
+here holds 14 (two tie cells more), and the top needs 29: a row in each half of the
+channel (10), the column's south end (10), one outside each partition's spare ports
+(5) and four beside outlying registers.
 
 The slivers beside the middle stage have no rows, and the edge bands hold only the
 port buffers, so neither holds a group. The middle stage's grid keeps out of the
