@@ -303,6 +303,209 @@ LEF's pins are compared with the routed DEF. A figure more than 5% or 5 ps off
 obstruction 23 nm past the south edge, a clock-to-output arc 60 ps late and a GDS
 with an empty middle stage.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.1 every level carries spare groups, and each partition has four
+spare inputs and four spare outputs, so that a late logic fix can be made in the
+metal and via layers alone, leaving the base layers of all 32 slices as released.
+The hand-off lists every spare cell (``spares.csv``: level, group, instance, cell
+function, master, place) and every group and spare port (``spares.rst``: place in
+the partition and at the top, the nearest group inside and outside). Floorplan,
+clocking and power (section Spare groups) gives their contents and grid.
+
+- A group has two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, an
+  AO22, a buffer, a scan flop and its own tie-high and tie-low cells. Every logic
+  input is tied and every logic output is open. Groups near the paths that set
+  closure (the port group's allocator, all of the middle stage) are LVT with x2
+  drive; the others are RVT x1.
+- The spare flop is clocked by the tree and is a link of a scan chain, with its data
+  tied low. A fix that uses it rewires only its data input and output, so no clock
+  wire changes and full scan stays; the chain order does not change.
+- A partition's spare input is unread inside and tied low at the top; its spare
+  output is driven low inside and left open at the top. A fix that needs one more
+  bit across a boundary drives a spare output from the group beside it inside,
+  and reads it at the top from the group outside (or the reverse). Both sides of
+  the boundary then change in metal: the partition's and the top's layouts.
+- The ECO stage (``eco/README.rst``) makes such a fix from a patch of the RTL and
+  of the testbench: it finds the points whose logic changed, maps the difference
+  onto the nearest free spares within 25 um, routes only the touched nets, repairs
+  hold with spare buffers and stops where it cannot. Every fix gets its own
+  sign-off configuration against the released layout, as the trial ECO has.
+- A fix can neither resize a cell nor change its threshold. An endpoint with
+  little setup slack at SS may therefore need base layers even for a small fix.
+  The release record counts the endpoints under 50 ps of setup slack at SS by
+  unit at each level:
+
+.. list-table:: Setup endpoints under 50 ps at SS, by unit (run r16)
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Endpoints
+     - Worst (ps)
+   * - ``port_group``
+     - ingress[*].u_rotator
+     - 59
+     - +28.5
+   * - ``port_group``
+     - local_bank[*].u_channel
+     - 38
+     - +18.7
+   * - ``port_group``
+     - local_bank[*].u_fifo
+     - 91
+     - +10.2
+   * - ``port_group``
+     - port free_credit
+     - 5
+     - +40.9
+   * - ``port_group``
+     - port rep_addr
+     - 32
+     - +25.7
+   * - ``port_group``
+     - port rep_bank
+     - 15
+     - +33.3
+   * - ``port_group``
+     - port rep_count
+     - 17
+     - +21.5
+   * - ``port_group``
+     - port rep_drop
+     - 4
+     - +42.5
+   * - ``port_group``
+     - port rep_first
+     - 2
+     - +41.2
+   * - ``port_group``
+     - port rep_last
+     - 3
+     - +37.9
+   * - ``port_group``
+     - port rep_port
+     - 11
+     - +39.6
+   * - ``port_group``
+     - port rep_valid
+     - 4
+     - +22.3
+   * - ``port_group``
+     - port scan_out
+     - 1
+     - +24.4
+   * - ``port_group``
+     - port to_mid_count
+     - 18
+     - +29.1
+   * - ``port_group``
+     - port to_mid_data
+     - 480
+     - +21.7
+   * - ``port_group``
+     - port to_mid_drop
+     - 4
+     - +28.5
+   * - ``port_group``
+     - port to_mid_first
+     - 4
+     - +32.2
+   * - ``port_group``
+     - port to_mid_last
+     - 4
+     - +33.4
+   * - ``port_group``
+     - port to_mid_port
+     - 8
+     - +26.7
+   * - ``port_group``
+     - port to_mid_valid
+     - 2
+     - +24.8
+   * - ``port_group``
+     - register bank_enable_q
+     - 8
+     - +18.9
+   * - ``port_group``
+     - register port_enable_q
+     - 4
+     - +33.0
+   * - ``port_group``
+     - register reset
+     - 1
+     - +12.0
+   * - ``port_group``
+     - u_input_switch
+     - 1
+     - +28.0
+   * - ``port_group``
+     - u_output_stage
+     - 573
+     - +16.4
+   * - ``middle_stage``
+     - port out_count
+     - 4
+     - +44.1
+   * - ``middle_stage``
+     - port out_data
+     - 74
+     - +40.5
+   * - ``middle_stage``
+     - port out_port
+     - 2
+     - +47.2
+   * - ``middle_stage``
+     - port scan_out
+     - 1
+     - +21.2
+   * - ``middle_stage``
+     - register link_count
+     - 80
+     - +8.2
+   * - ``middle_stage``
+     - register link_data
+     - 2043
+     - +1.1
+   * - ``middle_stage``
+     - register link_drop
+     - 16
+     - +12.1
+   * - ``middle_stage``
+     - register link_first
+     - 16
+     - +19.5
+   * - ``middle_stage``
+     - register link_last
+     - 16
+     - +17.8
+   * - ``middle_stage``
+     - register link_port
+     - 31
+     - +9.5
+   * - ``middle_stage``
+     - register link_valid
+     - 17
+     - +11.8
+   * - ``middle_stage``
+     - register reset
+     - 2
+     - +11.6
+   * - ``xbar``
+     - bank[*].u_free_queue
+     - 16
+     - +21.5
+   * - ``xbar``
+     - port qm_wr_bank
+     - 1
+     - +44.8
+
+In all: ``port_group`` 1,389 of 18,930 register data pins, ``middle_stage`` 2,302 of 13,473 register data pins, ``xbar`` 17 of 26,062 register data pins. A port's endpoints are paths to an output
+port, timed against its budget; a unit of the form ``register NAME`` is a register of
+the level's own module. Slacks come from the flow's timing setup on sign-off's SS
+parasitics and may differ from sign-off's by a few ps.
+
 Not checked, or resting on an estimate
 --------------------------------------
 

@@ -4,49 +4,66 @@ middle_stage,bench_workload_window_end_ns,2758.4
 middle_stage,bench_workload_window_start_ns,69.5
 middle_stage,bench_write_cells_per_cycle,16
 middle_stage,bench_write_latency_cycles,10
-middle_stage,cell_area_um2,2748.26
+middle_stage,cell_area_um2,2709.97
 middle_stage,core_area_um2,5341.88
 middle_stage,die_area_um2,5341.88
 middle_stage,excepted_endpoints,0
 middle_stage,exceptions,2
-middle_stage,hold_slack_ns,0.005281
+middle_stage,hold_slack_ns,0.006697
 middle_stage,period_ns,0.909
-middle_stage,power_mw,23.5358
-middle_stage,setup_slack_ns,0.002154
-middle_stage,synth_cells,9009
-middle_stage,timed_endpoints,22412
-middle_stage,wire_length_um,226901
+middle_stage,power_mw,23.0217
+middle_stage,setup_slack_ns,0.005067
+middle_stage,synth_cells,9013
+middle_stage,timed_endpoints,22430
+middle_stage,wire_length_um,223652
 port_group,bench_read_latency_cycles,4
 port_group,bench_workload_window_end_ns,2758.4
 port_group,bench_workload_window_start_ns,69.5
 port_group,bench_write_cells_per_cycle,16
 port_group,bench_write_latency_cycles,10
-port_group,cell_area_um2,4413.15
+port_group,cell_area_um2,4445.73
 port_group,core_area_um2,32245.6
 port_group,die_area_um2,32245.6
 port_group,excepted_endpoints,0
 port_group,exceptions,2
-port_group,hold_slack_ns,0.004478
+port_group,hold_slack_ns,0.007295
 port_group,period_ns,0.909
-port_group,power_mw,86.3935
-port_group,setup_slack_ns,0.007046
-port_group,synth_cells,21817
-port_group,timed_endpoints,29248
-port_group,wire_length_um,401605
+port_group,power_mw,86.4264
+port_group,setup_slack_ns,0.009623
+port_group,synth_cells,21820
+port_group,timed_endpoints,29310
+port_group,wire_length_um,400733
+port_group_trial,bench_read_latency_cycles,4
+port_group_trial,bench_workload_window_end_ns,2758.4
+port_group_trial,bench_workload_window_start_ns,69.5
+port_group_trial,bench_write_cells_per_cycle,16
+port_group_trial,bench_write_latency_cycles,10
+port_group_trial,cell_area_um2,4445.73
+port_group_trial,core_area_um2,32245.6
+port_group_trial,die_area_um2,32245.6
+port_group_trial,excepted_endpoints,0
+port_group_trial,exceptions,2
+port_group_trial,hold_slack_ns,0.007421
+port_group_trial,period_ns,0.909
+port_group_trial,power_mw,86.4741
+port_group_trial,setup_slack_ns,0.010186
+port_group_trial,synth_cells,21835
+port_group_trial,timed_endpoints,29310
+port_group_trial,wire_length_um,402928
 xbar,bench_read_latency_cycles,4
 xbar,bench_workload_window_end_ns,2758.4
 xbar,bench_workload_window_start_ns,69.5
 xbar,bench_write_cells_per_cycle,16
 xbar,bench_write_latency_cycles,10
-xbar,cell_area_um2,5065.7
+xbar,cell_area_um2,5043.18
 xbar,core_area_um2,174014
 xbar,die_area_um2,174049
 xbar,excepted_endpoints,10
 xbar,exceptions,3
-xbar,hold_slack_ns,0.010886
+xbar,hold_slack_ns,0.009598
 xbar,period_ns,0.909
-xbar,power_mw,391.978
-xbar,setup_slack_ns,0.007047
-xbar,synth_cells,26074
-xbar,timed_endpoints,48524
-xbar,wire_length_um,437912
+xbar,power_mw,392.013
+xbar,setup_slack_ns,0.023063
+xbar,synth_cells,26163
+xbar,timed_endpoints,48582
+xbar,wire_length_um,438750
