@@ -327,6 +327,36 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - no new route
      - 0
      - 4,446
+   * - r17
+     - e5cc6a2
+     - port_group
+     - sign-off, clean checkout (SIGNOFF PASS), --release SIGNOFF PASS
+     - +9.6
+     - 0
+     - +7.3
+     - 5 edges, 1 track
+     - 0
+     - 4,446
+   * - r17
+     - e5cc6a2
+     - middle_stage
+     - sign-off, clean checkout (SIGNOFF PASS), --release SIGNOFF PASS
+     - +5.1
+     - 0
+     - +6.7
+     - 44 edges, 1 track
+     - 0
+     - 2,710
+   * - r17
+     - e5cc6a2
+     - xbar
+     - sign-off, clean checkout (SIGNOFF PASS), --release SIGNOFF PASS
+     - +23.1
+     - 0
+     - +9.6
+     - 0 edges
+     - 0
+     - 5,043
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
@@ -334,5 +364,6 @@ the top routed clean with its scan order, hold and clock balance, r12 whole sign
 of every level (all three SIGNOFF PASS) and make signoff from a clean checkout, r13
 the middle stage's outline at 50%, sign-off's extraction in the flow and the top's ECO,
 r14 the release run of release 1.0, r15 the first layout with the spare groups, r16
-the layout of release 1.1 with the spares, the spare ports and the trial ECO. Pictures
+the layout of release 1.1 with the spares, the spare ports and the trial ECO, r17 the
+release run of release 1.1. Pictures
 stand in ``img/``; each names its run.
