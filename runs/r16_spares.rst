@@ -162,7 +162,7 @@ the middle stage's 2, the top's 10, the trial's 2), the four-state check, the ta
 checks of both partitions (SLVT 1.6% and 12.6%, hold buffers 3.44% and 3.77% of cell
 area, utilization 49.2% and 51.4%, widest plain channel 8.0 um), the floorplan check
 at every level, the proof of release 1.1 against release 1.0 at both partitions
-(EQUIVALENT, and NOT-EQUIVALENT on its bad case), and the pins check: the slice's
+(proved equal, and found unequal on its bad case), and the pins check: the slice's
 pins and outline equal release 1.0's, the port group's 2,969 pins of 1.0 are
 unchanged with 8 spare ports added, and the middle stage's clock, reset and scan
 pins moved 0.768 um along the south edge to make room for its spare ports beside

@@ -95,7 +95,7 @@ All passed in ``make signoff``:
   parasitics.
 - Flat timing at SS and FF in both modes, and again with the trial in all four group
   copies: every target met (figures as in r16 and in the trial's record).
-- The proof against release 1.0: EQUIVALENT at both partitions, NOT-EQUIVALENT on its
+- The proof against release 1.0: proved equal at both partitions, found unequal on its
   bad case.
 - The spare check at every level, and the pins check: the slice's 7,289 pins and its
   outline equal release 1.0's; the partitions add their spare ports; the bad cases
