@@ -68,7 +68,7 @@ Sign-off
      - +7.4
      - 0.58%
      - 86.5
-     - not run
+     - SIGNOFF PASS, 30 checks (run after the others, at 14 jobs)
 
 Every run's ``lock`` check compared the limits with the locked copies beside the
 clone, and its ``record`` check compared its figures with ``runs/signoff.csv`` as
