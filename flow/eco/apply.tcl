@@ -169,7 +169,7 @@ global_route -end_incremental
 proc route {round} {
     global reports
     return [catch {detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-        -output_drc $reports/eco_trial_drc_$round.rpt -verbose 1} message]
+        -output_drc $reports/eco_$::env(ECO_NAME)_drc_$round.rpt -verbose 1} message]
 }
 set round 1
 while {[route $round]} {
@@ -291,7 +291,7 @@ if {[llength $cells_changed] > 0 || [llength [$block getInsts]] != [dict size $s
 # Summary
 set after [timing_figures]
 set wire_after [signal_wire_um [signal_nets]]
-set summary [open $reports/eco_trial_summary.rpt w]
+set summary [open $reports/eco_$::env(ECO_NAME)_summary.rpt w]
 foreach {name index} {setup_slow_ps 0 hold_fast_ps 1 hold_slow_ps 2 setup_fast_ps 3 hold_fast_scan_free_ps 4} {
     puts $summary [format "%-24s before %7.1f after %7.1f" $name [lindex $before $index] [lindex $after $index]]
 }

@@ -351,10 +351,12 @@ def compile_function(node, mask):
 
 class Evaluator:
     """Values of a netlist's nets. Free variables are input ports, stored register values and
-    macro outputs; held maps an input port to a constant."""
+    macro outputs; held maps an input port to a constant. aliases gives a register the stored
+    value of another one, which pairs a spare flop with the new register that it carries."""
 
-    def __init__(self, netlist, width, seed=1, held=None, assigned=None):
+    def __init__(self, netlist, width, seed=1, held=None, assigned=None, aliases=None):
         self.netlist = netlist
+        self.aliases = aliases or {}
         self.width = width
         self.mask = (1 << width) - 1
         self.seed = seed
@@ -389,7 +391,8 @@ class Evaluator:
             function = cell.outputs[pin]
             inverted = function is not None and function[0] == "var" and function[1].endswith("N") \
                 and not function[1].endswith("NN")
-            return ("reg", register_name(instance.name), inverted)
+            name = register_name(instance.name)
+            return ("reg", self.aliases.get(name, name), inverted)
         if cell.kind in ("macro", "latch", "gate"):
             return ("out", instance.name, pin)
         return None

@@ -30,10 +30,18 @@ REPEATERS = {
            ("oai22", ["x", "low", "high", "high"]), ("aoi22", ["x", "high", "low", "low"])],
 }
 SPARE_NAME = re.compile(r"^(spare_\d+)_(inv|nand|nor|aoi|oai|xor|ao|buf)\d*$")
+SPARE_FLOP = re.compile(r"^(spare_\d+)_flop$")
 
 
 class Stop(Exception):
     pass
+
+
+class FlopFull(Stop):
+    # A spare flop whose neighbourhood has no room left for its register's data cone
+    def __init__(self, message, flop):
+        super().__init__(message)
+        self.flop = flop
 
 
 # Compare points: register next states, clock-gate enables, macro inputs and output ports
@@ -170,8 +178,8 @@ def exact_equal(first, first_net, second, second_net, inverted=False):
     if support is None or other is None or len(support | other) > EXACT_SUPPORT:
         return None
     patterns, width = exhaustive_patterns(support | other)
-    one = Evaluator(first.netlist, width, held=first.held, assigned=patterns)
-    two = Evaluator(second.netlist, width, held=second.held, assigned=patterns)
+    one = Evaluator(first.netlist, width, held=first.held, assigned=patterns, aliases=first.aliases)
+    two = Evaluator(second.netlist, width, held=second.held, assigned=patterns, aliases=second.aliases)
     mask = (1 << width) - 1
     return one.value(first_net) == (two.value(second_net) ^ (mask if inverted else 0))
 
@@ -399,16 +407,21 @@ class Mapper:
 # The patch
 
 class Patcher:
-    def __init__(self, args):
+    def __init__(self, args, avoid=(), loaded=None):
         self.args = args
-        self.library = Library(args.liberty)
-        self.released = Netlist(args.released, self.library)
-        self.new = Netlist(args.new, self.library)
-        self.places, self.port_places = read_def(args.def_file)
-        self.macros = read_macro_pins(args.lef)
-        held = {port: int(value) for port, value in (item.split("=") for item in args.hold)}
-        self.old = Evaluator(self.released, SIGNATURE_WIDTH, held=held)
-        self.fresh = Evaluator(self.new, SIGNATURE_WIDTH, held=held)
+        self.avoid = set(avoid)
+        if loaded is None:
+            library = Library(args.liberty)
+            loaded = (library, Netlist(args.released, library), Netlist(args.new, library), read_def(args.def_file),
+                      read_macro_pins(args.lef))
+        self.loaded = loaded
+        self.library, self.released, self.new, (self.places, self.port_places), self.macros = loaded
+        self.held = {port: int(value) for port, value in (item.split("=") for item in args.hold)}
+        self.aliases = {}
+        self.old = Evaluator(self.released, SIGNATURE_WIDTH, held=self.held)
+        self.fresh = Evaluator(self.new, SIGNATURE_WIDTH, held=self.held)
+        self.flops = []
+        self.flop_outputs = {}
         self.mask = (1 << SIGNATURE_WIDTH) - 1
         self.notes = []
         self.repeated = {}
@@ -445,12 +458,16 @@ class Patcher:
         new_points = compare_points(self.new)
         changed = []
         self.compared = 0
+        self.new_registers = []
         for key, point in sorted(new_points.items(), key=lambda item: repr(item[0])):
             if self.skipped(key):
                 continue
+            if key not in old_points and key[0] == "reg":
+                self.new_registers.append((key[1], point[1]))
+                continue
             if key not in old_points:
-                raise Stop("%s %s has no counterpart in the released netlist, and a new %s needs a cell"
-                           % (key[0], point_label(key), "register" if key[0] == "reg" else "point"))
+                raise Stop("%s %s has no counterpart in the released netlist, and a new point needs a cell"
+                           % (key[0], point_label(key)))
             new_net = point_net(self.new, point)
             old_net = point_net(self.released, old_points[key])
             if new_net is None or old_net is None:
@@ -459,6 +476,93 @@ class Patcher:
             if self.fresh.value(new_net) != self.old.value(old_net):
                 changed.append({"key": key, "point": old_points[key], "new_net": new_net, "old_net": old_net})
         return changed
+
+    # New registers, each carried by a free spare flop
+    # A spare flop is a scan flop on the ungated clock with its data tied, so it can carry a
+    # register of the same clock that has no reset pin and no enable; a synchronous reset or an
+    # enable is logic in front of D and is patched with the rest. The flop nearest the points
+    # that read the register is taken, and its data pin becomes a changed point. Its stored value
+    # is then the new register's in every evaluation, so the cones find its output.
+    def pair_registers(self, changed):
+        free = []
+        for name, instance in self.released.instances.items():
+            match = SPARE_FLOP.match(name)
+            if not match or name not in self.places:
+                continue
+            driver = self.released.driver.get(instance.pins.get("D"))
+            if driver is None or self.released.cell(driver[0]).kind != "tie":
+                continue
+            _, x, y, _ = self.places[name]
+            free.append({"name": name, "group": match.group(1), "instance": instance, "x": x, "y": y})
+        self.flops_free = len(free)
+        free = [flop for flop in free if flop["name"] not in self.avoid]
+        if not self.new_registers:
+            return
+
+        # Registers that a spare flop can carry
+        data = {}
+        for name, instance in self.new_registers:
+            cell = self.new.cell(instance)
+            clocks = [pin for pin in cell.inputs if pin in cell.clocks]
+            others = [pin for pin in cell.inputs if pin not in cell.clocks and pin != "D"]
+            if others or len(clocks) != 1:
+                raise Stop("new register %s (%s) has pins %s that no spare flop has"
+                           % (name, cell.name, ", ".join(others) or "without one clock"))
+            clock = instance.pins.get(clocks[0])
+            if self.new.ports.get(clock) != "input":
+                raise Stop("new register %s is clocked by %s, and the spare flops only by the clock port"
+                           % (name, clock))
+            data[name] = instance.pins["D"]
+
+        # Places that read each new register: changed points, and new registers once paired
+        readers = {name: [] for name in data}
+        for record in changed:
+            place = self.place_of_point(record["point"])
+            for source in self.fresh.support(record["new_net"]):
+                if source[0] == "reg" and source[1] in readers:
+                    readers[source[1]].append(place)
+        register_readers = {name: [] for name in data}
+        for name, net in data.items():
+            for source in self.fresh.support(net):
+                if source[0] == "reg" and source[1] in data and source[1] != name:
+                    register_readers[source[1]].append(name)
+
+        taken = set()
+        paired = {}
+        while len(paired) < len(data):
+            progress = False
+            for name in sorted(data):
+                if name in paired:
+                    continue
+                places = readers[name] + [(paired[other]["x"], paired[other]["y"])
+                                          for other in register_readers[name] if other in paired]
+                if not places:
+                    continue
+                options = [flop for flop in free if flop["name"] not in taken]
+                if not options:
+                    raise Stop("no free spare flop is left for new register %s (%d free in all)"
+                               % (name, len(free)))
+
+                def spread(flop):
+                    return sum(math.hypot(flop["x"] - x, flop["y"] - y) for x, y in places)
+                flop = min(options, key=lambda flop: (spread(flop), flop["name"]))
+                reach = max(math.hypot(flop["x"] - x, flop["y"] - y) for x, y in places)
+                if reach > self.args.flop_reach:
+                    raise Stop("no free spare flop within %.0f um of every point that reads new register %s "
+                               "(the nearest set is %.1f um away)" % (self.args.flop_reach, name, reach))
+                taken.add(flop["name"])
+                paired[name] = flop
+                progress = True
+                self.aliases[register_name(flop["name"])] = name
+                instance = flop["instance"]
+                changed.append({"key": ("reg", name), "point": ("D", instance), "new_net": data[name],
+                                "old_net": instance.pins["D"], "flop": flop, "reach": reach})
+                self.flops.append((name, flop, reach))
+                self.flop_outputs[name] = instance.pins["QN"]
+            if not progress:
+                missing = sorted(name for name in data if name not in paired)
+                raise Stop("new register %s feeds no compare point" % missing[0])
+        self.old = Evaluator(self.released, SIGNATURE_WIDTH, held=self.held, aliases=self.aliases)
 
     def signature_table(self):
         # Constant nets are left out: a constant comes from a spare group's tie, and the scan_en
@@ -516,7 +620,8 @@ class Patcher:
                 if len(support) > EXACT_SUPPORT:
                     return None
             patterns, width = exhaustive_patterns(support)
-            evaluator = Evaluator(self.released, width, held=self.old.held, assigned=patterns)
+            evaluator = Evaluator(self.released, width, held=self.old.held, assigned=patterns,
+                                  aliases=self.old.aliases)
             mask = (1 << width) - 1
             values = {name: evaluator.value(leaf) ^ (mask if inverted_leaf else 0)
                       for name, (leaf, inverted_leaf) in leaf_nets.items()}
@@ -542,6 +647,14 @@ class Patcher:
                 node = ("const", 1 if value else 0)
                 self.cut[net] = node
                 return node
+        # A new register is read at its spare flop's own output, not at a hold buffer behind it
+        for output in self.flop_outputs.values():
+            for inverted in (False, True):
+                if value == self.old.value(output) ^ (self.mask if inverted else 0) \
+                        and self.net_exact(net)(output, inverted):
+                    node = self.leaf(net, None if inverted else output, output if inverted else None, value)
+                    self.cut[net] = node
+                    return node
         positive, negative = self.released_equal(value, anchor, exclude, self.net_exact(net))
         if positive is not None or negative is not None:
             node = self.leaf(net, positive, negative, value)
@@ -594,6 +707,7 @@ class Patcher:
         changed = self.changed_points()
         if not changed:
             raise Stop("the new netlist equals the released one at every compare point")
+        self.pair_registers(changed)
         self.table = self.signature_table()
         self.leaves = {}
         self.values = {}
@@ -654,17 +768,21 @@ class Patcher:
         # the release, is repeated by a spare beside the driver, and every patch reads the
         # repeater. The driver then sees one light load more, whatever the patch: a bank enable's
         # flop drives 1.2 to 3 fF, and a patch read straight from it cost its path 34 ps.
-        # Leaves of the least slack choose first.
+        # Leaves of the least slack choose first. A spare flop that carries a new register drives
+        # only the scan chain in the release, so its output is read as it is. Its data cone goes
+        # into its own group, and takes a critical leaf from beside the driver straight: a
+        # repeater there would load the driver as much, and use a cell that the cone needs.
         far = {}
         for record in changed:
             for name in variables(record["node"]):
                 nets = self.leaves[name]
                 source = "pos" if nets["pos"] is not None else "neg"
                 place = self.place_of_net(nets[source])
-                if place is None:
+                if place is None or nets[source] in self.flop_outputs.values():
                     continue
                 gap = math.hypot(place[0] - record["anchor"][0], place[1] - record["anchor"][1])
-                if gap > self.args.repeat_over or self.slack.get(nets[source], math.inf) < self.args.critical:
+                critical = self.slack.get(nets[source], math.inf) < self.args.critical and "flop" not in record
+                if gap > self.args.repeat_over or critical:
                     far[name] = min(far.get(name, math.inf), self.slack.get(nets[source], math.inf))
         for name in sorted(far, key=lambda name: far[name]):
             nets = self.leaves[name]
@@ -703,9 +821,12 @@ class Patcher:
                 gates = []
                 value = mapper.build(record["node"], True, gates, names)
                 if value is None:
-                    raise Stop("no free spares within %.0f um of %s at (%.1f, %.1f) map its patch (%s)"
+                    message = ("no free spares within %.0f um of %s at (%.1f, %.1f) map its patch (%s)"
                                % (self.args.reach, point_label(record["key"]), anchor[0], anchor[1],
                                   ", ".join("%s %d" % item for item in sorted(within.items())) or "none"))
+                    if "flop" in record:
+                        raise FlopFull(message, record["flop"]["name"])
+                    raise Stop(message)
                 needed = {}
                 for gate in gates:
                     needed[gate[0]] = needed.get(gate[0], 0) + 1
@@ -763,12 +884,19 @@ class Patcher:
                 handle.write("changed %s %s at (%.1f, %.1f): from %s to %s\n"
                              % (record["key"][0], point_label(record["key"]), record["anchor"][0],
                                 record["anchor"][1], record["old_net"], record["net"]))
+            for name, flop, reach in self.flops:
+                kinds["flop"] = kinds.get("flop", 0) + 1
+                handle.write("spare %s %s carries new register %s, at most %.1f um from its readers\n"
+                             % (flop["name"], flop["instance"].cell, name, reach))
             for spare, kind, inputs, output, distance in assignment:
                 kinds[kind] = kinds.get(kind, 0) + 1
                 handle.write("spare %s %s at %.1f um drives %s from %s\n"
                              % (spare["name"], spare["cell"], distance, output, " ".join(value[1] for value in inputs)))
             handle.write("spares by kind: %s\n" % ", ".join("%s %d" % item for item in sorted(kinds.items())))
-            handle.write("spares used: %d of %d free\n" % (len(assignment), self.free_count))
+            handle.write("spares used: %d of %d free, and %d of %d free spare flops\n"
+                         % (len(assignment), self.free_count, len(self.flops), self.flops_free))
+            for flop in sorted(self.avoid):
+                handle.write("note: %s passed over, since no spare near it had room for its data cone\n" % flop)
             for note in sorted(set(self.notes)):
                 handle.write("note: %s\n" % note)
 
@@ -785,7 +913,8 @@ def variables(node):
 
 def exact_constant(evaluator, net, support):
     patterns, width = exhaustive_patterns(support)
-    values = Evaluator(evaluator.netlist, width, held=evaluator.held, assigned=patterns).value(net)
+    values = Evaluator(evaluator.netlist, width, held=evaluator.held, assigned=patterns,
+                       aliases=evaluator.aliases).value(net)
     return values in (0, (1 << width) - 1)
 
 
@@ -799,6 +928,7 @@ def main():
     parser.add_argument("--hold", action="append", default=[])
     parser.add_argument("--skip-port", action="append", default=[])
     parser.add_argument("--reach", type=float, default=25.0)
+    parser.add_argument("--flop-reach", type=float, default=60.0)
     parser.add_argument("--repeat-over", type=float, default=12.0)
     parser.add_argument("--slack")
     parser.add_argument("--critical", type=float, default=60.0)
@@ -808,7 +938,19 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     try:
-        assignment = Patcher(args).run()
+        # A new register whose spare flop has no room for its data cone is paired again with the
+        # next flop, and the whole patch is mapped again
+        avoid = []
+        loaded = None
+        while True:
+            patcher = Patcher(args, avoid, loaded)
+            loaded = patcher.loaded
+            try:
+                assignment = patcher.run()
+                break
+            except FlopFull as full:
+                print("eco patch: %s; %s is passed over" % (full, full.flop))
+                avoid.append(full.flop)
     except Stop as stop:
         print("eco stopped: %s" % stop)
         return 1
