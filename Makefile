@@ -252,7 +252,8 @@ signoff:
 	    check-spares-port_group check-spares-middle_stage check-spares-xbar \
 	    check-pins-port_group check-pins-middle_stage check-pins-xbar check-pins-bad \
 	    near-endpoints-port_group near-endpoints-middle_stage near-endpoints-xbar \
-	    eco-trial signoff-trial check-scan-trial flat-timing-trial eco-trial-bad ; do \
+	    eco-trial signoff-trial check-scan-trial flat-timing-trial eco-trial-bad \
+	    eco-trial_flop signoff-trial_flop check-scan-trial_flop flat-timing-trial_flop eco-trial_flop-bad ; do \
 	  $(MAKE) $$target SCAN_STAGE=final TARGET_STAGE=final SPARE_STAGE=final || { echo "failed: $$target" ; status=1 ; } ; \
 	done ; \
 	exit $$status

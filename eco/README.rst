@@ -22,9 +22,9 @@ the repository's root:
    * - ``bench.patch``
      - The change to ``tb/`` and ``model/`` that the testbench needs with it
 
-The stage runs the ECO named by ``ECO_NAME`` (``trial`` by default) on the level
-``ECO_LEVEL`` (``port_group``). Its sign-off configuration is
-``signoff/LEVEL_NAME.toml``.
+Each ECO named in ``ECO_NAMES`` (``flow/eco/eco.mk``) gets the targets below, on
+the level ``ECO_LEVEL`` (``port_group``). Its sign-off configuration is
+``signoff/LEVEL_NAME.toml``. Two trials stand here, ``trial`` and ``trial_flop``.
 
 Running it
 ----------
@@ -34,15 +34,18 @@ Running it
 
    * - Target
      - What it does
-   * - ``make eco-trial``
+   * - ``make eco-NAME``
      - Builds the released database if needed, then the patched database, DEF,
-       netlist, parasitics, GDS and picture in ``build/port_group_trial/``
-   * - ``make signoff-trial``
-     - Runs sign-off on the patched layout into ``build/signoff/port_group_trial``
-   * - ``make check-scan-trial``
+       netlist, parasitics, GDS and picture in ``build/port_group_NAME/``
+   * - ``make signoff-NAME``
+     - Runs sign-off on the patched layout into ``build/signoff/port_group_NAME``
+   * - ``make check-scan-NAME``
      - Shifts a pattern through every scan chain of the patched netlist
-   * - ``make eco-trial-bad``
-     - Runs the stage on a patch that the spares cannot carry and expects it to stop
+   * - ``make flat-timing-NAME``
+     - Flat timing across both levels with the patched group in all four copies
+   * - ``make eco-trial-bad``, ``make eco-trial_flop-bad``
+     - Run the stage on a patch that the spare gates, or the spare flops, cannot
+       carry and expect it to stop
 
 How a patch is made
 -------------------
@@ -100,11 +103,41 @@ a tied XOR or AO22) in front of it, and the touched nets are routed again. The s
 stops if setup misses, since no spare can mend that in place, and if any cell was
 added, removed, moved or resized.
 
-The stage stops with ``eco stopped:`` and a reason when a changed point has no
-counterpart in the release (a new register or port), when a net of the new cone has
-no equal in the release (a new register's output), when a point becomes a constant,
-when no spare within reach carries a patch or repeats a driver, when the detailed
-router fails, and on a miss that the spares cannot repair.
+The stage stops with ``eco stopped:`` and a reason when a changed point other than
+a register has no counterpart in the release (a new port, clock gate or SRAM pin),
+when a new register cannot go on a spare flop (see below), when a net of the new
+cone has no equal in the release, when a point becomes a constant, when no spare
+within reach carries a patch or repeats a driver, when the detailed router fails,
+and on a miss that the spares cannot repair.
+
+New registers
+-------------
+
+A register that the new netlist has and the release lacks is carried by a spare
+flop. Every group has one, a scan flop on the ungated clock with its data tied low,
+already in a scan chain. So the register must be clocked by the clock port with no
+clock gate, and have no set or reset pin. A synchronous reset or a load enable is
+logic in front of ``D`` and is patched with the rest. A register behind a clock gate
+stops the stage; its enable would have to be rebuilt as a hold mux, which the stage
+does not do.
+
+Each new register takes the free spare flop with the least summed distance to the
+points that read it (changed points, or new registers already placed), at most 50 um
+from each of them. That is twice the reach of a patch, since every reader has a group
+within 25 um, and the flop's output is read from where it stands like any released
+net. The flop's data pin then becomes a changed point whose cone is the new
+register's next state, mapped like any other. In the comparison the spare flop holds
+the new register's value, so the cones that read the register find the flop's own
+output (``QN``, read inverted), never a hold buffer behind it in the scan chain. That
+output drives only the chain in the release, so it is not repeated; the data cone
+reads a slow leaf beside its driver straight, since a repeater there would load the
+driver as much. If the spares around a flop have no room left for its data cone,
+the flop is passed over and the whole patch is mapped again without it, and the
+patch report names it.
+
+The flop stays in its chain, with its scan input and enable as released, so scan
+still loads and observes the new register. ``make check-scan-NAME`` shifts through
+every chain of the patched netlist.
 
 The trial ECO
 -------------
