@@ -86,4 +86,27 @@ foreach kind {regular fast} layer_name {M8 Pad} {
     }
 }
 puts "spares picture: [dict get $counts regular] regular groups ringed on M8, [dict get $counts fast] fast on the pad layer"
+
+# Spare cells that an ECO used, each boxed on M9
+if {[info exists ::env(USED_CELLS)]} {
+    set layer [$tech findLayer M9]
+    set net [odb::dbNet_create $block spare_used]
+    $net setSpecial
+    set wire [odb::dbSWire_create $net ROUTED]
+    set channel [open $::env(USED_CELLS)]
+    set used 0
+    foreach name [split [string trim [read $channel]] "\n"] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "spares picture: no instance $name"
+        }
+        set box [$inst getBBox]
+        set margin [expr {$width / 2}]
+        odb::dbSBox_create $wire $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] STRIPE
+        incr used
+    }
+    close $channel
+    puts "spares picture: $used used spare cells boxed on M9"
+}
 save_image -resolution $resolution $build_dir/reports/spares.png

@@ -59,6 +59,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $start_dir/final_$corner.spef
 }
 set before [timing_figures]
+set electrical_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 set wire_before [signal_wire_um [signal_nets]]
 
 # Every cell as released, fill and taps included
@@ -274,6 +275,17 @@ while {1} {
     write_views
 }
 
+# Slew and load
+# No spare can be resized, so a new slew or capacitance miss on a patched net stops the stage.
+set electrical_after [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+if {[lindex $electrical_after 0] > [lindex $electrical_before 0] \
+        || [lindex $electrical_after 1] > [lindex $electrical_before 1]} {
+    report_check_types -max_slew -max_capacitance -violators
+    stop "slew or capacitance misses after the patch: [lindex $electrical_after 0] pins over the slew\
+        limit and [lindex $electrical_after 1] over the load limit, against [join $electrical_before { and }]\
+        released"
+}
+
 # Nothing placed may differ from the release
 set cells_changed {}
 foreach inst [$block getInsts] {
@@ -297,6 +309,8 @@ foreach {name index} {setup_slow_ps 0 hold_fast_ps 1 hold_slow_ps 2 setup_fast_p
 }
 puts $summary [format "signal_wire_um           before %9.1f after %9.1f added %.1f" $wire_before $wire_after \
     [expr {$wire_after - $wire_before}]]
+puts $summary "slew_misses              before [lindex $electrical_before 0] after [lindex $electrical_after 0]"
+puts $summary "capacitance_misses       before [lindex $electrical_before 1] after [lindex $electrical_after 1]"
 puts $summary "nets_touched [dict size $touched]"
 puts $summary "hold_buffers [llength $hold_buffers]"
 foreach buffer $hold_buffers {

@@ -3,9 +3,12 @@
 ECO_LEVEL    := port_group
 ECO_START    := $(BUILD)/$(ECO_LEVEL)
 ECO_REACH_UM := 25
-# A new register's spare flop may stand up to twice that from the points that read it: each reader
-# has a group within 25 um, and the patch reads the flop's output as it reads any released net.
-ECO_FLOP_REACH_UM := 50
+# Wire that a spare may drive for each unit of drive, as the half-perimeter around it and the
+# points that it serves. A unit is a regular-Vt x1 cell; x2 counts 2 and low Vt doubles it. At SS
+# the trials' regular-Vt x1 spares gave 3.5 to 4.4 ps of slew a um (0.36 ns on 82 um against the
+# limit of 0.32), and low-Vt x2 ones 1.0 to 1.4 ps a um. It bounds the repeaters and the spare
+# flops that carry new registers.
+ECO_DRIVE_SPAN_UM := 50
 # Hold margin of the spare repair: the released ECO stage's, which flat timing takes
 ECO_HOLD_MARGIN_PS := 5
 
@@ -31,7 +34,7 @@ eco_patch = $(call run_synth,$(ECO_LEVEL),$(1),$(call sdc_of,$(ECO_LEVEL)),$(cal
 	  SDC_FILE=$(call sdc_of,$(ECO_LEVEL)) $(call run_pnr,flow/eco/slack.tcl,$(1)/logs/slack.log) > /dev/null && \
 	cd flow/eco && $(PYTHON) patch.py --released $(CURDIR)/$(ECO_START)/final.v --def $(CURDIR)/$(ECO_START)/final.def \
 	  --new $(CURDIR)/$(1)/synth.v $(addprefix --liberty ,$(ECO_LIBS)) --lef $(ECO_MACRO_LEF) \
-	  --hold scan_en=0 --skip-port 'scan_out*' --reach $(ECO_REACH_UM) --flop-reach $(ECO_FLOP_REACH_UM) --prefix $(2) \
+	  --hold scan_en=0 --skip-port 'scan_out*' --reach $(ECO_REACH_UM) --drive-span $(ECO_DRIVE_SPAN_UM) --prefix $(2) \
 	  --slack $(CURDIR)/$(1)/released_slack.txt \
 	  --out $(CURDIR)/$(1)/patch.tcl --report $(CURDIR)/$(1)/reports/patch.rpt
 
@@ -46,7 +49,7 @@ define eco_rules
 $(BUILD)/$(ECO_LEVEL)_$(1)/stamps/eco: FORCE $(ECO_START)/5_eco.odb
 	$$(call stamp,eco/$(1)/rtl.patch eco/$(1)/bench.patch $(ECO_START)/5_eco.odb $(ECO_START)/final.v $(RTL_FILES) tb/xbar_tb.sv model/xbar_model.sv \
 	  designs/$(ECO_LEVEL).json $(call sdc_of,$(ECO_LEVEL)) $(SYNTH_SCRIPT) $(wildcard flow/eco/*.py flow/eco/*.tcl) \
-	  flow/$(ECO_LEVEL)/setup.tcl flow/common/platform.tcl tools/tools.mk,$(ECO_REACH_UM) $(ECO_FLOP_REACH_UM) $(ECO_HOLD_MARGIN_PS))
+	  flow/$(ECO_LEVEL)/setup.tcl flow/common/platform.tcl tools/tools.mk,$(ECO_REACH_UM) $(ECO_DRIVE_SPAN_UM) $(ECO_HOLD_MARGIN_PS))
 
 $(BUILD)/$(ECO_LEVEL)_$(1)/5_eco.odb: $(BUILD)/$(ECO_LEVEL)_$(1)/stamps/eco
 	$$(call eco_sources,$(BUILD)/$(ECO_LEVEL)_$(1),eco/$(1)/rtl.patch eco/$(1)/bench.patch)
@@ -62,6 +65,10 @@ $(BUILD)/$(ECO_LEVEL)_$(1)/5_eco.odb: $(BUILD)/$(ECO_LEVEL)_$(1)/stamps/eco
 	  -rd gds_file=$(BUILD)/$(ECO_LEVEL)_$(1)/final.gds -rd top=$(ECO_LEVEL) > $(BUILD)/$(ECO_LEVEL)_$(1)/logs/gds.log 2>&1
 	LEVEL=$(ECO_LEVEL) BUILD_DIR=$(BUILD)/$(ECO_LEVEL)_$(1) STAGE=final \
 	  $$(call run_view,$(call picture_of,$(ECO_LEVEL)),$(BUILD)/$(ECO_LEVEL)_$(1)/logs/picture.log) > /dev/null
+	sed -n 's/^spare \([^ ]*\) .*/\1/p; s/^hold_buffer \([^ ]*\) .*/\1/p' $(BUILD)/$(ECO_LEVEL)_$(1)/reports/patch.rpt \
+	  $(BUILD)/$(ECO_LEVEL)_$(1)/reports/eco_$(1)_summary.rpt > $(BUILD)/$(ECO_LEVEL)_$(1)/reports/spares_used.txt
+	LEVEL=$(ECO_LEVEL) BUILD_DIR=$(BUILD)/$(ECO_LEVEL)_$(1) STAGE=final USED_CELLS=$(BUILD)/$(ECO_LEVEL)_$(1)/reports/spares_used.txt \
+	  $$(call run_view,flow/common/spares_picture.tcl,$(BUILD)/$(ECO_LEVEL)_$(1)/logs/spares_picture.log) > /dev/null
 	cat $(BUILD)/$(ECO_LEVEL)_$(1)/reports/eco_$(1)_summary.rpt
 
 eco-$(1): $(BUILD)/$(ECO_LEVEL)_$(1)/5_eco.odb

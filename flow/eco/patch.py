@@ -37,6 +37,23 @@ class Stop(Exception):
     pass
 
 
+def drive(cell):
+    # Drive strength from the master's name (x1, x2, x4, or xp67 for 0.67), doubled for low and
+    # super-low Vt, in units of a regular-Vt x1 cell
+    match = re.search(r"x(p?)(\d+)_ASAP7_75t_(\w+)$", cell)
+    if match is None:
+        return 1.0
+    size = float("0." + match.group(2)) if match.group(1) else float(match.group(2))
+    return size * (2.0 if match.group(3) in ("L", "SL") else 1.0)
+
+
+def span(places):
+    # Half-perimeter of the box around the places, an estimate of the wire that joins them
+    xs = [place[0] for place in places]
+    ys = [place[1] for place in places]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
 class FlopFull(Stop):
     # A spare flop whose neighbourhood has no room left for its register's data cone
     def __init__(self, message, flop):
@@ -545,11 +562,12 @@ class Patcher:
 
                 def spread(flop):
                     return sum(math.hypot(flop["x"] - x, flop["y"] - y) for x, y in places)
+
                 flop = min(options, key=lambda flop: (spread(flop), flop["name"]))
                 reach = max(math.hypot(flop["x"] - x, flop["y"] - y) for x, y in places)
-                if reach > self.args.flop_reach:
+                if reach > 2 * self.args.reach:
                     raise Stop("no free spare flop within %.0f um of every point that reads new register %s "
-                               "(the nearest set is %.1f um away)" % (self.args.flop_reach, name, reach))
+                               "(the nearest set is %.1f um away)" % (2 * self.args.reach, name, reach))
                 taken.add(flop["name"])
                 paired[name] = flop
                 progress = True
@@ -769,32 +787,49 @@ class Patcher:
         # repeater. The driver then sees one light load more, whatever the patch: a bank enable's
         # flop drives 1.2 to 3 fF, and a patch read straight from it cost its path 34 ps.
         # Leaves of the least slack choose first. A spare flop that carries a new register drives
-        # only the scan chain in the release, so its output is read as it is. Its data cone goes
-        # into its own group, and takes a critical leaf from beside the driver straight: a
-        # repeater there would load the driver as much, and use a cell that the cone needs.
+        # only the scan chain in the release, so its output is repeated only where its wire is
+        # longer than it can drive, and it chooses first. Its data cone goes into its own group,
+        # and takes a critical leaf from beside the driver straight: a repeater there would load
+        # the driver as much, and use a cell that the cone needs.
         far = {}
+        readers = {}
+        flops = {}
         for record in changed:
             for name in variables(record["node"]):
+                readers.setdefault(name, []).append(record["anchor"])
                 nets = self.leaves[name]
                 source = "pos" if nets["pos"] is not None else "neg"
                 place = self.place_of_net(nets[source])
-                if place is None or nets[source] in self.flop_outputs.values():
+                if place is None:
+                    continue
+                if nets[source] in self.flop_outputs.values():
+                    flops[name] = (nets[source], place)
                     continue
                 gap = math.hypot(place[0] - record["anchor"][0], place[1] - record["anchor"][1])
                 critical = self.slack.get(nets[source], math.inf) < self.args.critical and "flop" not in record
                 if gap > self.args.repeat_over or critical:
                     far[name] = min(far.get(name, math.inf), self.slack.get(nets[source], math.inf))
+        for name, (net, place) in flops.items():
+            instance, _ = self.released.driver[net]
+            if span([place] + readers[name]) > self.args.drive_span * drive(instance.cell):
+                far[name] = -math.inf
         for name in sorted(far, key=lambda name: far[name]):
             nets = self.leaves[name]
             source = "pos" if nets["pos"] is not None else "neg"
             place = self.place_of_net(nets[source])
 
-            # The cell that loads the driver least, input and wire to it
+            # The cell that loads the driver least, input and wire to it, among those that can
+            # drive the wire to every point that reads the leaf
             options = [(spare, form, inverting) for inverting in (False, True) for form_kind, form in REPEATERS[inverting]
                        for spare in free if spare["kind"] == form_kind and spare["name"] not in taken
                        and distance(spare, place) <= self.args.reach]
             if not options:
                 raise Stop("no free spare within %.0f um of the driver of %s repeats it" % (self.args.reach, nets[source]))
+            wire = span([place] + readers[name])
+            options = [option for option in options if wire <= self.args.drive_span * drive(option[0]["cell"])]
+            if not options:
+                raise Stop("no free spare within %.0f um of the driver of %s can drive its %.1f um of wire"
+                           % (self.args.reach, nets[source], wire))
 
             def load(option):
                 cell = self.library.cells[option[0]["cell"]]
@@ -928,7 +963,7 @@ def main():
     parser.add_argument("--hold", action="append", default=[])
     parser.add_argument("--skip-port", action="append", default=[])
     parser.add_argument("--reach", type=float, default=25.0)
-    parser.add_argument("--flop-reach", type=float, default=60.0)
+    parser.add_argument("--drive-span", type=float, default=50.0)
     parser.add_argument("--repeat-over", type=float, default=12.0)
     parser.add_argument("--slack")
     parser.add_argument("--critical", type=float, default=60.0)
