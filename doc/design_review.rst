@@ -271,9 +271,10 @@ run, its record is in ``runs/``.
      - Spare flops are scan flops on ``clk``, with data tied low, stitched into
        the chains like any other flop.
      - the scan shift through every chain of every level with the spares in
-       (``make check-scan-LEVEL``), and of the trial ECO
-       (``make check-scan-trial``); the spare check holds each spare flop's scan
-       enable on ``scan_en`` and its clock on the tree
+       (``make check-scan-LEVEL``), and of both trial ECOs
+       (``make check-scan-trial``, ``make check-scan-trial_flop``), the second
+       with eight spare flops in use; the spare check holds each spare flop's
+       scan enable on ``scan_en`` and its clock on the tree
    * - 19
      - No partition had an unused port, so a fix that needs one more bit between
        a group and the top cannot be made metal-only: a new pin fails ``frozen``

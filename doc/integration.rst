@@ -329,9 +329,11 @@ clocking and power (section Spare groups) gives their contents and grid.
   the boundary then change in metal: the partition's and the top's layouts.
 - The ECO stage (``eco/README.rst``) makes such a fix from a patch of the RTL and
   of the testbench: it finds the points whose logic changed, maps the difference
-  onto the nearest free spares within 25 um, routes only the touched nets, repairs
-  hold with spare buffers and stops where it cannot. Every fix gets its own
-  sign-off configuration against the released layout, as the trial ECO has.
+  onto the nearest free spares within 25 um, puts a new register on a spare flop,
+  routes only the touched nets, repairs hold with spare buffers and stops where it
+  cannot. A new register behind a clock gate, or a fix that uses a spare port,
+  is not mapped by the stage and is a manual edit. Every fix gets its own
+  sign-off configuration against the released layout, as the trial ECOs have.
 - A fix can neither resize a cell nor change its threshold. An endpoint with
   little setup slack at SS may therefore need base layers even for a small fix.
   The release record counts the endpoints under 50 ps of setup slack at SS by

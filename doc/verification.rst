@@ -249,12 +249,15 @@ Own scripts
        seen to fail once on a copy of 1.0's RTL with one reset value changed
        (``make equiv-release-bad-port_group``).
      - 19
-   * - Trial ECO (``eco/``, ``make eco-trial``)
-     - The ECO stage on the released port group with the trial patch; its own
-       sign-off configuration (``signoff/port_group_trial.toml``, with
-       ``[frozen]`` against the released DEF), scan shift through its chains and
-       flat timing with it in all four copies. The stage must be seen to stop once
-       on a patch that the spares cannot carry (``make eco-trial-bad``).
+   * - Trial ECOs (``eco/``, ``make eco-trial``, ``make eco-trial_flop``)
+     - The ECO stage on the released port group with each trial patch; each
+       trial's own sign-off configuration (``signoff/port_group_trial.toml``,
+       ``signoff/port_group_trial_flop.toml``, with ``[frozen]`` against the
+       released DEF), scan shift through its chains and flat timing with it in
+       all four copies. The second trial puts eight new registers on spare flops.
+       The stage must be seen to stop once on a patch that the spare gates cannot
+       carry (``make eco-trial-bad``) and once on one that the spare flops cannot
+       (``make eco-trial_flop-bad``).
      - 15, 16, 18
 
 The hold-buffer share (under 10% of cell area) and the SLVT share (at most 32% of

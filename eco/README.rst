@@ -90,6 +90,14 @@ other inputs tied). A leaf gets one when its driver stands more than 12 um from 
 point that reads it, or when its release setup slack is under 60 ps. The leaves of
 least slack choose first.
 
+A spare can be neither resized nor swapped, so a repeater must be strong enough for
+the wire that it drives. Its drive is counted in units of a regular-Vt x1 cell (x2
+counts two, and low Vt doubles it), and each unit may drive 50 um of wire, taken as
+the half-perimeter of the box around the driver and the points that read the leaf.
+At SS the trials' regular-Vt x1 spares gave 3.5 to 4.4 ps of slew per um, and one
+repeater of the first trial reached 0.3188 ns on 82 um before this rule, against
+the limit of 0.32 ns. Low-Vt x2 spares gave 1.0 to 1.4 ps per um.
+
 The layout step
 ---------------
 
@@ -100,7 +108,8 @@ and the detailed router. No filler is removed, since no cell moves. The timing i
 then read on the new extraction at SS and FF. An end that misses hold by less than
 5 ps, the margin of the released ECO stage, gets the nearest free spare buffer (or
 a tied XOR or AO22) in front of it, and the touched nets are routed again. The step
-stops if setup misses, since no spare can mend that in place, and if any cell was
+stops if setup misses, since no spare can mend that in place, if any pin is over
+the slew or capacitance limit that was not in the release, and if any cell was
 added, removed, moved or resized.
 
 The stage stops with ``eco stopped:`` and a reason when a changed point other than
@@ -129,9 +138,10 @@ net. The flop's data pin then becomes a changed point whose cone is the new
 register's next state, mapped like any other. In the comparison the spare flop holds
 the new register's value, so the cones that read the register find the flop's own
 output (``QN``, read inverted), never a hold buffer behind it in the scan chain. That
-output drives only the chain in the release, so it is not repeated; the data cone
-reads a slow leaf beside its driver straight, since a repeater there would load the
-driver as much. If the spares around a flop have no room left for its data cone,
+output drives only the chain in the release, so it is repeated only where its wire
+is longer than the flop can drive (50 um for the x1 flop). The data cone reads a slow
+leaf beside its driver straight, since a repeater there would load the driver as
+much. If the spares around a flop have no room left for its data cone,
 the flop is passed over and the whole patch is mapped again without it, and the
 patch report names it.
 
@@ -172,9 +182,44 @@ bench in both, so the change is seen by the testbench.
      - ``read`` (0 in reset)
      - ``read & enable`` (0 in reset)
 
-The figures of the trial's run are in the runs record for the trial ECO.
-
 The trial is never part of the released RTL. ``make eco-trial-bad`` applies
 ``tests/cases/eco_wide_read.patch`` instead, which clears the read data while
 ``rd_valid`` is low: 1,024 registers change, and the stage stops at the first point
 that the spares near it cannot carry.
+
+The second trial
+----------------
+
+``trial_flop`` makes the same change with one register more in each bank channel.
+The bank's enable is registered beside the bank (``read_enabled``) at the edge that
+sets ``read``, and the chip enable and ``read_returned`` take that register, so the
+SRAM's chip enable no longer waits on the long wire from the group's enable
+register. The read of a bank is then made only if the bank was enabled one edge
+before the edge that makes the read, which the model's change says. Run with the
+first trial's bench, the second trial's RTL fails ``test=config`` and both
+``test=random`` runs, so the bench sees the edge at which the enable is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Released function
+     - Second trial's function
+   * - ``read_enabled``, eight banks (new)
+     - none
+     - ``enable`` (0 in reset)
+   * - ``u_ram`` ``ce_in``, eight banks
+     - ``read | write_enable``
+     - ``(read & read_enabled) | write_enable``
+   * - ``read_returned``, eight banks
+     - ``read`` (0 in reset)
+     - ``read & read_enabled`` (0 in reset)
+
+Its eight new registers go on eight spare flops, which makes it the test of the
+spare flops' data, clock and scan wiring: its scan shift passes through the chains
+with the used flops in them. ``make eco-trial_flop-bad`` applies
+``tests/cases/eco_wide_register.patch``, which holds the SRAMs' read data for one
+more edge: 1,024 new registers against 31 spare flops, and the stage stops once the
+flops near bank 0 are taken.
+
+The figures of both trials' runs are in the runs records.

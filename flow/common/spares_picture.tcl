@@ -101,7 +101,7 @@ if {[info exists ::env(USED_CELLS)]} {
             error "spares picture: no instance $name"
         }
         set box [$inst getBBox]
-        set margin [expr {$width / 2}]
+        set margin [expr {round(1.5 * $dbu)}]
         odb::dbSBox_create $wire $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] STRIPE
         incr used
