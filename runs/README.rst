@@ -357,6 +357,26 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - 0 edges
      - 0
      - 5,043
+   * - r18
+     - ce18025
+     - port_group_trial
+     - trial ECO again, sign-off (SIGNOFF PASS)
+     - +9.9
+     - 0
+     - +7.2
+     - no new route
+     - 0
+     - 4,446
+   * - r18
+     - ce18025
+     - port_group_trial_flop
+     - trial ECO with spare flops, sign-off (SIGNOFF PASS)
+     - +9.8
+     - 0
+     - +7.2
+     - no new route
+     - 0
+     - 4,446
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
@@ -365,5 +385,6 @@ of every level (all three SIGNOFF PASS) and make signoff from a clean checkout, 
 the middle stage's outline at 50%, sign-off's extraction in the flow and the top's ECO,
 r14 the release run of release 1.0, r15 the first layout with the spare groups, r16
 the layout of release 1.1 with the spares, the spare ports and the trial ECO, r17 the
-release run of release 1.1. Pictures
+release run of release 1.1, r18 the ECO stage with new registers on spare flops and
+both trial ECOs. Pictures
 stand in ``img/``; each names its run.

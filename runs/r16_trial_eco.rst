@@ -121,3 +121,9 @@ stage (``make flat-timing-trial``) met every target:
 The bad case (``make eco-trial-bad``, a patch that clears the read data while
 ``rd_valid`` is low and changes 1,024 registers' next states) stopped as it should:
 ``eco stopped: no free spares within 25 um of local_bank[0].u_channel.rd_data[104]``.
+
+Found later, in run r18: this run's ``electrical`` check passed with
+``spare_23_ao/B1`` at 0.3188 ns of slew at SS, 1.2 ps under the limit of 0.32. A
+regular-Vt x1 inverter repeated a released net over 82 um of wire, and the stage
+read no slew. The stage now sizes repeaters for their wire and stops on a new slew
+miss (record r18).

@@ -43,13 +43,30 @@ port_group_trial,core_area_um2,32245.6
 port_group_trial,die_area_um2,32245.6
 port_group_trial,excepted_endpoints,0
 port_group_trial,exceptions,2
-port_group_trial,hold_slack_ns,0.007421
+port_group_trial,hold_slack_ns,0.007184
 port_group_trial,period_ns,0.909
-port_group_trial,power_mw,86.4741
-port_group_trial,setup_slack_ns,0.010186
+port_group_trial,power_mw,86.4749
+port_group_trial,setup_slack_ns,0.009908
 port_group_trial,synth_cells,21835
 port_group_trial,timed_endpoints,29310
-port_group_trial,wire_length_um,402928
+port_group_trial,wire_length_um,403044
+port_group_trial_flop,bench_read_latency_cycles,4
+port_group_trial_flop,bench_workload_window_end_ns,2758.4
+port_group_trial_flop,bench_workload_window_start_ns,69.5
+port_group_trial_flop,bench_write_cells_per_cycle,16
+port_group_trial_flop,bench_write_latency_cycles,10
+port_group_trial_flop,cell_area_um2,4445.73
+port_group_trial_flop,core_area_um2,32245.6
+port_group_trial_flop,die_area_um2,32245.6
+port_group_trial_flop,excepted_endpoints,0
+port_group_trial_flop,exceptions,2
+port_group_trial_flop,hold_slack_ns,0.0072
+port_group_trial_flop,period_ns,0.909
+port_group_trial_flop,power_mw,86.4804
+port_group_trial_flop,setup_slack_ns,0.00984
+port_group_trial_flop,synth_cells,21868
+port_group_trial_flop,timed_endpoints,29326
+port_group_trial_flop,wire_length_um,403516
 xbar,bench_read_latency_cycles,4
 xbar,bench_workload_window_end_ns,2758.4
 xbar,bench_workload_window_start_ns,69.5

@@ -64,6 +64,16 @@ registers' next states on 46 spares and one spare hold buffer, rewired and route
 with `equiv`, `rtl` and `frozen` (no cell added, removed, moved or resized; 226 nets
 rerouted by sign-off's count). It is not part of the released RTL.
 
+After release 1.1 the ECO stage was extended, with no change to the release's RTL or
+layout (run r18). A register that the release lacks now goes on a spare flop, and a
+second trial (`eco/trial_flop`) puts eight such registers on spare flops, scan
+shift passing through them; it gives **SIGNOFF PASS** under its own configuration
+(setup +9.8 ps at SS, hold +7.2 ps at FF, 298 nets rerouted against a bound of 320).
+The stage now sizes its repeaters for their wire and stops on any new slew miss:
+the first trial had signed off in r16 with one pin at 0.3188 ns of slew against
+0.32, and gives 0.259 ns and **SIGNOFF PASS** again in r18 (47 spares, no hold
+buffer). Both trials run in `make signoff`.
+
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, parasitics, SDC
 by mode and corner, budgets and clock latencies, the spare list) are built by `make
 handoff`; the integration notes (`doc/integration.rst`) describe them, give each
@@ -101,11 +111,13 @@ Figures marked SS and FF rest on the SRAM's typical-only timing view, derated by
 `signoff/pending` is empty: no check of any level is open. What is not covered, or
 rests on a weaker check, is written down here:
 
-- The ECO stage maps combinational patches only. A change that needs a new
-  register, or a new crossing of a partition boundary, stops it (`eco stopped`): the
-  spare flops and the spare ports are placed and wired for such fixes, but using
-  them is a manual edit, with no script and no trial behind it. The trial uses no
-  spare flop, so no scan shift of a used spare flop has been run.
+- The ECO stage maps changed logic and new registers on the ungated clock (on
+  spare flops). A new register behind a clock gate or with a set or reset pin, and a
+  new crossing of a partition boundary, stop it (`eco stopped`): the spare ports are
+  placed and wired for such fixes, but using them is a manual edit in both the
+  partition and the top, with no script and no trial behind it.
+- The second trial's layout rerouted 298 nets by sign-off's count, near its bound
+  of 320, since the router rips up neighbours of the nets that it routes again.
 - A fix on an endpoint with little setup slack may need base layers. The endpoint
   report (`make near-endpoints-LEVEL`) reads slack with the flow's timing setup on
   sign-off's parasitics, a few ps off sign-off's own figure (the middle stage's
@@ -145,6 +157,7 @@ the project's sign-off: only its SIGNOFF PASS signs a level off.
     make signoff                # every level from scratch, sign-off and the own checks
     make handoff                # the hand-off views, their manifest and read-back
     make eco-trial              # the trial metal-only ECO on the released port group
+    make eco-trial_flop         # the second trial, with new registers on spare flops
     make signoff-trial          # its own sign-off against the released DEF
     signoff run signoff/xbar.toml --only design,bench --out build/signoff/bench
 
