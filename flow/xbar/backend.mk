@@ -45,10 +45,12 @@ $(XBAR_DIR)/4_route.odb: $(XBAR_DIR)/stamps/route
 
 route-xbar: $(XBAR_DIR)/4_route.odb
 
-# Final files; the GDS takes in each partition's final GDS where it stands
-partition_gds := $(wildcard $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds))
+# Final files; the GDS takes in each partition's final GDS, which the partition's ECO stage writes
+# last. The list is not a wildcard: read when make starts, it was empty on an empty build, and
+# the top's GDS was merged without the partitions.
+partition_gds := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds)
 
-$(XBAR_DIR)/stamps/finish: FORCE $(XBAR_DIR)/4_route.odb
+$(XBAR_DIR)/stamps/finish: FORCE $(XBAR_DIR)/4_route.odb $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/5_eco.odb)
 	$(call stamp,$(XBAR_DIR)/4_route.odb $(partition_gds) $(call sdc_of,xbar) $(wildcard constraints/*.tcl) \
 	  $(call xbar_stage_flow,finish) flow/xbar/gds_merge.py flow/xbar/picture.tcl tools/tools.mk,$(THREADS))
 

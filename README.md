@@ -122,10 +122,13 @@ rests on a weaker check, is written down here:
   report (`make near-endpoints-LEVEL`) reads slack with the flow's timing setup on
   sign-off's parasitics, a few ps off sign-off's own figure (the middle stage's
   worst: +1.1 ps there, +5.1 ps in sign-off).
-- Release 1.0 rebuilt from its commit gave its partitions' GDS and its top's DEF
-  with r14's hashes. Its top's GDS in the build folder did not; merged again from
-  that DEF and the partitions' GDS it did. Why the build's copy differed was not
-  examined.
+- Release 1.0 rebuilt from its commit through `make eco-xbar` gave its top's GDS
+  without the partitions in it: the make include listed the partitions' GDS with a
+  wildcard, read when make starts, which on an empty build is empty. `make signoff`
+  builds the top in a make of its own after the partitions, so the release runs
+  (r14, r17) were not affected, and neither is a rebuild of release 1.0 or 1.1 by
+  `make signoff`. The list is now fixed, and `make -n eco-xbar` on an empty build
+  shows both partitions' GDS in the top's merge.
 - The SRAM has a typical-only timing view and no layout in the kit (integration
   notes, last section).
 
