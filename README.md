@@ -54,9 +54,15 @@ What changed from release 1.0 (commit 571d6c7):
   every spare cell and spare port.
 
 Release 1.0 is rebuilt from its own commit: `git checkout 571d6c7`, then `make
-signoff` and `make handoff` as it documents. Rebuilt so (through `make eco-xbar`)
-in r16's session, its partitions' GDS and its top's DEF came out with r14's hashes,
-and so did its top's GDS when merged again from them (see Open items).
+signoff` and `make handoff` as it documents. Rebuilt through `make eco-xbar` in
+r16's session, its partitions' GDS and its top's DEF came out with r14's hashes,
+and so did its top's GDS when merged again from them. The top's GDS of that build
+lacked the partitions: the make include listed their GDS with a wildcard, read when
+make starts, which is empty on an empty build. `make signoff` builds the top in a
+make of its own after the partitions, so the release runs (r14, r17) and a rebuild
+of either release by `make signoff` are not affected. The list is fixed since
+release 1.1, and `make -n eco-xbar` on an empty build shows both partitions' GDS in
+the top's merge.
 
 The trial ECO (`eco/trial`, run r16) changed eight SRAM chip enables and eight
 registers' next states on 46 spares and one spare hold buffer, rewired and routed
@@ -122,13 +128,6 @@ rests on a weaker check, is written down here:
   report (`make near-endpoints-LEVEL`) reads slack with the flow's timing setup on
   sign-off's parasitics, a few ps off sign-off's own figure (the middle stage's
   worst: +1.1 ps there, +5.1 ps in sign-off).
-- Release 1.0 rebuilt from its commit through `make eco-xbar` gave its top's GDS
-  without the partitions in it: the make include listed the partitions' GDS with a
-  wildcard, read when make starts, which on an empty build is empty. `make signoff`
-  builds the top in a make of its own after the partitions, so the release runs
-  (r14, r17) were not affected, and neither is a rebuild of release 1.0 or 1.1 by
-  `make signoff`. The list is now fixed, and `make -n eco-xbar` on an empty build
-  shows both partitions' GDS in the top's merge.
 - The SRAM has a typical-only timing view and no layout in the kit (integration
   notes, last section).
 
