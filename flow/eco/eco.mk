@@ -74,7 +74,7 @@ $(BUILD)/$(ECO_LEVEL)_$(1)/5_eco.odb: $(BUILD)/$(ECO_LEVEL)_$(1)/stamps/eco
 eco-$(1): $(BUILD)/$(ECO_LEVEL)_$(1)/5_eco.odb
 
 signoff-$(1): $(BUILD)/$(ECO_LEVEL)_$(1)/5_eco.odb
-	signoff run signoff/$(ECO_LEVEL)_$(1).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(ECO_LEVEL)_$(1)
+	signoff run signoff/$(ECO_LEVEL)_$(1).toml -j $$(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(ECO_LEVEL)_$(1)
 
 # Scan shift through every chain of the patched netlist
 check-scan-$(1): $(BUILD)/$(ECO_LEVEL)_$(1)/5_eco.odb
