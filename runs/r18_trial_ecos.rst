@@ -220,11 +220,25 @@ The bench sees the second trial's change. With the first trial's bench, its RTL
 failed ``test=config`` and both ``test=random`` runs (``bank 15: read valid 1,
 expected 0``). The released RTL under its bench failed the same three runs.
 
+From a clean checkout
+---------------------
+
+``make signoff`` then ran from a clean clone of commit 7071e37 with an empty build
+(134 minutes). Every level's final DEF and GDS, and both trials', came out byte for
+byte as in the working build (and the levels' as in release 1.1's run r17).
+``port_group`` (29 checks), ``middle_stage`` (28) and ``xbar`` (30) gave **SIGNOFF
+PASS**, and every own check passed: scan shift of every level and of both trials,
+the four-state check, the target checks, flat timing of the release and with each
+trial, the spare, pins and release-proof checks and every bad case. Both trials'
+sign-off failed at once, with ``signoff run: error: argument -j: expected one
+argument``: the per-ECO rules were expanded before the Makefile set the sign-off
+thread count. With that fixed (commit 101f8ed), ``make signoff-trial`` and ``make
+signoff-trial_flop`` ran on the same build and gave **SIGNOFF PASS** with 30
+checks each, ``record`` against the figures above included.
+
 Not done here
 -------------
 
-- The runs were made target by target in the working build, not by ``make
-  signoff`` from a clean checkout.
 - The second trial's ``nets_rerouted`` is 298 against its bound of 320: the router
   rips up neighbours of the nets that it routes again, and a larger fix may need a
   bound of its own.

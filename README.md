@@ -78,7 +78,11 @@ shift passing through them; it gives **SIGNOFF PASS** under its own configuratio
 The stage now sizes its repeaters for their wire and stops on any new slew miss:
 the first trial had signed off in r16 with one pin at 0.3188 ns of slew against
 0.32, and gives 0.259 ns and **SIGNOFF PASS** again in r18 (47 spares, no hold
-buffer). Both trials run in `make signoff`.
+buffer). Both trials run in `make signoff`, which was run again from a clean
+checkout of commit 7071e37 with an empty build (134 minutes): every level's DEF and
+GDS came out byte for byte as in release 1.1, every level and both trials gave
+**SIGNOFF PASS** (the trials' after the fix in commit 101f8ed, on the same build),
+and every own check passed.
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, parasitics, SDC
 by mode and corner, budgets and clock latencies, the spare list) are built by `make
@@ -172,6 +176,5 @@ The test command is `bash .ci/run`. It runs sign-off's function checks (lock,
 design, every bench run and the mutants), the flow of `port_group` through
 placement with its floorplan and spare checks, the equivalence proof of that netlist against
 the RTL, and early sign-off of every level, and ends with a line `N passed, N
-failed`. On a clean clone with an empty home folder and 8 threads it took 494 s (8.2 minutes) at commit
-e5cc6a2, with 13 steps passed, while a sign-off run of the top took 7 of the
-machine's 15 cores beside it.
+failed`. On a clean clone with an empty home folder and 8 threads it took 469 s (7.8 minutes) at commit
+c1b0e9b, with 13 steps passed.
