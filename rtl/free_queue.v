@@ -6,6 +6,7 @@
 module free_queue (
     input  wire       clk,
     input  wire       reset,
+    input  wire       scan_en,
     input  wire       qm_valid,
     input  wire [7:0] qm_addr,
     output reg        qm_credit,
@@ -40,10 +41,26 @@ module free_queue (
     wire full = write_pointer == {~read_pointer[4], read_pointer[3:0]};
     wire push = fill_valid && !full;
 
-    always @(posedge clk) begin
-        if (push)
-            entry[write_pointer[3:0]] <= fill_addr;
-    end
+    // Each entry loads only on a push to it, so each has a clock gate of its own, enabled by
+    // that push. The enable comes from registers (fill_valid and the pointers), and the entries
+    // have no reset. scan_en opens every gate for shift.
+    genvar word;
+    generate
+        for (word = 0; word < 16; word = word + 1) begin : entry_gate
+            wire gated_clk;
+
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(push && write_pointer[3:0] == word),
+                .test_enable(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                entry[word] <= fill_addr;
+            end
+        end
+    endgenerate
 
     // Prefetch FIFO room
     reg       group_credit;

@@ -215,6 +215,7 @@ module port_group #(
             prefetch_fifo u_fifo (
                 .clk(clk),
                 .reset(reset),
+                .scan_en(scan_en),
                 .free_valid(free_valid[bank]),
                 .free_addr(free_addr[8*bank +: 8]),
                 .free_credit(free_credit[bank]),

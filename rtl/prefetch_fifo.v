@@ -2,6 +2,7 @@
 module prefetch_fifo (
     input  wire       clk,
     input  wire       reset,
+    input  wire       scan_en,
 
     input  wire       free_valid,
     input  wire [7:0] free_addr,
@@ -43,10 +44,26 @@ module prefetch_fifo (
 
     assign head = entry[read_pointer];
 
-    always @(posedge clk) begin
-        if (push)
-            entry[write_pointer] <= free_addr_q;
-    end
+    // Each entry loads only on a push to it, so each has a clock gate of its own, enabled by
+    // that push. The enable comes from registers (free_valid_q, count, write_pointer), and the
+    // entries have no reset. scan_en opens every gate for shift.
+    genvar word;
+    generate
+        for (word = 0; word < 8; word = word + 1) begin : entry_gate
+            wire gated_clk;
+
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(push & (write_pointer == word)),
+                .test_enable(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                entry[word] <= free_addr_q;
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (reset) begin

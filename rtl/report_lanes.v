@@ -7,6 +7,7 @@ module report_lanes #(
 ) (
     input  wire                    clk,
     input  wire                    reset,
+    input  wire                    scan_en,
     input  wire [15:0]             rep_valid,
     input  wire [15:0]             rep_first,
     input  wire [15:0]             rep_last,
@@ -148,12 +149,22 @@ module report_lanes #(
             qm_wr_valid <= lane_valid;
     end
 
-    integer i;
+    // Fields load only with a report that leaves, so they hold through a reset. Each lane's
+    // fields have a clock gate of their own, enabled by that load condition, which comes from
+    // the input registers and the level's registered reset. scan_en opens every gate for shift.
+    genvar i;
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : lane_gate
+            wire gated_clk;
 
-    // Fields load only with a report that leaves, so they hold through a reset.
-    always @(posedge clk) begin
-        for (i = 0; i < 16; i = i + 1) begin
-            if (lane_valid[i] && !reset) begin
+            clock_gate u_gate (
+                .clk(clk),
+                .enable(lane_valid[i] && !reset),
+                .test_enable(scan_en),
+                .gated_clk(gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
                 qm_wr_bank[BANK_BITS*i +: BANK_BITS] <= lane_bank[BANK_BITS*i +: BANK_BITS];
                 qm_wr_addr[8*i +: 8] <= lane_addr[8*i +: 8];
                 qm_wr_first[i] <= lane_first[i];
@@ -162,6 +173,6 @@ module report_lanes #(
                 qm_wr_drop[i] <= lane_drop[i];
             end
         end
-    end
+    endgenerate
 
 endmodule

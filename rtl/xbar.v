@@ -308,6 +308,7 @@ module xbar #(
             free_queue u_free_queue (
                 .clk(clk),
                 .reset(reset),
+                .scan_en(scan_en),
                 .qm_valid(qm_free_valid[b]),
                 .qm_addr(qm_free_addr[8*b +: 8]),
                 .qm_credit(qm_free_credit[b]),
@@ -324,6 +325,7 @@ module xbar #(
     ) u_reports (
         .clk(clk),
         .reset(reset),
+        .scan_en(scan_en),
         .rep_valid(rep_valid),
         .rep_first(rep_first),
         .rep_last(rep_last),
