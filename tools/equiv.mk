@@ -87,6 +87,8 @@ check-flow-faults-port_group: check-flow-fault-unmatched_object check-flow-fault
     check-flow-fault-macro_off_grid check-flow-fault-supply_open
 
 # Release 1.1 against release 1.0 at every port that 1.0 has
+# Out of make signoff since the proof against release 1.1 below took its place; kept for a
+# rebuild of release 1.1.
 # $(call release_equiv_rules,TARGET,LEVEL,FOLDER,EXIT,CHANGE)
 # The reference is written from release 1.0's RTL, taken from its commit; the netlist is the
 # level's synthesized netlist of this checkout with the spare ports made plain wires. The
@@ -121,3 +123,62 @@ $(eval $(call release_equiv_rules,equiv-release-port_group,port_group,equiv_rele
 $(eval $(call release_equiv_rules,equiv-release-middle_stage,middle_stage,equiv_release,0,true))
 $(eval $(call release_equiv_rules,equiv-release-bad-port_group,port_group,equiv_release_bad,1,\
   sed -i "s/port_enable_q <= 4'b1111;/port_enable_q <= 4'b0111;/" rtl/port_group.v && grep -q "4'b0111" rtl/port_group.v))
+
+# Release 1.2's RTL against release 1.1's at every register and port
+# $(call rtl_equiv_rules,TARGET,LEVEL,FOLDER,EXIT,PATCH)
+# References are written from 1.1's RTL, taken from its commit, and from a copy of this
+# checkout's RTL (with PATCH applied, for a bad case). eqcheck takes no reference as the
+# candidate (candidate-unparsable: parameters on an instance), so the candidate is the copy's
+# RTL as generic gates, before any gate-level optimization or mapping. The proof of these gates
+# must pass against the copy's own reference and end in EXIT against 1.1's.
+RELEASE_1_1 := e5cc6a2
+EQUIV_RTL_JOB := tools/equiv_rtl_job.yaml.in
+equiv_rtl_boxes = $(if $(filter xbar,$(1)),--blackbox port_group --blackbox middle_stage)
+equiv_rtl_files = $$$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/xbar.json"))["files"]))')
+
+# one proof in the folder: $(call equiv_rtl_proof,TARGET,GOLDEN,NAME,EXIT)
+equiv_rtl_proof = start=$$$$(date +%s) ; \
+	  $(EQUIV_TOOL) --config $(3).yaml > $(3).out 2>&1 ; status=$$$$? ; \
+	  echo "$(1): $(2) reference against release_1_2 gates, exit $$$$status in $$$$(( $$$$(date +%s) - start )) s" | tee -a result.txt ; \
+	  grep 'Verdict' $(3).out | tail -n 1 ; \
+	  test $$$$status -eq $(4)
+
+equiv_rtl_failed = @echo "$(1): the proof against release 1.1 failed on the changed copy, as it should"
+
+define rtl_equiv_rules
+.PHONY: $(1)
+
+$(1):
+	rm -rf $(BUILD)/$(2)/$(3)
+	mkdir -p $(BUILD)/$(2)/$(3)/in $(BUILD)/$(2)/$(3)/release_1_1 $(BUILD)/$(2)/$(3)/release_1_2
+	git archive $(RELEASE_1_1) rtl designs | tar -x -C $(BUILD)/$(2)/$(3)/release_1_1
+	cp -r rtl designs $(BUILD)/$(2)/$(3)/release_1_2
+	$(if $(5),patch -s -p1 -d $(BUILD)/$(2)/$(3)/release_1_2 < $(5))
+	for release in 1_1 1_2 ; do \
+	  ( cd $(BUILD)/$(2)/$(3)/release_$$$$release && \
+	    $(SYNTH_TOOL) ref --top $(2) $(addprefix --lib ,$(EQUIV_LIBS)) $(call equiv_rtl_boxes,$(2)) \
+	      --findings ../findings_$$$$release.txt -o ../in/release_$$$$release.v $(equiv_rtl_files) \
+	      > ../ref_$$$$release.log 2>&1 ) || exit 1 ; \
+	done
+	cd $(BUILD)/$(2)/$(3)/release_1_2 && \
+	  $(SYNTH_TOOL) $(CURDIR)/tools/generic_gates.tcl $(2) ../in/release_1_2.gates.v $(THREADS) $(equiv_rtl_files) \
+	    > ../gates.log 2>&1
+	for golden in release_1_2:own release_1_1:release ; do \
+	  sed -e 's|@TOP@|$(2)|' -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e 's|,\]|]|' \
+	    -e "s|@GOLDEN@|$$$${golden%%:*}|g" -e 's|@CANDIDATE@|release_1_2|g' -e "s|@NAME@|$$$${golden##*:}|" \
+	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_RTL_JOB) \
+	    > $(BUILD)/$(2)/$(3)/$$$${golden##*:}.yaml || exit 1 ; \
+	done
+	cd "$$$$(realpath $(BUILD)/$(2)/$(3))" && \
+	  { $(call equiv_rtl_proof,$(1),release_1_2,own,0) ; } && \
+	  { $(call equiv_rtl_proof,$(1),release_1_1,release,$(4)) ; }
+	$(if $(filter 1,$(4)),$(call equiv_rtl_failed,$(1)))
+endef
+
+$(foreach level,port_group middle_stage xbar,$(eval $(call rtl_equiv_rules,equiv-rtl-$(level),$(level),equiv_rtl,0,)))
+
+# Bad case: the top's enable registers behind a clock gate enabled by apply alone, which loses
+# their synchronous reset. The same gate enabled by apply or reset passes, so the failure is the
+# lost reset term's.
+$(eval $(call rtl_equiv_rules,equiv-rtl-bad,xbar,equiv_rtl_bad,1,tests/cases/config_gate_apply.patch))
+$(eval $(call rtl_equiv_rules,equiv-rtl-gate-reset,xbar,equiv_rtl_gate_reset,0,tests/cases/config_gate_apply_reset.patch))
