@@ -248,7 +248,7 @@ signoff:
 	done ; \
 	for target in check-scan-port_group check-scan-middle_stage check-scan-xbar check-xstate \
 	    check-targets-port_group check-targets-middle_stage check-targets-xbar flat-timing \
-	    equiv-release-port_group equiv-release-middle_stage equiv-release-bad-port_group \
+	    equiv-rtl-port_group equiv-rtl-middle_stage equiv-rtl-xbar equiv-rtl-bad equiv-rtl-gate-reset \
 	    check-spares-port_group check-spares-middle_stage check-spares-xbar \
 	    check-pins-port_group check-pins-middle_stage check-pins-xbar check-pins-bad \
 	    near-endpoints-port_group near-endpoints-middle_stage near-endpoints-xbar \
