@@ -27,8 +27,8 @@ RTL_FILES   := $(foreach f,$(RTL_LISTED),$(if $(wildcard $(f)),$(f),$(wildcard $
 sdc_of = $(if $(wildcard constraints/$(1)_func.sdc),constraints/$(1)_func.sdc,$(BUILD)/$(1)/interim_func.sdc)
 
 # The views' and the extraction's scripts are left out: they serve only the stages after routing.
-# The spare groups' picture serves no stage.
-FLOW_COMMON := $(sort $(filter-out flow/common/abstract.tcl flow/common/extract.tcl flow/common/spares_picture.tcl,$(wildcard flow/common/*.tcl)))
+# The spare groups' picture serves no stage, and the clock gates' script only the tree's.
+FLOW_COMMON := $(sort $(filter-out flow/common/abstract.tcl flow/common/extract.tcl flow/common/spares_picture.tcl flow/common/gates.tcl,$(wildcard flow/common/*.tcl)))
 flow_of     = $(FLOW_COMMON) $(sort $(wildcard flow/$(1)/*.tcl)) $(sort $(wildcard $(PNR_HOOK_DIR)/*.tcl))
 
 # Content stamps: a stamp file changes only when the hash of its inputs does, so
@@ -175,7 +175,7 @@ define backend_rules
 .PHONY: cts-$(1) route-$(1) finish-$(1) eco-$(1)
 
 $(BUILD)/$(1)/stamps/cts: FORCE $(BUILD)/$(1)/2_place.odb
-	$$(call stamp,$(BUILD)/$(1)/2_place.odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),cts) flow/common/clock_report.tcl tools/tools.mk,$(THREADS))
+	$$(call stamp,$(BUILD)/$(1)/2_place.odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),cts) flow/common/gates.tcl flow/common/clock_report.tcl tools/tools.mk,$(THREADS))
 
 $(BUILD)/$(1)/3_cts.odb: $(BUILD)/$(1)/stamps/cts
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_HOOK_DIR=$(PNR_HOOK_DIR) SDC_FILE=$(call sdc_of,$(1)) \
@@ -231,6 +231,7 @@ $(foreach partition,$(PARTITIONS),$(eval $(call backend_rules,$(partition))))
 include flow/xbar/backend.mk
 include flow/handoff/handoff.mk
 include flow/eco/eco.mk
+include flow/common/gate_estimate.mk
 
 # Whole sign-off
 # Every level from its sources to GDS, the partitions' views from their routed databases, the

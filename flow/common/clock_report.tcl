@@ -73,7 +73,45 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 
+# Structure: cells of the tree by kind and the depth of every sink, from the clock port
+set stages [dict create buffers 0 gates 0 sinks 0]
+set depths {}
+set front [list [list [[[ord::get_db_block] findBTerm clk] getNet] 0]]
+while {[llength $front] > 0} {
+    lassign [lindex $front 0] net depth
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        set master [[$sink getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set key buffers
+            foreach term [$sink getITerms] {
+                if {[$term isOutputSignal]} {
+                    set output $term
+                }
+            }
+        } elseif {[string match ICG* $master] && [$iterm getMTerm] eq [[$sink getMaster] findMTerm CLK]} {
+            set key gates
+            set output [$sink findITerm GCLK]
+        } else {
+            dict incr stages sinks
+            lappend depths $depth
+            continue
+        }
+        dict incr stages $key
+        if {[$output getNet] ne "NULL"} {
+            lappend front [list [$output getNet] [expr {$depth + 1}]]
+        }
+    }
+}
+
 set report [open $::env(REPORT) w]
+puts $report [format "%s tree: %d buffers, %d clock gates, %d sinks, %d to %d cells from the clock port to a sink" \
+    $corner [dict get $stages buffers] [dict get $stages gates] [dict get $stages sinks] \
+    [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
 set every {}
 foreach kind {flops srams} {
     set times [dict get $arrivals $kind]

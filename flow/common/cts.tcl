@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $sram_clock_pins] SRAM clock pins taken off clk"
 
+# Clock gates sized as leaf buffers
+source [file join [file dirname [info script]] gates.tcl]
+set gates [leaf_gates]
+size_gates_before_tree $gates
+
 # Register tree
 # One threshold, LVT, in both partitions, so that their trees scale alike from SS to FF, as the
 # floorplan asks of the top's branches too. The leaves are sized by load among x4, x8 and x12.
@@ -43,6 +48,11 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -max_slew $clock_max_slew
+
+# Gates sized against the leaves beside them
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+size_gates $gates $clock_max_slew
 
 # SRAM clock pins onto the register tree
 # Each SRAM goes beside the leaf that clocks most of its own registers: those that drive its
@@ -61,7 +71,7 @@ foreach iterm $sram_clock_pins {
     set votes [dict create]
     foreach register $registers {
         set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
-        if {[llength $clock_pin] == 1} {
+        if {[llength $clock_pin] == 1 && [string match clknet_* [get_full_name [get_nets -of_objects $clock_pin]]]} {
             dict incr votes [get_full_name [get_nets -of_objects $clock_pin]]
         }
     }

@@ -18,7 +18,7 @@ xbar_run         = LEVEL=xbar BUILD_DIR=$(XBAR_DIR) PNR_HOOK_DIR=$(PNR_HOOK_DIR)
 # Clock tree
 $(XBAR_DIR)/stamps/cts: FORCE $(XBAR_DIR)/2_place.odb
 	$(call stamp,$(XBAR_DIR)/2_place.odb $(partition_trees) $(call sdc_of,xbar) $(wildcard constraints/*.tcl) \
-	  $(call xbar_stage_flow,cts) flow/xbar/partition_clock.tcl flow/common/clock_report.tcl tools/tools.mk,$(THREADS))
+	  $(call xbar_stage_flow,cts) flow/common/gates.tcl flow/xbar/partition_clock.tcl flow/common/clock_report.tcl tools/tools.mk,$(THREADS))
 
 $(XBAR_DIR)/3_cts.odb: $(XBAR_DIR)/stamps/cts
 	@mkdir -p $(XBAR_DIR)/reports $(XBAR_DIR)/logs

@@ -74,26 +74,42 @@ proc output_net {inst} {
 }
 
 # Top registers by place
-# All the top's flops hang straight on clk after placement.
+# All the top's flops hang straight on clk after placement, but those behind a clock gate. A tap
+# drives the flops and gates of its place; its registers, gated or not, give its arrival.
 # The channel's east half holds spare groups alone; their flops get a tap of their own ("east"),
 # since the channel's tap stands in the west half and the middle stage cuts the channel between
 # them (r16: on the one tap, its leaf tree took nine levels and 295 ps over the groups' mean).
+source [file join [file dirname [info script]] .. common gates.tcl]
+set gates [leaf_gates]
+size_gates_before_tree $gates
+
+proc place_of {inst} {
+    global middle_box
+    lassign [$inst getLocation] x y
+    if {$y < [$middle_box yMin]} {
+        return south
+    } elseif {$y < [$middle_box yMax] && $x >= [$middle_box xMax]} {
+        return east
+    } elseif {$y < [$middle_box yMax]} {
+        return channel
+    }
+    return north
+}
+
 set taps [dict create south {} channel {} east {} north {}]
+set tap_loads [dict create south {} channel {} east {} north {}]
 set middle_box [[$block findInst u_middle] getBBox]
 foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [get_property $pin instance]]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
-    lassign [$inst getLocation] x y
-    if {$y < [$middle_box yMin]} {
-        dict lappend taps south $pin
-    } elseif {$y < [$middle_box yMax] && $x >= [$middle_box xMax]} {
-        dict lappend taps east $pin
-    } elseif {$y < [$middle_box yMax]} {
-        dict lappend taps channel $pin
-    } else {
-        dict lappend taps north $pin
+    dict lappend taps [place_of $inst] $pin
+}
+foreach iterm [[$block findNet clk] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
+        dict lappend tap_loads [place_of $inst] [sta::db_to_sta_pin $iterm]
     }
 }
 foreach place [dict keys $taps] {
@@ -128,7 +144,7 @@ dict for {place pins} $taps {
         incr counted
     }
     set centre [list [expr {$x / $counted}] [expr {$y / $counted}]]
-    set tap [clock_buffer $leaf_root_buffer $pins $centre clk_tap_$place]
+    set tap [clock_buffer $leaf_root_buffer [dict get $tap_loads $place] $centre clk_tap_$place]
     dict set tap_of $place $tap
     lappend tap_nets [get_full_name [output_net $tap]]
     puts [format "clock tree: tap %s for %d registers at %.1f %.1f" $place [llength $pins] {*}$centre]
@@ -138,6 +154,9 @@ clock_tree_synthesis -clk_nets $tap_nets -buf_list $leaf_buffers -root_buf $leaf
     -max_skew $leaf_max_skew -max_slew $leaf_max_slew -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Gates sized against the leaves beside them
+size_gates $gates $leaf_max_slew
 
 # Root, on every partition pin and tap, on the column's centre line
 proc cell_width {cell} {
