@@ -387,6 +387,16 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - not routed
      - not routed
      - not recorded
+   * - r19
+     - 192a6eb
+     - port_group, middle_stage, xbar
+     - RTL proven equal to release 1.1's, clock gates as enables
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
@@ -396,6 +406,7 @@ the middle stage's outline at 50%, sign-off's extraction in the flow and the top
 r14 the release run of release 1.0, r15 the first layout with the spare groups, r16
 the layout of release 1.1 with the spares, the spare ports and the trial ECO, r17 the
 release run of release 1.1, r18 the ECO stage with new registers on spare flops and
-both trial ECOs, r19 the estimate of release 1.2's clock gates against the leaf buffers.
+both trial ECOs, r19 the estimate of release 1.2's clock gates against the leaf buffers
+and the proof of release 1.2's RTL against release 1.1's.
 Pictures
 stand in ``img/``; each names its run.
