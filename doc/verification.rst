@@ -242,12 +242,26 @@ Own scripts
        a track, and once on the slice against a release list with a pin moved
        (``make check-pins-bad``).
      - 19
+   * - Proof against release 1.1 (``make equiv-rtl-LEVEL``)
+     - This checkout's RTL against release 1.1's, taken from 1.1's commit, at every
+       level (the partitions black boxes at the top). Every register is paired
+       with 1.1's by name and must have the same next state, and every output
+       must be equal, with ``scan_en`` held low and each clock gate taken as the
+       enable of its flops. The candidate is the RTL as the synthesis front end's
+       generic gates, proven against both releases' references. It must be seen
+       to fail once on a copy whose configuration enable registers sit behind a
+       gate enabled by ``apply`` alone, which drops their reset
+       (``make equiv-rtl-bad``), and to pass with the gate enabled by ``apply``
+       or reset (``make equiv-rtl-gate-reset``).
+     - none
    * - Proof against release 1.0 (``make equiv-release-LEVEL``)
      - Release 1.1's synthesized netlist of each partition, with its spare ports
        taken out, against release 1.0's RTL, taken from 1.0's commit: every
        register's next state and every output of 1.0 must be equal. It must be
        seen to fail once on a copy of 1.0's RTL with one reset value changed
-       (``make equiv-release-bad-port_group``).
+       (``make equiv-release-bad-port_group``). Since release 1.2 the proof
+       against release 1.1 takes its place in ``make signoff``, and it is kept
+       for a rebuild of release 1.1.
      - 19
    * - Trial ECOs (``eco/``, ``make eco-trial``, ``make eco-trial_flop``)
      - The ECO stage on the released port group with each trial patch; each
