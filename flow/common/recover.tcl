@@ -68,14 +68,14 @@ proc start_slack {inst} {
 set start_slacks [dict create]
 
 # Clock load of a register
-# A register on the slower threshold loads its clock net 0.015 fF less, and the other sinks of
-# that net then see their clock about 0.008 ps earlier (middle stage, release 1.1). A sink whose
+# A register on the slower threshold loads its clock net 0.014 fF less, and the other sinks of
+# that net then see their clock about 0.007 ps earlier (middle stage, release 1.1). A sink whose
 # paths were already under the floor may lose up to 0.5 ps so, which a whole net of 64 swapped
 # registers takes. Every other path keeps the floor.
 set clock_load_tolerance 0.5
 
-# Faults of a swapped cell and of the other sinks on its clock net against a setup floor; hold
-# keeps 0 ps, or its start where that was less
+# Faults of a swapped cell and of the other sinks on its clock net against a setup floor
+# Hold keeps 0 ps, or its start where that was less.
 proc swap_faults {inst sinks floor} {
     global slack_bound clock_load_tolerance
     set faults {}
