@@ -32,11 +32,11 @@ eco_patch = $(call run_synth,$(ECO_LEVEL),$(1),$(call sdc_of,$(ECO_LEVEL)),$(cal
 	  > $(1)/logs/synth.log 2>&1 && \
 	LEVEL=$(ECO_LEVEL) BUILD_DIR=$(1) START_DIR=$(ECO_START) SLACK_FILE=$(1)/released_slack.txt \
 	  SDC_FILE=$(call sdc_of,$(ECO_LEVEL)) $(call run_pnr,flow/eco/slack.tcl,$(1)/logs/slack.log) > /dev/null && \
-	cd flow/eco && $(PYTHON) patch.py --released $(CURDIR)/$(ECO_START)/final.v --def $(CURDIR)/$(ECO_START)/final.def \
-	  --new $(CURDIR)/$(1)/synth.v $(addprefix --liberty ,$(ECO_LIBS)) --lef $(ECO_MACRO_LEF) \
+	cd flow/eco && $(PYTHON) patch.py --released $(abspath $(ECO_START)/final.v) --def $(abspath $(ECO_START)/final.def) \
+	  --new $(abspath $(1)/synth.v) $(addprefix --liberty ,$(ECO_LIBS)) --lef $(ECO_MACRO_LEF) \
 	  --hold scan_en=0 --skip-port 'scan_out*' --reach $(ECO_REACH_UM) --drive-span $(ECO_DRIVE_SPAN_UM) --prefix $(2) \
-	  --slack $(CURDIR)/$(1)/released_slack.txt \
-	  --out $(CURDIR)/$(1)/patch.tcl --report $(CURDIR)/$(1)/reports/patch.rpt
+	  --slack $(abspath $(1)/released_slack.txt) \
+	  --out $(abspath $(1)/patch.tcl) --report $(abspath $(1)/reports/patch.rpt)
 
 # Trials: the first changes an SRAM input pin's logic and register next states on spare gates,
 # the second adds a register on each bank channel, which spare flops carry
