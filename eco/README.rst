@@ -61,7 +61,11 @@ the enable of every clock gate, every SRAM input pin and every output port. Scan
 held off (``scan_en`` at 0) and the scan outputs are left out, since the layout
 added them. Registers are matched by their RTL names, which synthesis keeps. Both
 netlists are evaluated on the same 4,096 random patterns of every input, register
-and SRAM output, and a point whose values differ is a changed point.
+and SRAM output, and a point whose values differ is a changed point. Each variable's
+pattern is drawn from a hash (SHAKE-256) of its name. A CRC was used before, but a
+CRC is affine in its message. Registers whose names differ in one index got related
+patterns, and in release 1.2 the enable of entry 1 in every prefetch FIFO never rose
+in them.
 
 For each changed point the new netlist's cone is walked back from the point, and it
 stops wherever a net of the released netlist carries the same value or its

@@ -1,7 +1,7 @@
 # Flat gate-level netlists, cell functions from Liberty, and bit-parallel evaluation
 import gzip
+import hashlib
 import re
-import zlib
 
 
 # Cell views
@@ -304,13 +304,11 @@ def register_name(name):
 
 
 def variable_value(key, width, seed):
-    # The same key gets the same pattern in every netlist
-    value = 0
-    chunk = 0
-    while chunk * 32 < width:
-        value |= (zlib.crc32(("%s|%d|%d" % (key, seed, chunk)).encode()) & 0xFFFFFFFF) << (32 * chunk)
-        chunk += 1
-    return value & ((1 << width) - 1)
+    # The same key gets the same pattern in every netlist. A CRC is affine in its message, so
+    # registers whose names differ in one index took related patterns: in the FIFOs the enable
+    # of entry 1 (free_valid_q, count[3] and write_pointer) never rose in 4,096 patterns.
+    digest = hashlib.shake_256(("%s|%d" % (key, seed)).encode()).digest((width + 7) // 8)
+    return int.from_bytes(digest, "little") & ((1 << width) - 1)
 
 
 def compile_function(node, mask):
