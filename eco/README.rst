@@ -90,9 +90,14 @@ little slack. The bank enables of the trial are both, since their flops drive 1.
 3 fF of allocator logic, and a patch read straight from one cost its path 34 ps.
 Such a net is read through a repeater, the spare beside its driver with the
 smallest input load (a buffer, or an XOR, AO22, NAND, NOR, AOI22 or OAI22 with its
-other inputs tied). A leaf gets one when its driver stands more than 12 um from a
-point that reads it, or when its release setup slack is under 60 ps. The leaves of
-least slack choose first.
+other inputs tied). A leaf gets one when no pin of its released net, the driver or
+a load, stands within 12 um of a point that reads it, or when its release setup slack
+is under 60 ps. The leaves of least slack choose first. A net whose wire already
+reaches the point gains no length from the patch. In ``make eco-trial`` on release
+1.2's database, the patch of bank 0's ``read_returned`` reads the flop's old data net
+at the flop, 91 um from the net's driver. Judged by the driver's distance alone, that
+net had asked for a repeater of 101 um of wire, which no spare near the driver could
+drive, and the stage stopped.
 
 A spare can be neither resized nor swapped, so a repeater must be strong enough for
 the wire that it drives. Its drive is counted in units of a regular-Vt x1 cell (x2

@@ -466,6 +466,14 @@ class Patcher:
             return pin_place(self.places, self.macros, driver[0].name, driver[1])
         return None
 
+    def pins_of_net(self, net):
+        # Driver and loads of a released net, where its wire already runs
+        places = [self.place_of_net(net)]
+        for instance, pin in self.released.loads.get(net, []):
+            if instance is not None and instance.name in self.places:
+                places.append(pin_place(self.places, self.macros, instance.name, pin))
+        return [place for place in places if place is not None]
+
     def skipped(self, key):
         return key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in self.args.skip_port)
 
@@ -782,10 +790,12 @@ class Patcher:
             assignment.append((spare, kind, inputs, output, distance(spare, anchor)))
 
         # Repeaters
-        # A leaf whose driver stands far from a point that reads it, or has little setup slack in
-        # the release, is repeated by a spare beside the driver, and every patch reads the
-        # repeater. The driver then sees one light load more, whatever the patch: a bank enable's
-        # flop drives 1.2 to 3 fF, and a patch read straight from it cost its path 34 ps.
+        # A leaf whose wire runs nowhere near a point that reads it (neither its driver nor a load
+        # of it), or that has little setup slack in the release, is repeated by a spare beside the
+        # driver, and every patch reads the repeater. The driver then sees one light load more,
+        # whatever the patch: a bank enable's flop drives 1.2 to 3 fF, and a patch read straight
+        # from it cost its path 34 ps. A leaf whose wire already reaches the point, such as the
+        # released net of the point itself, is read there, since the patch adds no length to it.
         # Leaves of the least slack choose first. A spare flop that carries a new register drives
         # only the scan chain in the release, so its output is repeated only where its wire is
         # longer than it can drive, and it chooses first. Its data cone goes into its own group,
@@ -805,7 +815,8 @@ class Patcher:
                 if nets[source] in self.flop_outputs.values():
                     flops[name] = (nets[source], place)
                     continue
-                gap = math.hypot(place[0] - record["anchor"][0], place[1] - record["anchor"][1])
+                gap = min(math.hypot(pin[0] - record["anchor"][0], pin[1] - record["anchor"][1])
+                          for pin in self.pins_of_net(nets[source]))
                 critical = self.slack.get(nets[source], math.inf) < self.args.critical and "flop" not in record
                 if gap > self.args.repeat_over or critical:
                     far[name] = min(far.get(name, math.inf), self.slack.get(nets[source], math.inf))
