@@ -71,8 +71,9 @@ For each changed point the new netlist's cone is walked back from the point, and
 stops wherever a net of the released netlist carries the same value or its
 complement. Where both cones have 16 inputs or fewer, that match is proved by a
 truth table. Otherwise it rests on the random patterns, and the report notes it.
-Pairs of terms that the released netlist already computes are replaced by its net
-too, so only the part of each cone that differs is built. A point that ends on an
+Terms that the released netlist already computes are replaced by its net too: a
+whole AND or OR, all of its terms but one (a released enable with a new qualifier), or
+a pair. So only the part of each cone that differs is built. A point that ends on an
 SRAM pin with no register in between is found like any other, and so is a clock
 gate's enable.
 

@@ -318,7 +318,8 @@ class Mapper:
         if key in self.memo:
             return self.memo[key]
         self.memo[key] = (math.inf, None)
-        options = [option for option in self.options(node, positive) if option[1] is not None]
+        options = [option for option in self.options(node, positive)
+                   if option[1] is not None and option[0] < math.inf]
         result = min(options, key=lambda option: option[0]) if options else (math.inf, None)
         self.memo[key] = result
         return result
@@ -713,8 +714,14 @@ class Patcher:
         node = simplify((kind, parts))
         if node[0] != kind:
             return node
-        for group in [node] + ([(kind, [first, second]) for index, first in enumerate(node[1])
-                                for second in node[1][index + 1:]] if len(node[1]) > 2 else []):
+        # The whole term, then each term but one (a released enable with a new qualifier), then pairs
+        groups = [node]
+        if len(node[1]) > 2:
+            groups += [(kind, node[1][:index] + node[1][index + 1:]) for index in range(len(node[1]))]
+        if len(node[1]) > 3:
+            groups += [(kind, [first, second]) for index, first in enumerate(node[1])
+                       for second in node[1][index + 1:]]
+        for group in groups:
             value = evaluate(group, self.values, self.mask)
             if value in (0, self.mask):
                 continue
