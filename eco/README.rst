@@ -46,6 +46,12 @@ Running it
    * - ``make eco-trial-bad``, ``make eco-trial_flop-bad``
      - Run the stage on a patch that the spare gates, or the spare flops, cannot
        carry and expect it to stop
+   * - ``make eco-gated``
+     - Runs the stage on a test patch that changes the load condition of clock-gated
+       FIFO entries, into ``build/port_group_gated/``
+   * - ``make eco-gated-bad``
+     - Runs the stage on a test patch that puts registers behind a new clock gate and
+       expects it to stop
 
 How a patch is made
 -------------------
@@ -124,6 +130,7 @@ added, removed, moved or resized.
 
 The stage stops with ``eco stopped:`` and a reason when a changed point other than
 a register has no counterpart in the release (a new port, clock gate or SRAM pin),
+when a register or clock gate would change its clock (see Clock-gated registers),
 when a new register cannot go on a spare flop (see below), when a net of the new
 cone has no equal in the release, when a point becomes a constant, when no spare
 within reach carries a patch or repeats a driver, when the detailed router fails,
@@ -136,9 +143,8 @@ A register that the new netlist has and the release lacks is carried by a spare
 flop. Every group has one, a scan flop on the ungated clock with its data tied low,
 already in a scan chain. So the register must be clocked by the clock port with no
 clock gate, and have no set or reset pin. A synchronous reset or a load enable is
-logic in front of ``D`` and is patched with the rest. A register behind a clock gate
-stops the stage; its enable would have to be rebuilt as a hold mux, which the stage
-does not do.
+logic in front of ``D`` and is patched with the rest. A new register behind a clock
+gate stops the stage, since no spare flop stands behind a gate.
 
 Each new register takes the free spare flop with the least summed distance to the
 points that read it (changed points, or new registers already placed), at most 50 um
@@ -158,6 +164,64 @@ patch report names it.
 The flop stays in its chain, with its scan input and enable as released, so scan
 still loads and observes the new register. ``make check-scan-NAME`` shifts through
 every chain of the patched netlist.
+
+Clock-gated registers
+---------------------
+
+Release 1.2 clocks each prefetch FIFO entry of the port group (eight flops) through a
+clock gate of its own, enabled by a push to that entry, and the layout resizes the
+gates and lets them drive their flops directly. Equivalence takes such a gate as an
+enable. A register behind it takes ``D`` where the gate's enable is high and keeps its
+value elsewhere. The stage compares a gated register the same way.
+
+The clock pin of every register and clock gate is traced through buffers and
+inverters to the clock port or to a clock gate, in both netlists. A register or gate
+whose source differs from the release stops the stage, and so does a new register
+behind a gate. This covers a register moved from the ungated clock behind a gate, from
+one gate to another or off its gate, and any register behind a gate that the release
+lacks. The stage rewires no clock pin and adds no clock gate.
+
+With the clocks equal, each gate's enable pin (``ENA``) is a compare point, and a
+gated register's ``D`` is compared only where the gate's new enable is high. A patch
+is carried as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Changed points
+   * - New data for a gated register, same enable
+     - The register's ``D``
+   * - New load condition on the gate's enable
+     - The gate's ``ENA``
+   * - A hold written into ``D`` (``D`` takes the register's own output unless
+       ``c``), with one ``c`` for every register behind the gate
+     - The gate's ``ENA``, which becomes the new enable and ``c``, and no ``D``
+   * - A hold on some of a gate's registers only
+     - Those registers' ``D``, each with a hold mux on its own output
+   * - A register on another clock or gate, or behind a new gate
+     - None, the stage stops
+
+So a load condition goes to the gate's enable wherever the enable can change, which
+is what equivalence compares, and costs one patch at the gate instead of a mux at
+each of its registers. The enable cannot change where the gate also clocks a
+register that the patch leaves alone, and the hold then stays on ``D``. The condition
+``c`` is looked for among the nets within six cells of each changed ``D`` in the new
+netlist. It must hold on the random patterns, and on a truth table of each register's
+cones where they have 16 inputs or fewer. The patch report notes each gate so
+treated.
+
+``make eco-gated`` applies ``tests/cases/eco_gated_hold.patch``, with which entry 0 of
+each FIFO keeps its address through a reset cycle. It is written as a hold in the
+entries' ``always`` block, and the stage carries it as eight changed enables (the
+entry 0 gate of each bank, now also low in reset) and no changed ``D``. Written on the
+gate's enable instead, the same change gave the same eight points and spares in a run
+by hand, which has no target. ``make eco-gated-bad`` applies ``tests/cases/eco_gated_clock.patch``, which puts each FIFO's
+address pin register ``free_addr_q`` behind a new gate, and expects the stage to stop
+on the first of those registers.
+
+The gate's scan enable (``SE``, held low with ``scan_en``) is not a compare point, so
+a patch that changes it is not carried.
 
 The trial ECO
 -------------

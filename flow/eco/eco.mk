@@ -42,17 +42,17 @@ eco_patch = $(call run_synth,$(ECO_LEVEL),$(1),$(call sdc_of,$(ECO_LEVEL)),$(cal
 # the second adds a register on each bank channel, which spare flops carry
 ECO_NAMES := trial trial_flop
 
-# $(call eco_rules,NAME)
-define eco_rules
-.PHONY: eco-$(1) signoff-$(1) check-scan-$(1) flat-timing-$(1)
+# The stage on a patch set: $(call eco_stage,NAME,PATCHES)
+define eco_stage
+.PHONY: eco-$(1)
 
 $(BUILD)/$(ECO_LEVEL)_$(1)/stamps/eco: FORCE $(ECO_START)/5_eco.odb
-	$$(call stamp,eco/$(1)/rtl.patch eco/$(1)/bench.patch $(ECO_START)/5_eco.odb $(ECO_START)/final.v $(RTL_FILES) tb/xbar_tb.sv model/xbar_model.sv \
+	$$(call stamp,$(2) $(ECO_START)/5_eco.odb $(ECO_START)/final.v $(RTL_FILES) tb/xbar_tb.sv model/xbar_model.sv \
 	  designs/$(ECO_LEVEL).json $(call sdc_of,$(ECO_LEVEL)) $(SYNTH_SCRIPT) $(wildcard flow/eco/*.py flow/eco/*.tcl) \
 	  flow/$(ECO_LEVEL)/setup.tcl flow/common/platform.tcl tools/tools.mk,$(ECO_REACH_UM) $(ECO_DRIVE_SPAN_UM) $(ECO_HOLD_MARGIN_PS))
 
 $(BUILD)/$(ECO_LEVEL)_$(1)/5_eco.odb: $(BUILD)/$(ECO_LEVEL)_$(1)/stamps/eco
-	$$(call eco_sources,$(BUILD)/$(ECO_LEVEL)_$(1),eco/$(1)/rtl.patch eco/$(1)/bench.patch)
+	$$(call eco_sources,$(BUILD)/$(ECO_LEVEL)_$(1),$(2))
 	$(PYTHON) flow/eco/design_json.py designs/$(ECO_LEVEL).json $(BUILD)/$(ECO_LEVEL)_$(1)/src \
 	  $(BUILD)/$(ECO_LEVEL)_$(1)/$(ECO_LEVEL)_$(1).json
 	$$(call eco_patch,$(BUILD)/$(ECO_LEVEL)_$(1),$(1))
@@ -72,6 +72,11 @@ $(BUILD)/$(ECO_LEVEL)_$(1)/5_eco.odb: $(BUILD)/$(ECO_LEVEL)_$(1)/stamps/eco
 	cat $(BUILD)/$(ECO_LEVEL)_$(1)/reports/eco_$(1)_summary.rpt
 
 eco-$(1): $(BUILD)/$(ECO_LEVEL)_$(1)/5_eco.odb
+endef
+
+# An ECO's sign-off, scan and flat timing: $(call eco_rules,NAME)
+define eco_rules
+.PHONY: signoff-$(1) check-scan-$(1) flat-timing-$(1)
 
 signoff-$(1): $(BUILD)/$(ECO_LEVEL)_$(1)/5_eco.odb
 	signoff run signoff/$(ECO_LEVEL)_$(1).toml -j $$(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(ECO_LEVEL)_$(1)
@@ -91,6 +96,7 @@ flat-timing-$(1): $(BUILD)/$(ECO_LEVEL)_$(1)/5_eco.odb $(XBAR_DIR)/5_eco.odb
 	$(MAKE) --no-print-directory flat-timing FLAT_GROUP=$(BUILD)/$(ECO_LEVEL)_$(1) FLAT_DIR=$(BUILD)/flat_timing_$(1)
 endef
 
+$(foreach name,$(ECO_NAMES),$(eval $(call eco_stage,$(name),eco/$(name)/rtl.patch eco/$(name)/bench.patch)))
 $(foreach name,$(ECO_NAMES),$(eval $(call eco_rules,$(name))))
 
 # Patches that the spares cannot carry, on which the stage must stop: clearing the read data while
@@ -110,3 +116,13 @@ eco-trial-bad: $(ECO_START)/5_eco.odb
 eco-trial_flop-bad: $(ECO_START)/5_eco.odb
 	$(call eco_bad,$(BUILD)/$(ECO_LEVEL)_eco_flop_bad,tests/cases/eco_wide_register.patch,no free spare flop)
 	@echo "eco-trial_flop-bad: the stage stopped on the wide register, as it should"
+
+# Registers behind clock gates. The first patch holds entry 0 of every FIFO through a reset cycle,
+# which the stage takes into the entries' gate enables. The second gates the FIFOs' address pin
+# registers with a new clock gate, on which the stage must stop.
+$(eval $(call eco_stage,gated,tests/cases/eco_gated_hold.patch))
+
+.PHONY: eco-gated-bad
+eco-gated-bad: $(ECO_START)/5_eco.odb
+	$(call eco_bad,$(BUILD)/$(ECO_LEVEL)_eco_gated_bad,tests/cases/eco_gated_clock.patch,register .* moves from the clock port)
+	@echo "eco-gated-bad: the stage stopped on the moved clock, as it should"

@@ -280,19 +280,66 @@ class Netlist:
                         pins["%s[%d]" % (pin, index)] = net
                 elif nets:
                     pins[pin] = nets[0]
-            instance = Instance(name, cell_name, pins)
-            self.instances[name] = instance
-            for pin, net in pins.items():
-                direction = cell.pin_direction(pin) if cell is not None else None
-                if direction == "output":
-                    self.driver[net] = (instance, pin)
-                elif direction == "input":
-                    self.loads.setdefault(net, []).append((instance, pin))
+            self.add(name, cell_name, pins)
         for target, source in self.assigns.items():
             self.loads.setdefault(source, []).append((None, target))
 
+    def add(self, name, cell_name, pins):
+        cell = self.library.cells.get(cell_name)
+        instance = Instance(name, cell_name, pins)
+        self.instances[name] = instance
+        for pin, net in pins.items():
+            direction = cell.pin_direction(pin) if cell is not None else None
+            if direction == "output":
+                self.driver[net] = (instance, pin)
+            elif direction == "input":
+                self.loads.setdefault(net, []).append((instance, pin))
+        return instance
+
     def cell(self, instance):
         return self.library.cells.get(instance.cell)
+
+    def clock_source(self, net):
+        # Where a clock pin's net comes from, through buffers and inverters: ("port", name),
+        # ("gate", instance) or ("cell", instance), with the parity of the inverters on the way
+        inverted = False
+        for _ in range(64):
+            if net in self.assigns:
+                net = self.assigns[net]
+                continue
+            if self.ports.get(net) == "input":
+                return ("port", net, inverted)
+            driver = self.driver.get(net)
+            if driver is None:
+                return ("undriven", net, inverted)
+            instance, pin = driver
+            cell = self.cell(instance)
+            if cell.kind == "gate":
+                return ("gate", instance.name, inverted)
+            function = cell.outputs.get(pin)
+            if cell.kind == "comb" and len(cell.inputs) == 1 and function is not None:
+                if function[0] == "not" and function[1][0] == "var":
+                    inverted = not inverted
+                elif function[0] != "var":
+                    return ("cell", instance.name, inverted)
+                net = instance.pins.get(cell.inputs[0])
+                continue
+            return ("cell", instance.name, inverted)
+        return ("cell", net, inverted)
+
+    def clocks(self):
+        # Clock source of every register, by RTL name, and of every clock gate
+        found = {}
+        for instance in self.instances.values():
+            cell = self.cell(instance)
+            if cell is None or cell.kind not in ("flop", "gate"):
+                continue
+            pins = [pin for pin in cell.inputs if pin in cell.clocks and pin in instance.pins]
+            if not pins:
+                continue
+            key = ("reg", register_name(instance.name)) if cell.kind == "flop" else ("gate", instance.name)
+            found[key] = self.clock_source(instance.pins[pins[0]])
+        return found
 
 
 # Evaluation over random or exhaustive patterns, as Python integers of width bits
