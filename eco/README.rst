@@ -293,7 +293,20 @@ Its eight new registers go on eight spare flops, which makes it the test of the
 spare flops' data, clock and scan wiring: its scan shift passes through the chains
 with the used flops in them. ``make eco-trial_flop-bad`` applies
 ``tests/cases/eco_wide_register.patch``, which holds the SRAMs' read data for one
-more edge: 1,024 new registers against 31 spare flops, and the stage stops once the
+more edge: 1,024 new registers against 32 spare flops, and the stage stops once the
 flops near bank 0 are taken.
+
+In ``make eco-trial_flop`` on release 1.2's database the stage stops at bank 0
+(``eco stopped: no free spare flop within 50 um of every point that reads new register
+local_bank[0].u_channel.read_enabled``). Release 1.2 places bank 0's ``read_returned``
+flop at (69.9, 3.5) um, 98 um from the bank's SRAM pin ``ce_in`` at (18.8, 87.6) um,
+and both read the new register. In release 1.1 all eight ``read_returned`` flops
+stood near the SRAM row, 89 to 95 um up (the patch report of ``make eco-trial`` on
+that release). No spare flop is within 50 um of both
+points (the best stands 61.6 um from the farther one), and one spare driving both
+would drive a box of 135 um, for which the spares near bank 0 have too little drive
+(a BUFx2 of regular Vt, 100 um). Banks 1 to 7 each have a flop within 25 um of both
+of their readers. The trial stays as it is, and stands unmet on release 1.2 until
+the placement or the stage changes.
 
 The figures of both trials' runs are in the runs records.

@@ -101,7 +101,7 @@ $(foreach name,$(ECO_NAMES),$(eval $(call eco_rules,$(name))))
 
 # Patches that the spares cannot carry, on which the stage must stop: clearing the read data while
 # rd_valid is low changes 1,024 registers' next states, and holding the read data for one more
-# edge adds 1,024 registers against the 31 spare flops of a port group.
+# edge adds 1,024 registers against the 32 spare flops of a port group.
 .PHONY: eco-trial-bad eco-trial_flop-bad
 
 # $(call eco_bad,DIR,PATCH,MESSAGE)
