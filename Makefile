@@ -28,7 +28,7 @@ sdc_of = $(if $(wildcard constraints/$(1)_func.sdc),constraints/$(1)_func.sdc,$(
 
 # The views' and the extraction's scripts are left out: they serve only the stages after routing.
 # The spare groups' picture serves no stage, and the clock gates' script only the tree's.
-FLOW_COMMON := $(sort $(filter-out flow/common/abstract.tcl flow/common/extract.tcl flow/common/spares_picture.tcl flow/common/gates.tcl,$(wildcard flow/common/*.tcl)))
+FLOW_COMMON := $(sort $(filter-out flow/common/abstract.tcl flow/common/extract.tcl flow/common/spares_picture.tcl flow/common/gates.tcl flow/common/recover.tcl,$(wildcard flow/common/*.tcl)))
 flow_of     = $(FLOW_COMMON) $(sort $(wildcard flow/$(1)/*.tcl)) $(sort $(wildcard $(PNR_HOOK_DIR)/*.tcl))
 
 # Content stamps: a stamp file changes only when the hash of its inputs does, so
@@ -172,7 +172,7 @@ clock_reports = for corner in $(BACKEND_CORNERS) ; do \
 	done
 
 define backend_rules
-.PHONY: cts-$(1) route-$(1) finish-$(1) eco-$(1)
+.PHONY: cts-$(1) route-$(1) recover-$(1) finish-$(1) eco-$(1)
 
 $(BUILD)/$(1)/stamps/cts: FORCE $(BUILD)/$(1)/2_place.odb
 	$$(call stamp,$(BUILD)/$(1)/2_place.odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),cts) flow/common/gates.tcl flow/common/clock_report.tcl tools/tools.mk,$(THREADS))
@@ -194,8 +194,18 @@ $(BUILD)/$(1)/4_route.odb: $(BUILD)/$(1)/stamps/route
 
 route-$(1): $(BUILD)/$(1)/4_route.odb
 
-$(BUILD)/$(1)/stamps/finish: FORCE $(BUILD)/$(1)/4_route.odb
-	$$(call stamp,$(BUILD)/$(1)/4_route.odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),finish) flow/common/gds_merge.py flow/common/picture.tcl tools/tools.mk,$(THREADS))
+# Threshold recovery on the routed database, where the extracted wires leave a path 50 ps
+$(BUILD)/$(1)/stamps/recover: FORCE $(BUILD)/$(1)/4_route.odb
+	$$(call stamp,$(BUILD)/$(1)/4_route.odb $(BUILD)/$(1)/4_route.spef $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),recover) tools/tools.mk,$(THREADS))
+
+$(BUILD)/$(1)/4_recover.odb: $(BUILD)/$(1)/stamps/recover
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_HOOK_DIR=$(PNR_HOOK_DIR) SDC_FILE=$(call sdc_of,$(1)) \
+	  $$(call run_pnr,flow/$(1)/recover.tcl,$(BUILD)/$(1)/logs/4_recover.log) > /dev/null
+
+recover-$(1): $(BUILD)/$(1)/4_recover.odb
+
+$(BUILD)/$(1)/stamps/finish: FORCE $(BUILD)/$(1)/4_recover.odb
+	$$(call stamp,$(BUILD)/$(1)/4_recover.odb $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),finish) flow/common/gds_merge.py flow/common/picture.tcl tools/tools.mk,$(THREADS))
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/stamps/finish
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_HOOK_DIR=$(PNR_HOOK_DIR) SDC_FILE=$(call sdc_of,$(1)) \
@@ -211,7 +221,7 @@ finish-$(1): $(BUILD)/$(1)/final.gds
 # database, not final.odb, and stamps the finish stage's stamp, so that it follows every rerun of
 # finish. The views are written after it.
 $(BUILD)/$(1)/stamps/eco: FORCE $(BUILD)/$(1)/final.gds
-	$$(call stamp,$(BUILD)/$(1)/4_route.odb $(BUILD)/$(1)/4_route.spef $(BUILD)/$(1)/stamps/finish $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),eco) flow/common/gds_merge.py flow/common/picture.tcl tools/tools.mk,$(THREADS))
+	$$(call stamp,$(BUILD)/$(1)/4_recover.odb $(BUILD)/$(1)/4_recover.spef $(BUILD)/$(1)/stamps/finish $(call sdc_of,$(1)) $(wildcard constraints/*.tcl) $(call stage_flow_of,$(1),eco) flow/common/gds_merge.py flow/common/picture.tcl tools/tools.mk,$(THREADS))
 
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/stamps/eco
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_HOOK_DIR=$(PNR_HOOK_DIR) SDC_FILE=$(call sdc_of,$(1)) \
@@ -232,6 +242,7 @@ include flow/xbar/backend.mk
 include flow/handoff/handoff.mk
 include flow/eco/eco.mk
 include flow/common/gate_estimate.mk
+include flow/common/recover.mk
 
 # Whole sign-off
 # Every level from its sources to GDS, the partitions' views from their routed databases, the

@@ -2,7 +2,7 @@
 # It starts from the routed database and its extraction, never from its own output, so a rerun
 # gives the same result. Only new and changed cells move, and only their nets are routed again.
 
-read_db $build_dir/4_route.odb
+read_db $build_dir/4_recover.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 load_timing
@@ -20,7 +20,7 @@ if {[file exists $hook]} {
 # Extracted wires
 # ASAP7 has one set of extraction rules, so both corners read the same file.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/4_route.spef
+    read_spef -corner $corner $build_dir/4_recover.spef
 }
 
 # Hold cells on setup misses

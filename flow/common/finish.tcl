@@ -1,7 +1,7 @@
 # Final files of a routed partition: database, DEF, netlist and parasitics
 # The GDS is merged from final.def afterwards, and the views are written from final.odb.
 
-read_db $build_dir/4_route.odb
+read_db $build_dir/4_recover.odb
 set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]

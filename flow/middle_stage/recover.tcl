@@ -1,0 +1,4 @@
+# Middle stage threshold recovery
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common recover.tcl]
