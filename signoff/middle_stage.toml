@@ -49,3 +49,12 @@ input_pct = [0.0, 75.0]
 output_pct = [0.0, 75.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Cells' power at the workload
+# Release 1.1 drew 23.02 mW of cells' power at the workload (run r17). Its link registers load on
+# every cycle and take no gate, so it keeps its figure; the slice's share is planned in the port
+# group's configuration.
+[[goal]]
+figure = "cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 23.0

@@ -65,3 +65,12 @@ input_pct = [0.0, 75.0]
 output_pct = [0.0, 75.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Cells' power at the workload
+# Release 1.1 drew 29.61 mW of cells' power at the workload (run r17). The slice's sum must end
+# at least 10% under 1.1's 164.75 mW: 26.6 mW a group, 23.0 in the middle stage and 18.8 at the
+# top give 148.2 mW.
+[[goal]]
+figure = "cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 26.6

@@ -51,3 +51,11 @@ from = ["scan_in"]
 to = ["u_group*.scan_in", "u_middle.scan_in"]
 modes = ["func"]
 reason = "scan input, unused while scan_en is 0 in this mode; shift mode times it as data"
+
+# Cells' power at the workload
+# Release 1.1's own cells drew 23.29 mW at the workload (run r17). The slice's share is planned in
+# the port group's configuration.
+[[goal]]
+figure = "cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 18.8
