@@ -1,0 +1,61 @@
+# Top level on the testbench's idle run: the level's configuration, with power on that run
+include = "signoff/xbar.limits.toml"
+design = "designs/xbar.json"
+
+[files]
+synth = "build/xbar/synth.v"
+def = "build/xbar/final.def"
+gds = "build/xbar/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_func.sdc"]
+vars = { SCAN_ENABLE = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_shift.sdc"]
+
+# Bank SRAM
+# The banks stand inside the groups, and the bench simulates them with this model.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Hardened partitions
+[[macro]]
+name = "port_group"
+lef = "build/port_group/views/port_group.lef"
+gds = "build/port_group/final.gds"
+lib = { slow = "build/port_group/views/port_group_slow.lib", typical = "build/port_group/views/port_group_typical.lib", fast = "build/port_group/views/port_group_fast.lib" }
+
+[[macro]]
+name = "middle_stage"
+lef = "build/middle_stage/views/middle_stage.lef"
+gds = "build/middle_stage/final.gds"
+lib = { slow = "build/middle_stage/views/middle_stage_slow.lib", typical = "build/middle_stage/views/middle_stage_typical.lib", fast = "build/middle_stage/views/middle_stage_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow adds scan at every level after synthesis and the top joins its own segments to the partitions' chains, while scan_en is also the clock gates' test enable"
+
+# Scan inputs in the functional mode
+# Each scan_in port feeds one partition's scan_in straight. The functional mode cuts setup on
+# these paths (constraints/xbar_func.sdc), which makes the ports asynchronous here: with scan_en
+# at 0 they move no register, as each partition's equivalence with the RTL shows. Shift mode
+# times them as data.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_group*.scan_in", "u_middle.scan_in"]
+modes = ["func"]
+reason = "scan input, unused while scan_en is 0 in this mode; shift mode times it as data"
+
+# Power on the idle run
+# A recorded figure, not a target: the bench's idle run (designs/*.json) in place of the workload.
+# The window (the whole run), the corner (typical) and the SRAM estimate stay as the level's
+# configuration and limits give them. Its goal on the cells' power at the workload is left out.
+[power]
+workload = "test=idle"
