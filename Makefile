@@ -241,6 +241,7 @@ $(foreach partition,$(PARTITIONS),$(eval $(call backend_rules,$(partition))))
 include flow/xbar/backend.mk
 include flow/handoff/handoff.mk
 include flow/eco/eco.mk
+include flow/power/power.mk
 include flow/common/gate_estimate.mk
 include flow/common/recover.mk
 
