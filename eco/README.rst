@@ -75,7 +75,8 @@ in them.
 
 For each changed point the new netlist's cone is walked back from the point, and it
 stops wherever a net of the released netlist carries the same value or its
-complement. Where both cones have 16 inputs or fewer, that match is proved by a
+complement. Of several such nets the one nearest the point is read, for each point on
+its own. Where both cones have 16 inputs or fewer, that match is proved by a
 truth table. Otherwise it rests on the random patterns, and the report notes it.
 Terms that the released netlist already computes are replaced by its net too: a
 whole AND or OR, all of its terms but one (a released enable with a new qualifier), or
