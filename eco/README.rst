@@ -162,6 +162,22 @@ much. If the spares around a flop have no room left for its data cone,
 the flop is passed over and the whole patch is mapped again without it, and the
 patch report names it.
 
+Where no free flop stands within 50 um of every point that reads a new register, the
+register goes on the flop that reaches the most of them within 50 um, and of those on
+the one with the least summed distance to them. The points beyond it read the
+register through a chain of spare buffers. Each link stands within 50 um of what it
+drives, as a flop does of its readers, and drives no more wire than its drive
+covers: the flop drives its near points and the first buffer, each buffer the next
+one, and the last buffer the far points. Of the chains that keep both rules, the one
+of least wire is taken (its links and the last buffer's distances to the far points),
+and the flops are tried in that order until one has a chain. The patches of the far
+points read the last buffer in place of the flop. Where no flop has a chain, the stage
+stops as before (``no free spare flop within 50 um of every point that reads new
+register``). Only spare buffers serve as links, which leaves the gates to the
+patches, and the layout step checks hold, slew and load on the chain as on any
+touched net. The register is never duplicated, since equivalence pairs registers one
+to one.
+
 The flop stays in its chain, with its scan input and enable as released, so scan
 still loads and observes the new register. ``make check-scan-NAME`` shifts through
 every chain of the patched netlist.
@@ -297,17 +313,51 @@ with the used flops in them. ``make eco-trial_flop-bad`` applies
 more edge: 1,024 new registers against 32 spare flops, and the stage stops once the
 flops near bank 0 are taken.
 
-In ``make eco-trial_flop`` on release 1.2's database the stage stops at bank 0
-(``eco stopped: no free spare flop within 50 um of every point that reads new register
-local_bank[0].u_channel.read_enabled``). Release 1.2 places bank 0's ``read_returned``
-flop at (69.9, 3.5) um, 98 um from the bank's SRAM pin ``ce_in`` at (18.8, 87.6) um,
-and both read the new register. In release 1.1 all eight ``read_returned`` flops
-stood near the SRAM row, 89 to 95 um up (the patch report of ``make eco-trial`` on
-that release). No spare flop is within 50 um of both
-points (the best stands 61.6 um from the farther one), and one spare driving both
-would drive a box of 135 um, for which the spares near bank 0 have too little drive
-(a BUFx2 of regular Vt, 100 um). Banks 1 to 7 each have a flop within 25 um of both
-of their readers. The trial stays as it is, and stands unmet on release 1.2 until
-the placement or the stage changes.
+Release 1.2 places bank 0's ``read_returned`` flop at (69.9, 3.5) um, 98 um from the
+bank's SRAM pin ``ce_in`` at (18.8, 87.6) um, and both read the new register. In
+release 1.1 all eight ``read_returned`` flops stood near the SRAM row, 89 to 95 um up.
+No spare flop is within 50 um of both points, and one spare driving both would drive a
+box of 135 um, more than a regular-Vt BUFx2 (100 um) near bank 0 can. Before the
+repeater chains the stage stopped there. It now puts bank 0's register on
+``spare_20_flop`` at (22.8, 74.5) um, 13.7 um from ``ce_in``, and ``read_returned``
+reads it through ``spare_20_buf`` beside the flop and ``spare_22_buf`` at
+(63.7, 46.4) um, both regular-Vt BUFx2. The links are 0.3 and 49.8 um long, and the
+last buffer stands 43.4 um from the flop that it feeds (93.5 um of wire in all, by the
+estimate). Banks 1 to 7 each have a flop within 50 um of both of their readers (41.6 um
+at most).
+
+The same run showed a second cause. The reset term of the eight new registers' data is
+equal to several released reset buffers, and all eight read the one chosen for the
+last of them, beside bank 7. Its repeater would have driven 207.5 um of wire, and the
+stage stopped on it. Each point now reads its own nearest reset buffer.
+
+``make eco-trial_flop`` on release 1.2's database then gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Released
+     - Patched
+   * - Setup slack at SS (ps)
+     - 6.2
+     - 6.2
+   * - Hold slack at FF, at SS (ps)
+     - 5.1, 16.2
+     - 5.1, 16.2
+   * - Pins over the slew or load limit
+     - 0, 0
+     - 0, 0
+   * - Signal wire (um)
+     - 396,739.7
+     - 398,996.4
+
+It takes 54 of the 352 free spare cells and 8 of the 32 spare flops, routes 134 nets
+again and puts spare hold buffers in front of ``ce_in`` in banks 0, 4 and 7. The worst
+path through the chain, into bank 0's ``read_returned``, has 542.4 ps of setup slack at
+SS and 102.3 ps of hold slack at FF, and no pin of the chain sees more than 78 ps of
+slew. Those three figures come from a timing script run by hand on the patched
+database, which has no target. Sign-off, ``make check-scan-trial_flop`` and
+``make flat-timing-trial_flop`` have not been run on this layout.
 
 The figures of both trials' runs are in the runs records.
