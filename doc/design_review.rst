@@ -290,3 +290,82 @@ run, its record is in ``runs/``.
        each partition's sign-off configuration with their reason
 
 Row 16's delay figure is the review's estimate, not a measured figure.
+
+Review of the plan for release 1.2
+----------------------------------
+
+The plan's section on power recovery was reviewed before release 1.2 was built, and
+gave four more faults. Rows 20 and 21 rest on delay figures estimated from the
+kit's Liberty, not measured ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - A gate placed beside its registers as a sink, with its output a clock net
+       of its own, puts one gate delay after the leaf on every gated flop (an
+       ICGx1 driving 8 flops is about 70 ps at SS and 32 ps at FF). Most of the
+       100 ps skew then goes to the gate alone, against port registers, SRAM
+       pins and spare flops on the ungated clock, and balancing it with delay
+       buffers spends the power saved.
+     - high
+     - A gate stands where a leaf buffer would: it starts at the master whose
+       delay matches a BUFx12_L leaf by the Liberty estimate (run r19), the tree
+       builder balances through it, and each gate is sized again once the tree
+       stands so that its flops' arrival matches the flops of the leaves beside
+       it at SS and FF.
+     - the Liberty estimate (``make gate-estimate``, run r19); the partitions'
+       and the top's tree reports before and after (run r20); flat timing
+       across both levels at SS and FF, with insertion, skew and boundary
+       registers (``make flat-timing``, ``make check-targets-xbar``, run r20)
+   * - 21
+     - Recovering threshold and size "where the slack allows" leaves recovered
+       paths at 5 to 10 ps, and a later metal-only fix on such a path (a spare
+       NAND2x1 up to 25 um away, about 60 ps at SS) needs new base layers.
+     - high
+     - The recovery stage swaps a cell to a slower threshold only where every
+       path through it keeps 50 ps at SS, with a 5 ps guard, and its own check
+       stops on a swapped cell under 50 ps or a new setup end under 50 ps.
+       Sizes are not recovered, since resizing at global route moved paths that
+       the resized cells did not touch.
+     - the recovery stage's check and its bad case (``make
+       recover-bad-LEVEL``); the table of endpoints under 50 ps by unit,
+       release 1.1 against 1.2 (``make near-endpoints-LEVEL``, run r20); both
+       trial ECOs on release 1.2's database with their own sign-off
+   * - 22
+     - Inferred gating with no exclusions gates the port group's free-address
+       input register, whose enable then starts at a partition pin and whose
+       clock moves by a gate delay, breaking the 20 ps boundary match; the
+       read-data registers under ``rd_valid`` the same.
+     - medium
+     - Every gate is written in the RTL through ``clock_gate``; synthesis may use
+       no ICG cell. Partition port registers, the spare flops and the SRAM
+       clocks stay on the ungated clock. The gated groups are the prefetch FIFO
+       entries (64 gates of 8 flops a group), the free-address queue entries
+       (512 gates of 8 flops) and the report lanes' fields (16 gates of 21
+       flops) at the top, besides release 1.0's four ingress gates a group.
+     - the table of gated groups in the specification; the boundary-register
+       figure of flat timing and sign-off's ``clocks`` check at every level
+       (run r20)
+   * - 23
+     - A register with a synchronous reset gated by its load condition alone
+       keeps its gate closed during reset, so it keeps its old value (a
+       rotator's residue count survives a mid-packet reset), and equivalence
+       against its own RTL still passes.
+     - medium
+     - A gate over registers with a reset is enabled by the load condition or the
+       level's registered reset; storage without a reset takes the load alone.
+       None of release 1.2's gated registers has a reset. Release 1.2's RTL is
+       proven equal to 1.1's at every register and port, gates compared as
+       enables.
+     - the proof against release 1.1's RTL at every level (``make
+       equiv-rtl-LEVEL``) and its bad case, a gate over the configuration
+       decoder's enables that drops the reset term (``make equiv-rtl-bad``, run
+       r19); the locked testbench's reset run; the four-state check after reset
+       (``make check-xstate``)

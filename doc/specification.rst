@@ -218,9 +218,59 @@ ORs written data into the old word, so simulation uses a model of the project's
 own in which a write replaces the word and a read returns the word before any
 write at the same edge.
 
-Each port's ingress count and data registers sit behind the wrapper
-``clock_gate``, which holds the kit's ``ICGx1_ASAP7_75t_R``. Its enable is the
-port's ``ing_valid`` and its port enable; its test enable is ``scan_en``.
+Clock gates are written in the RTL through the wrapper ``clock_gate``, which holds
+the kit's ``ICGx1_ASAP7_75t_R``; synthesis infers none. A gate's test enable is
+``scan_en``, so shift passes through every gated register. Since release 1.2 the
+storage that loads under a condition of its own has a gate for each group of at
+least 8 flops, enabled by the load condition that the RTL already had, which comes
+from registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 8 10 12
+
+   * - Level
+     - Registers
+     - Enable
+     - Flops per gate
+     - Gates per copy
+     - Since
+   * - port_group
+     - rotator ingress count and data (``beat_count``, ``beat_data``)
+     - ``ing_valid & port_enable`` of the port
+     - 133
+     - 4
+     - release 1.0
+   * - port_group
+     - prefetch FIFO entry (``local_bank[b].u_fifo.entry[w]``)
+     - a push to that entry: ``free_valid_q``, not full, ``write_pointer == w``
+     - 8
+     - 64
+     - release 1.2
+   * - xbar
+     - free-address queue entry (``bank[b].u_free_queue.entry[w]``)
+     - a push to that entry: ``fill_valid``, not full, ``write_pointer == w``
+     - 8
+     - 512
+     - release 1.2
+   * - xbar
+     - a report lane's fields (``qm_wr_bank``, ``_addr``, ``_first``, ``_last``,
+       ``_count``, ``_drop`` of lane *p*)
+     - a report leaving on lane *p*, outside reset
+     - 21
+     - 16
+     - release 1.2
+
+The middle stage has no gate: its link registers load on every cycle. None of the
+gated registers has a reset, so each enable is the load condition alone; a gate over
+registers with a synchronous reset would need the level's registered reset in its
+enable as well. Partition port registers (the read data ``rd_data`` among them, and
+the top's ``free_addr`` and enable registers that drive partition ports), the spare
+flops and the SRAM clocks stay on the ungated clock, as do registers whose load
+condition comes from the slice's pins (the configuration decoder's ``snoop_data``)
+and groups of fewer than 8 flops (FIFO and queue pointers). In the layout each gate
+of 8 or 21 flops stands where a leaf buffer would and is sized to a leaf buffer's
+delay (Floorplan, clocking and power).
 
 Scan
 ----
