@@ -32,7 +32,8 @@ from pathlib import Path
 FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw")
 INSTANCE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-CLOCK_PIN_HEADER = ["instance", "cell", "kind", "driver", "driver_loads", "internal_w", "switching_w", "leakage_w", "total_w",
+CLOCK_PIN_HEADER = ["instance", "cell", "kind", "driver", "driver_loads", "driver_pin_ff", "driver_wire_ff", "clock_pin_ff",
+                    "internal_w", "switching_w", "leakage_w", "total_w",
                     "clock_internal_w", "clock_switching_w", "clock_leakage_w", "clock_total_w"]
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 TREE = re.compile(r"^(clk|sram_clkbuf)")
@@ -137,10 +138,14 @@ def breakdown(level, folder, clock_pins_path):
         name, cell, kind, driver = fields[:4]
         where = f"{clock_pins_path} line {line}"
         loads = number(fields[4], where)
-        before = [number(text, where) for text in fields[5:9]]
-        after = [number(text, where) for text in fields[9:13]]
-        if kind not in ("flop", "gate"):
+        for text in fields[5:8]:
+            number(text, where)
+        before = [number(text, where) for text in fields[8:12]]
+        after = [number(text, where) for text in fields[12:16]]
+        if kind not in ("flop", "gate", "master"):
             raise Stop(f"{where}: unparsed kind '{kind}'")
+        if kind == "master":  # another master in a gate's place, for the estimate
+            continue
         if name not in instances:
             raise Stop(f"{where}: {name} is not in the instance list {path}")
         # The clock pin list must come from sign-off's own inputs: its figures as annotated equal the list's.

@@ -8,9 +8,13 @@
 # and then with the activity of every data, scan and output pin (all pins but the register clock)
 # set to zero at its own duty, so that what remains is the part of its clock pin. The clock gates
 # (ICG) are reported in the same way: as annotated, then closed (ENA, SE and GCLK still, ENA low).
-# Each row also names the driver of the clock pin's net and the count of pins that it loads, for
-# a flop's share of the leaf clock wire. Any missing input, unparsed naming line, or flop pin
-# that the activity file leaves without a figure stops the script with a message.
+# Each row also names the driver of the clock pin's net, the count of pins that it loads and the
+# net's pin and wire capacitance (report_net, the larger figure), for a flop's share of the leaf
+# clock wire, and the clock pin's own capacitance in Liberty. GATE_MASTERS="ICGx5_ASAP7_75t_R ..."
+# also puts each named master in place of every clock gate in turn and reports it (kind master),
+# as annotated and closed, on the same nets and activity; the database on disk is not changed.
+# Any missing input, unparsed naming line, or flop pin that the activity file leaves without a
+# figure stops the script with a message.
 
 proc ::power_fail {message} {
     puts "Error: $message"
@@ -181,9 +185,63 @@ proc ::clock_driver {pin} {
         if {$driver eq ""} {
             ::power_fail "the clock net [::plain $net] has no driver"
         }
-        dict set ::drivers $key [list $driver $loads]
+        sta::redirect_string_begin
+        report_net -digits 6 $key
+        set report [sta::redirect_string_end]
+        set caps {}
+        # One figure, or the least and the greatest joined by '-'
+        foreach what {Pin Wire} {
+            if {![regexp "\n *$what capacitance: (\\S+)" $report -> figures]
+                    || ![string is double -strict [set high [lindex [split $figures -] end]]]} {
+                ::power_fail "report_net gives no $what capacitance for the clock net $key"
+            }
+            lappend caps [expr {1e3 * $high}]
+        }
+        dict set ::drivers $key [list $driver $loads {*}$caps]
     }
     return [dict get $::drivers $key]
+}
+
+# The capacitance of a clock pin in Liberty, in fF (the commands' unit is pF)
+proc ::pin_ff {pin} {
+    set value [get_property [$pin liberty_port] capacitance]
+    if {![string is double -strict $value]} {
+        ::power_fail "Liberty gives no capacitance for [::plain $pin]"
+    }
+    return [expr {1e3 * $value}]
+}
+
+# Each master of GATE_MASTERS in place of every clock gate: {master instance power}
+set masters [::power_env GATE_MASTERS ""]
+proc ::master_power {scene} {
+    set found {}
+    # One master at a time in the place of every gate, so that the power is computed once a master
+    foreach master $::masters {
+        if {[llength [get_lib_cells -quiet */$master]] == 0} {
+            ::power_fail "GATE_MASTERS: no Liberty cell $master"
+        }
+        set own {}
+        foreach row $::gates {
+            set escaped [string map {[ \\[ ] \\]} [::plain [lindex $row 0]]]
+            lappend own $escaped [get_property [lindex $row 0] ref_name]
+            replace_cell [get_cells $escaped] $master
+        }
+        foreach {escaped cell} $own {
+            lappend found [list $master [string map {\\ {}} $escaped] \
+                [sta::instance_power [get_cells $escaped] $scene] [::pin_ff [get_pins $escaped/CLK]]]
+        }
+        foreach {escaped cell} $own {
+            replace_cell [get_cells $escaped] $cell
+        }
+    }
+    return $found
+}
+
+# Each clock pin's net and capacitance, read before any master takes a gate's place
+set nets [dict create]
+foreach row [concat $flops $gates] {
+    lassign $row inst clock
+    dict set nets [::plain $inst] [list {*}[::clock_driver $clock] [::pin_ff $clock]]
 }
 
 # First as annotated, then stilled
@@ -193,6 +251,7 @@ foreach row [concat $flops $gates] {
     set inst [lindex $row 0]
     dict set before [::plain $inst] [sta::instance_power $inst $scene]
 }
+set masters_before [::master_power $scene]
 foreach row $flops {
     foreach still [lindex $row 2] {
         sta::set_power_pin_activity [lindex $still 0] 0 [lindex $still 1]
@@ -204,9 +263,11 @@ foreach row $gates {
     }
 }
 
+set masters_after [::master_power $scene]
+
 set table [open $out_file w]
-puts $table [join {instance cell kind driver driver_loads internal_w switching_w leakage_w total_w
-    clock_internal_w clock_switching_w clock_leakage_w clock_total_w} \t]
+puts $table [join {instance cell kind driver driver_loads driver_pin_ff driver_wire_ff clock_pin_ff
+    internal_w switching_w leakage_w total_w clock_internal_w clock_switching_w clock_leakage_w clock_total_w} \t]
 foreach {kind rows} [list flop $flops gate $gates] {
     foreach row $rows {
         lassign $row inst clock
@@ -215,12 +276,16 @@ foreach {kind rows} [list flop $flops gate $gates] {
         if {[llength $after] != 4 || [llength [dict get $before $name]] != 4} {
             ::power_fail "no power figure for $name"
         }
-        puts $table [join [list $name [get_property $inst ref_name] $kind {*}[::clock_driver $clock] \
+        puts $table [join [list $name [get_property $inst ref_name] $kind {*}[dict get $nets $name] \
             {*}[dict get $before $name] {*}$after] \t]
     }
 }
+foreach first $masters_before second $masters_after {
+    lassign $first master name power pin_ff
+    puts $table [join [list $name $master master {*}[lrange [dict get $nets $name] 0 end-1] $pin_ff {*}$power {*}[lindex $second 2]] \t]
+}
 close $table
-puts "CLOCK PINS [llength $flops] flops, [llength $gates] clock gates, [dict size $::drivers] clock nets"
+puts "CLOCK PINS [llength $flops] flops, [llength $gates] clock gates, [dict size $::drivers] clock nets, [llength $masters_before] gate masters in place"
 
 } message]} {
     puts "Error: $message"

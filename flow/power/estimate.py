@@ -10,8 +10,12 @@ times the share of cycles in which the group's gate stays closed, less the gates
 share comes from the activity that sign-off computed on the workload (SIGNOFF_FOLDER/activity/
 activity.tcl): a pointer's lowest bit toggles once a push or a pop, and a valid register's data
 pin is high in the cycles that load. A gate's own power is that of the port group's rotator gates
-(u_ingress_gate) in the instance list, internal and leakage, plus one pin's share of the leaf
-wire that its clock pin loads. The port group's figures count four times, as its four copies do.
+(u_ingress_gate, the wrapper's ICGx1_ASAP7_75t_R) in the instance list, internal and leakage, and
+the load that it puts on the leaf net: its clock pin's capacitance (Liberty) and one load's share
+of the leaf wire, at the leaf nets' power per fF. A second estimate puts the masters of run r19's
+gate estimate in place (ICGx5_ASAP7_75t_R for gates of up to 8 flops, ICGx5_ASAP7_75t_L above),
+measured in the rotator gates' place by clock_pins.tcl (GATE_MASTERS). The port group's figures
+count four times, as its four copies do.
 
 Left out: the enable multiplexers that a gate makes redundant (their cells are not named in the
 instance list), the rebuilt trees, and any change of the flops' data activity.
@@ -63,21 +67,35 @@ class Level:
         for line, fields in read_tsv(path, INSTANCE_HEADER, "instance list"):
             self.instances[fields[0]] = {"cell": fields[1], **{key: number(text, f"{path} line {line}") for key, text in
                                                                zip(("internal", "switching", "leakage", "total"), fields[2:])}}
-        self.flops, self.gates, self.loads = {}, {}, {}
+        self.flops, self.gates, self.masters, self.nets = {}, {}, defaultdict(list), {}
         for line, fields in read_tsv(clock_pins, CLOCK_PIN_HEADER, "clock pin list"):
             where = f"{clock_pins} line {line}"
-            row = {"cell": fields[1], "driver": fields[3], "clock_internal": number(fields[9], where),
-                   "clock_total": number(fields[12], where)}
-            (self.flops if fields[2] == "flop" else self.gates)[fields[0]] = row
-            self.loads[fields[3]] = number(fields[4], where)
+            loads, net_pin_ff, net_wire_ff, pin_ff, *power = (number(text, where) for text in fields[4:])
+            row = {"cell": fields[1], "driver": fields[3], "pin_ff": pin_ff, "own": power[0] + power[2],
+                   "clock_internal": power[4], "closed": power[4] + power[6]}
+            if fields[2] == "flop":
+                self.flops[fields[0]] = row
+            elif fields[2] == "gate":
+                self.gates[fields[0]] = row
+            elif fields[2] == "master":
+                self.masters[fields[1]].append(row)
+            else:
+                raise Stop(f"{where}: unparsed kind '{fields[2]}'")
+            self.nets[fields[3]] = (loads, net_pin_ff, net_wire_ff)
         self.activity = read_activity(folder / "activity" / "activity.tcl")
         if "clk" not in self.activity:
             raise Stop(f"{folder}/activity/activity.tcl gives no activity for the clock port clk")
         self.cycles = self.activity["clk"][0] / 2  # a second
-        leaf = [driver for driver in self.loads if LEAF.match(driver)]
+        leaf = [driver for driver in self.nets if LEAF.match(driver)]
         if not leaf:
             raise Stop(f"{clock_pins}: no flop hangs on a leaf buffer (clkbuf_leaf_*)")
-        self.wire_per_load = sum(self.switching(driver) for driver in leaf) / sum(self.loads[driver] for driver in leaf)
+        switching = sum(self.switching(driver) for driver in leaf)
+        self.watts_per_ff = switching / sum(self.nets[driver][1] + self.nets[driver][2] for driver in leaf)
+        self.wire_ff_per_load = sum(self.nets[driver][2] for driver in leaf) / sum(self.nets[driver][0] for driver in leaf)
+
+    def gate_load(self, pin_ff):
+        """What a gate's clock pin costs on the leaf net: its pin and one load's share of the wire."""
+        return self.watts_per_ff * (pin_ff + self.wire_ff_per_load)
 
     def switching(self, driver):
         if driver.startswith("port:"):
@@ -88,7 +106,7 @@ class Level:
 
     def wire(self, flop):
         driver = self.flops[flop]["driver"]
-        return self.switching(driver) / self.loads[driver]
+        return self.switching(driver) / self.nets[driver][0]
 
     def rate(self, pin):
         """Transitions a cycle."""
@@ -158,14 +176,27 @@ ALREADY = re.compile(r"ingress\[\d+\]\.u_rotator\.beat_(data|count)\[\d+\]\$.*")
 SPARE = re.compile(r"spare_\d+_flop")
 
 
+WRAPPER = "ICGx1_ASAP7_75t_R"
+
+
+def r19_master(flops_per_gate):
+    return "ICGx5_ASAP7_75t_R" if flops_per_gate <= 8 else "ICGx5_ASAP7_75t_L"
+
+
 def estimate(levels):
-    rotator = [name for name in levels["port_group"].gates if ".u_ingress_gate." in name]
-    if not rotator:
-        raise Stop("the port group's instance list has no rotator gate (u_ingress_gate) to take a gate's power from")
-    pg = levels["port_group"].instances
-    gate_w = sum(pg[name]["internal"] + pg[name]["leakage"] for name in rotator) / len(rotator)
-    gate_closed_w = sum(levels["port_group"].gates[name]["clock_total"] for name in rotator) / len(rotator)
-    gate_open = sum(levels["port_group"].duty(f"{name}.ENA") for name in rotator) / len(rotator)
+    pg = levels["port_group"]
+    rotator = [row for name, row in pg.gates.items() if ".u_ingress_gate." in name]
+    if not rotator or any(row["cell"] != WRAPPER for row in rotator):
+        raise Stop(f"the port group's clock pin list has no rotator gates (u_ingress_gate) of {WRAPPER} to take a gate's power from")
+    gate = {WRAPPER: rotator}
+    for master in ("ICGx5_ASAP7_75t_R", "ICGx5_ASAP7_75t_L"):
+        if not pg.masters.get(master):
+            raise Stop(f"the port group's clock pin list has no {master} in a gate's place; run clock_pins.tcl with GATE_MASTERS")
+        gate[master] = pg.masters[master]
+    own = {master: sum(row["own"] for row in rows) / len(rows) for master, rows in gate.items()}
+    closed = {master: sum(row["closed"] for row in rows) / len(rows) for master, rows in gate.items()}
+    pin_ff = {master: sum(row["pin_ff"] for row in rows) / len(rows) for master, rows in gate.items()}
+    gate_open = sum(pg.duty(f"{name}.ENA") for name in pg.gates if ".u_ingress_gate." in name) / len(rotator)
 
     rows, taken = [], defaultdict(set)
     for name, level_name, pattern, share, decision, reason in GROUPS:
@@ -187,14 +218,15 @@ def estimate(levels):
                 saved += (1 - open_share) * (level.flops[flop]["clock_internal"] + level.wire(flop))
                 taken[level_name].add(flop)
         count = sum(len(flops) for flops in gates.values())
-        cost = len(gates) * (gate_w + level.wire_per_load)
-        cost_closed = len(gates) * (gate_closed_w + level.wire_per_load)
+        other = r19_master(count / len(gates))
+        cost = len(gates) * (own[WRAPPER] + level.gate_load(pin_ff[WRAPPER]))
+        cost_other = len(gates) * (own[other] + level.gate_load(pin_ff[other]))
         copies = COPIES[level_name]
         rows.append({"group": name, "level": level_name, "copies": copies, "flops": count, "gates": len(gates),
                      "flops_per_gate": count / len(gates), "open_pct": 100 * opened / count,
                      "clock_pins_mw": 1e3 * pins * copies, "leaf_wire_mw": 1e3 * wire * copies,
                      "gates_mw": 1e3 * cost * copies, "estimate_mw": 1e3 * (saved - cost) * copies,
-                     "estimate_closed_gates_mw": 1e3 * (saved - cost_closed) * copies,
+                     "r19_master": other, "estimate_r19_master_mw": 1e3 * (saved - cost_other) * copies,
                      "decision": decision, "reason": reason})
     for level_name, level in levels.items():
         rest = [flop for flop in level.flops if flop not in taken[level_name] and not ALREADY.fullmatch(flop) and not SPARE.fullmatch(flop)]
@@ -204,11 +236,13 @@ def estimate(levels):
                      "level": level_name, "copies": copies, "flops": len(rest), "gates": 0, "flops_per_gate": 0, "open_pct": 100.0,
                      "clock_pins_mw": 1e3 * copies * sum(level.flops[flop]["clock_internal"] for flop in rest),
                      "leaf_wire_mw": 1e3 * copies * sum(level.wire(flop) for flop in rest), "gates_mw": 0.0, "estimate_mw": 0.0,
-                     "estimate_closed_gates_mw": 0.0,
+                     "r19_master": "", "estimate_r19_master_mw": 0.0,
                      "decision": "not taken", "reason": "no load condition in the RTL"})
-    return rows, {"gate_w": gate_w, "gate_closed_w": gate_closed_w, "gate_open": gate_open, "rotator": len(rotator),
-                  "wire_per_load": {name: level.wire_per_load for name, level in levels.items()},
-                  "cycles": {name: level.cycles for name, level in levels.items()}}
+    basis = {"own": own, "closed": closed, "pin_ff": pin_ff, "gate_open": gate_open, "rotator": len(rotator),
+             "load": {name: {master: level.gate_load(pin_ff[master]) for master in gate} for name, level in levels.items()},
+             "watts_per_ff": {name: level.watts_per_ff for name, level in levels.items()},
+             "wire_ff_per_load": {name: level.wire_ff_per_load for name, level in levels.items()}}
+    return rows, basis
 
 
 def main():
@@ -233,25 +267,34 @@ def main():
     slice_cells = sum(COPIES[name] * value for name, value in cells.items())
     lines = ["Clock gate candidates: estimate before layout (mW of the slice; the port group's counted four times)", ""]
     lines.append(f"Slice cells' power: {' + '.join(f'{COPIES[name]} x {value:.3f}' for name, value in cells.items())} = {slice_cells:.3f} mW")
-    lines.append(f"A gate: {1e6 * basis['gate_w']:.3f} uW (the port group's {basis['rotator']} rotator gates, internal and leakage, "
-                 f"open {100 * basis['gate_open']:.1f}% of cycles); closed, {1e6 * basis['gate_closed_w']:.3f} uW; plus one pin's "
-                 "leaf wire: " + ", ".join(f"{name} {1e6 * value:.3f} uW" for name, value in basis["wire_per_load"].items()))
+    lines.append("A gate's own power (internal and leakage, in a rotator gate's place, open "
+                 f"{100 * basis['gate_open']:.1f}% of cycles; closed in parentheses) and its clock pin (Liberty):")
+    for master in basis["own"]:
+        lines.append(f"  {master}: {1e6 * basis['own'][master]:.3f} uW ({1e6 * basis['closed'][master]:.3f} uW), "
+                     f"pin {basis['pin_ff'][master]:.3f} fF")
+    lines.append("Its load on the leaf net (pin and one load's share of the wire) by level: " + "; ".join(
+        f"{name} {1e6 * basis['watts_per_ff'][name]:.3f} uW/fF, {basis['wire_ff_per_load'][name]:.3f} fF of wire a load, "
+        f"{1e6 * basis['load'][name][WRAPPER]:.3f} uW" for name in basis["load"]))
     lines.append("")
-    head = f"{'group':<36}{'level':<14}{'flops':>7}{'gates':>7}{'f/gate':>7}{'open%':>7}{'clk pins':>10}{'leaf wire':>10}{'gates':>8}{'estimate':>10}  decision"
+    lines.append("")
+    head = (f"{'group':<36}{'level':<14}{'flops':>7}{'gates':>7}{'f/gate':>7}{'open%':>7}{'clk pins':>10}{'leaf wire':>10}"
+            f"{'gates':>8}{'estimate':>10}{'r19 gate':>10}  decision")
     lines.append(head)
     for row in rows:
         lines.append(f"{row['group'][:35]:<36}{row['level']:<14}{row['flops']:>7}{row['gates']:>7}{row['flops_per_gate']:>7.1f}"
                      f"{row['open_pct']:>7.2f}{row['clock_pins_mw']:>10.3f}{row['leaf_wire_mw']:>10.3f}{row['gates_mw']:>8.3f}"
-                     f"{row['estimate_mw']:>10.3f}  {row['decision']}")
+                     f"{row['estimate_mw']:>10.3f}{row['estimate_r19_master_mw']:>10.3f}  {row['decision']}")
     chosen = [row for row in rows if row["decision"].startswith("gated")]
     total = sum(row["estimate_mw"] for row in chosen)
-    closed = sum(row["estimate_closed_gates_mw"] for row in chosen)
+    other = sum(row["estimate_r19_master_mw"] for row in chosen)
     lines.append("")
-    lines.append(f"Gated groups together: {total:.3f} mW, {100 * total / slice_cells:.1f}% of the slice's cells' power "
-                 f"(release 1.2's target: at least {0.1 * slice_cells:.3f} mW, 10%); {closed:.3f} mW with a gate at its closed power")
+    lines.append(f"Gated groups together: {total:.3f} mW, {100 * total / slice_cells:.1f}% of the slice's cells' power, with the "
+                 f"wrapper's {WRAPPER}; {other:.3f} mW ({100 * other / slice_cells:.1f}%) with r19's masters. Release 1.2's "
+                 f"target: at least {0.1 * slice_cells:.3f} mW (10%)")
     for name in COPIES:
         own = sum(row["estimate_mw"] for row in chosen if row["level"] == name) / COPIES[name]
-        lines.append(f"  {name}: {own:.3f} mW of its {cells[name]:.3f} mW ({100 * own / cells[name]:.1f}%)")
+        own_other = sum(row["estimate_r19_master_mw"] for row in chosen if row["level"] == name) / COPIES[name]
+        lines.append(f"  {name}: {own:.3f} mW ({own_other:.3f}) of its {cells[name]:.3f} mW ({100 * own / cells[name]:.1f}%)")
     lines.append("")
     lines.append("Reasons")
     for row in rows:

@@ -24,6 +24,8 @@ PYTHON       ?= python3
 POWER_TOOL   ?= openroad
 POWER_JOBS   ?= 8
 POWER_DIR    ?= $(BUILD)/power
+# Clock gate masters measured in the place of a level's gates, for the estimate: run r19's choices
+POWER_GATE_MASTERS ?= ICGx5_ASAP7_75t_R ICGx5_ASAP7_75t_L
 $(foreach level,$(POWER_LEVELS),$(eval POWER_FROM_$(level) ?= $(BUILD)/signoff/$(level)))
 
 # The sign-off folder of one level: POWER_FROM, else POWER_FROM_LEVEL
@@ -31,7 +33,7 @@ power_from = $(if $(POWER_FROM),$(POWER_FROM),$(POWER_FROM_$(1)))
 
 # $(call power_clock_pins,SIGNOFF_FOLDER,OUT_FOLDER): fails unless the script finished
 power_clock_pins = { mkdir -p $(2) && \
-	  POWER_DIR=$(1) OUT_FILE=$(2)/clock_pins.tsv \
+	  POWER_DIR=$(1) OUT_FILE=$(2)/clock_pins.tsv GATE_MASTERS="$(POWER_GATE_MASTERS)" \
 	  $(POWER_TOOL) -no_init -no_splash -threads 1 -exit $(POWER_HOME)/clock_pins.tcl > $(2)/clock_pins.log 2>&1 ; \
 	  status=$$? ; grep -E '^(Error|CLOCK PINS)' $(2)/clock_pins.log ; \
 	  test $$status -eq 0 && grep -q '^CLOCK PINS FINISHED' $(2)/clock_pins.log ; }
