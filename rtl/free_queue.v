@@ -33,7 +33,9 @@ module free_queue (
     // Queue
     // The pointers carry a wrap bit, so equal pointers mean empty and pointers
     // that differ in the wrap bit alone mean full.
-    reg [7:0] entry [0:15];
+    // A packed array, since each word is written under a clock gate of its own: an unpacked
+    // one reads as a memory with a write clock per word, which not every tool maps to flops.
+    reg [15:0][7:0] entry;
     reg [4:0] write_pointer;
     reg [4:0] read_pointer;
 

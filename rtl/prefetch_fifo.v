@@ -33,7 +33,9 @@ module prefetch_fifo (
     end
 
     // Eight entries
-    reg [7:0] entry [0:7];
+    // A packed array, since each word is written under a clock gate of its own: an unpacked
+    // one reads as a memory with a write clock per word, which not every tool maps to flops.
+    reg [7:0][7:0] entry;
     reg [2:0] write_pointer;
     reg [2:0] read_pointer;
     reg [3:0] count;
