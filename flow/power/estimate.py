@@ -289,8 +289,8 @@ def main():
     other = sum(row["estimate_r19_master_mw"] for row in chosen)
     lines.append("")
     lines.append(f"Gated groups together: {total:.3f} mW, {100 * total / slice_cells:.1f}% of the slice's cells' power, with the "
-                 f"wrapper's {WRAPPER}; {other:.3f} mW ({100 * other / slice_cells:.1f}%) with r19's masters. Release 1.2's "
-                 f"target: at least {0.1 * slice_cells:.3f} mW (10%)")
+                 f"wrapper's {WRAPPER}; {other:.3f} mW ({100 * other / slice_cells:.1f}%) with r19's masters. A tenth of the "
+                 f"slice's cells' power, release 1.2's target on the workload, is {0.1 * slice_cells:.3f} mW")
     for name in COPIES:
         own = sum(row["estimate_mw"] for row in chosen if row["level"] == name) / COPIES[name]
         own_other = sum(row["estimate_r19_master_mw"] for row in chosen if row["level"] == name) / COPIES[name]
