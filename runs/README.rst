@@ -397,6 +397,16 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - not routed
      - not routed
      - not recorded
+   * - r19
+     - d864d6a
+     - port_group, middle_stage, xbar
+     - power of release 1.1's build (r17) by unit and clock network, clock gates estimated, idle power (power check alone)
+     - not timed
+     - not timed
+     - not timed
+     - as r17
+     - as r17
+     - as r17
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
