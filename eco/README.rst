@@ -115,6 +115,26 @@ At SS the trials' regular-Vt x1 spares gave 3.5 to 4.4 ps of slew per um, and on
 repeater of the first trial reached 0.3188 ns on 82 um before this rule, against
 the limit of 0.32 ns. Low-Vt x2 spares gave 1.0 to 1.4 ps per um.
 
+Where no single spare beside the driver can drive the wire, the leaf goes through a
+chain of spares, as the far readers of a new register do (see New registers). The
+first link is one of the cells that a single repeater could have been, within 25 um
+of the driver, and the later links repeat without inverting (a buffer, or a tied XOR
+or AO22). Each link stands within 50 um of the next link and of the points that it
+serves, and drives no more wire than its drive covers, the box around it, the next
+link and its points. Of the chains that keep both rules, the one of least wire is
+taken (its links and each link's distances to its points), and each point reads the
+link that serves it. Where no chain exists the stage stops as before (``no free spare
+within 25 um of the driver of NET can drive its N um of wire``). Every subset of the
+points is tried on every link, so a leaf read at more than six points gets no chain
+and stops the same way.
+
+Unlike a new register's chain, a leaf's chain may take gates as links. On release
+1.2's rebuilt database the buffers near bank 0 run short: in a run of the patch step
+by hand on the second trial's netlists, buffers alone carried the reset term of three
+new registers over eight links and 314.8 um of wire, against four links and 139.0 um
+with the gates. A gate so taken is not free for the patches, which are mapped after
+the repeaters.
+
 The layout step
 ---------------
 
@@ -134,7 +154,8 @@ a register has no counterpart in the release (a new port, clock gate or SRAM pin
 when a register or clock gate would change its clock (see Clock-gated registers),
 when a new register cannot go on a spare flop (see below), when a net of the new
 cone has no equal in the release, when a point becomes a constant, when no spare
-within reach carries a patch or repeats a driver, when the detailed router fails,
+within reach carries a patch or repeats a driver (alone or as the first link of a
+chain), when the detailed router fails,
 and on a miss that the spares cannot repair.
 
 New registers
@@ -273,6 +294,39 @@ bench in both, so the change is seen by the testbench.
      - ``read`` (0 in reset)
      - ``read & enable`` (0 in reset)
 
+Release 1.2, as rebuilt, places the group's eight bank enable flops together at about
+(130, 100) um, far from the readers of banks 0 and 1: their ``ce_in`` pins at (18.8,
+87.6) and (26.8, 87.6) um and their ``read_returned`` flops at (63.5, 4.9) and
+(63.6, 4.0) um. A single repeater of bank 1's enable would have driven 201.7 um of
+wire, more than the free low-Vt x2 gates beside the flop (200 um) cover, since the
+group's BUFx4 repeats another bank's enable, and the stage stopped there. Both enables now go through chains: bank 1's through ``spare_04_inv0``,
+``spare_03_buf``, ``spare_23_buf`` and ``spare_22_buf`` (186.4 um of wire by the
+estimate), and bank 0's through ``spare_04_inv1``, ``spare_03_ao``, ``spare_23_xor``,
+``spare_20_buf`` and ``spare_22_xor`` (223.7 um). ``make eco-trial`` on that database
+then gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Released
+     - Patched
+   * - Setup slack at SS (ps)
+     - 7.1
+     - 6.9
+   * - Hold slack at FF, at SS (ps)
+     - 5.5, 22.7
+     - 5.5, 22.7
+   * - Pins over the slew or load limit
+     - 0, 0
+     - 0, 0
+   * - Signal wire (um)
+     - 404,478.9
+     - 406,479.2
+
+It takes 45 of the 341 free spare cells, routes 110 nets again and puts four spare
+hold buffers in front of ``ce_in``, two in bank 4 and two in bank 5.
+
 The trial is never part of the released RTL. ``make eco-trial-bad`` applies
 ``tests/cases/eco_wide_read.patch`` instead, which clears the read data while
 ``rd_valid`` is low: 1,024 registers change, and the stage stops at the first point
@@ -313,25 +367,28 @@ with the used flops in them. ``make eco-trial_flop-bad`` applies
 more edge: 1,024 new registers against 32 spare flops, and the stage stops once the
 flops near bank 0 are taken.
 
-Release 1.2 places bank 0's ``read_returned`` flop at (69.9, 3.5) um, 98 um from the
-bank's SRAM pin ``ce_in`` at (18.8, 87.6) um, and both read the new register. In
-release 1.1 all eight ``read_returned`` flops stood near the SRAM row, 89 to 95 um up.
-No spare flop is within 50 um of both points, and one spare driving both would drive a
-box of 135 um, more than a regular-Vt BUFx2 (100 um) near bank 0 can. Before the
-repeater chains the stage stopped there. It now puts bank 0's register on
-``spare_20_flop`` at (22.8, 74.5) um, 13.7 um from ``ce_in``, and ``read_returned``
-reads it through ``spare_20_buf`` beside the flop and ``spare_22_buf`` at
-(63.7, 46.4) um, both regular-Vt BUFx2. The links are 0.3 and 49.8 um long, and the
-last buffer stands 43.4 um from the flop that it feeds (93.5 um of wire in all, by the
-estimate). Banks 1 to 7 each have a flop within 50 um of both of their readers (41.6 um
-at most).
+In release 1.1 all eight ``read_returned`` flops stood near the SRAM row, 89 to 95 um
+up. Release 1.2 moved them down, and as rebuilt it places bank 0's at (63.5, 4.9) um,
+far from the bank's SRAM pin ``ce_in`` at (18.8, 87.6) um, and both read the new
+register. No spare flop is within 50 um of both points of banks 0, 1 and 5, so each of
+those registers sits beside one reader and reaches the other through spare buffers:
+bank 0's on ``spare_21_flop`` at (64.2, 18.4) um through ``spare_22_buf`` and
+``spare_20_buf`` (91.7 um of wire by the estimate), bank 1's on ``spare_20_flop`` at
+(22.9, 74.2) um through ``spare_19_buf`` and ``spare_18_buf`` (98.7 um), and bank 5's
+on ``spare_24_flop`` at (105.6, 18.4) um through ``spare_25_buf`` (69.5 um).
 
-The same run showed a second cause. The reset term of the eight new registers' data is
-equal to several released reset buffers, and all eight read the one chosen for the
-last of them, beside bank 7. Its repeater would have driven 207.5 um of wire, and the
-stage stopped on it. Each point now reads its own nearest reset buffer.
+The first run on the rebuilt database stopped on bank 4's register, whose flop
+``spare_25_flop`` at (105.8, 46.4) um would have driven 65.0 um of wire to its two
+readers, more than an x1 flop covers, and the buffer beside it carries bank 5's chain.
+It now goes through ``spare_25_aoi`` and ``spare_26_xor`` (61.6 um). The reset term of
+the new registers' data is read at ``rebuffer10472`` beside bank 4 by six of the flops,
+bank 1's 87.5 um away, and the x1 spares beside it cannot drive the wire to them. It
+goes through two chains of two and four links (72.0 and 139.0 um).
+The patches read that net as two leaves, with different complements, so it gets a
+chain for each. One chain would load the inverter less, but the stage does not merge
+them.
 
-``make eco-trial_flop`` on release 1.2's database then gives the figures below.
+``make eco-trial_flop`` on the rebuilt database then gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -340,24 +397,23 @@ stage stopped on it. Each point now reads its own nearest reset buffer.
      - Released
      - Patched
    * - Setup slack at SS (ps)
-     - 6.2
-     - 6.2
+     - 7.1
+     - 6.9
    * - Hold slack at FF, at SS (ps)
-     - 5.1, 16.2
-     - 5.1, 16.2
+     - 5.5, 22.7
+     - 5.5, 22.7
    * - Pins over the slew or load limit
      - 0, 0
      - 0, 0
    * - Signal wire (um)
-     - 396,739.7
-     - 398,996.4
+     - 404,478.9
+     - 407,150.2
 
-It takes 54 of the 352 free spare cells and 8 of the 32 spare flops, routes 134 nets
-again and puts spare hold buffers in front of ``ce_in`` in banks 0, 4 and 7. The worst
-path through the chain, into bank 0's ``read_returned``, has 542.4 ps of setup slack at
-SS and 102.3 ps of hold slack at FF, and no pin of the chain sees more than 78 ps of
-slew. Those three figures come from a timing script run by hand on the patched
-database, which has no target. Sign-off, ``make check-scan-trial_flop`` and
-``make flat-timing-trial_flop`` have not been run on this layout.
+It takes 62 of the 341 free spare cells and 8 of the 31 free spare flops, routes 147
+nets again and puts four spare hold buffers in front of ``ce_in``, one in bank 2, two
+in bank 4 and one in bank 5. The setup and hold of the paths through each chain were
+not read on their own on this database; the stage checks them with every other path.
+Sign-off, ``make check-scan-trial_flop`` and ``make flat-timing-trial_flop`` have not
+been run on this layout, nor the same for the first trial.
 
 The figures of both trials' runs are in the runs records.
