@@ -46,8 +46,9 @@ set clock_max_skew 20
 set clock_max_slew 50
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
+set cluster_options [expr {[info exists clock_cluster_size] ? [list -sink_clustering_size $clock_cluster_size] : {}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
+    -max_slew $clock_max_slew {*}$cluster_options
 
 # Gates sized against the leaves beside them
 set_propagated_clock [all_clocks]

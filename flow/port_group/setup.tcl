@@ -79,3 +79,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
 set spare_fast_pattern {^u_allocator\.}
 set spare_port_inset 4.0
 set spare_port_near 8.0
+
+# Clock tree leaves
+# Left to itself, the tree builder took release 1.2's placement in clusters of about 20 flops:
+# 298 leaf buffers, 327 in all and 66 ps of skew at the tree stage. Clusters of up to 48 sinks,
+# about release 1.1's, gave 182 leaves, 208 buffers and 49 ps on the same placement.
+set clock_cluster_size 48
