@@ -227,6 +227,90 @@ The SRAM clock pins are balanced with the registers of the group's own tree, not
 a separate macro tree, so that the write-select and read-data registers in each
 channel see the same edge as their SRAMs.
 
+Since release 1.2 the trees hold the clock gates of the storage groups (Specification,
+Clock gates and memories). A gate over 8 or 21 flops drives them straight and stands
+where a leaf buffer would, so its delay has to match a leaf buffer's at both corners.
+The kit's Liberty puts an ``ICGx5_ASAP7_75t_R`` driving 8 flops within 2 ps of a
+``BUFx12_ASAP7_75t_L`` leaf at SS and FF, and an ``ICGx5_ASAP7_75t_L`` driving 21 flops
+within 1 ps (run r19). Each gate starts at that size, the tree builder balances
+through it, and once the tree stands each gate takes the size among ``ICGx1`` to
+``ICGx5`` (LVT or RVT) that brings its flops nearest the flops of the leaves beside it
+at the worse of SS and FF. The 4 ingress gates of a group, over 133 flops each, keep a
+buffered branch of their own as in release 1.0. The trees as routed (run r20, the
+clock report of each routed database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Figure
+     - Group 1.1
+     - Group 1.2
+     - Middle 1.1
+     - Middle 1.2
+     - Top 1.1
+     - Top 1.2
+   * - Buffers
+     - 176
+     - 335
+     - 79
+     - 79
+     - 202
+     - 258
+   * - Clock gates
+     - 4
+     - 68
+     - 0
+     - 0
+     - 0
+     - 528
+   * - Sinks (flops, SRAMs, partition pins)
+     - 5,950
+     - 5,950
+     - 4,491
+     - 4,491
+     - 6,259
+     - 6,258
+   * - Cells from the clock port to a sink
+     - 5 to 6
+     - 5 to 6
+     - 4
+     - 4
+     - 5 to 13
+     - 5 to 14
+   * - Mean insertion at SS / FF, ps
+     - 261.8 / 159.7
+     - 275.1 / 163.6
+     - 192.1 / 114.9
+     - 192.1 / 114.9
+     - 474.7 / 305.1
+     - 491.9 / 309.3
+   * - Skew at SS / FF, ps
+     - 39.3 / 33.0
+     - 67.0 / 63.2
+     - 12.8 / 13.1
+     - 12.8 / 13.1
+     - 16.9 / 19.7
+     - 22.8 / 14.9
+   * - Gated flops against the flops' mean at SS, ps
+     - -2.3 to +1.8
+     - -8.0 to +6.7
+     - none
+     - none
+     - none
+     - -8.2 to +11.2
+
+The top's figures count its own registers, from its clock port, with each partition as
+a sink; flat timing gives the figures across both levels. Left to itself, the tree
+builder took the group's release 1.2 placement in clusters of about 20 flops: 298 leaf
+buffers where release 1.1's tree had 148 of about 40, 67 ps of skew inside the group
+after routing, and 0.33 mW more clock power at the workload than release 1.1. The
+group's leaves are therefore clustered by up to 48 sinks, about release 1.1's, which
+on the same placement gave 182 leaves, 208 buffers and 49 ps of skew at the tree stage
+(run r20). A slew aim of 80 ps in place of 50 ps took an earlier tree of the group from
+180 to 147 buffers but missed setup by 52 ps at global route on the ``from_mid_data``
+inputs, so the aim stays at 50 ps.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25

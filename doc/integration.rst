@@ -331,9 +331,18 @@ clocking and power (section Spare groups) gives their contents and grid.
   of the testbench: it finds the points whose logic changed, maps the difference
   onto the nearest free spares within 25 um, puts a new register on a spare flop,
   routes only the touched nets, repairs hold with spare buffers and stops where it
-  cannot. A new register behind a clock gate, or a fix that uses a spare port,
-  is not mapped by the stage and is a manual edit. Every fix gets its own
-  sign-off configuration against the released layout, as the trial ECOs have.
+  cannot. A fix that uses a spare port is not mapped by the stage and is a manual
+  edit. Every fix gets its own sign-off configuration against the released
+  layout, as the trial ECOs have.
+- Since release 1.2 many registers stand behind a clock gate (Specification, Clock
+  gates and memories). The stage treats them as equivalence does: a gate's enable
+  is a point of its own, and a gated register's data counts only while its gate is
+  open. A fix that changes when a gated register loads is made on the gate's enable
+  (its ``ENA`` pin), or, where the gate also clocks registers that the fix leaves
+  alone, as a hold written into the register's data. A fix that would move a
+  register onto a gate, off it or to another gate, or that needs a new gate or a new
+  register behind one, changes a clock and stops the stage (``eco stopped``), since
+  no clock wire and no gate is added in metal.
 - A fix can neither resize a cell nor change its threshold. An endpoint with
   little setup slack at SS may therefore need base layers even for a small fix.
   The release record counts the endpoints under 50 ps of setup slack at SS by
