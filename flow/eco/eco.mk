@@ -26,7 +26,7 @@ eco_sources = rm -rf $(1)/src && mkdir -p $(1)/src $(1)/reports $(1)/logs && cp 
 	for patch in $(2) ; do patch -s -p1 -d $(1)/src < $$patch || exit 1 ; done
 eco_rtl = $(addprefix $(1)/src/,$(RTL_LISTED))
 
-# Synthesis with the level's script and settings, the release's slack by net, then the patch onto
+# Synthesis with the level's script and settings, the release's slack and slew by net, then the patch onto
 # the released netlist: $(call eco_patch,DIR,NAME)
 eco_patch = $(call run_synth,$(ECO_LEVEL),$(1),$(call sdc_of,$(ECO_LEVEL)),$(call eco_rtl,$(1))) \
 	  > $(1)/logs/synth.log 2>&1 && \
