@@ -115,6 +115,21 @@ At SS the trials' regular-Vt x1 spares gave 3.5 to 4.4 ps of slew per um, and on
 repeater of the first trial reached 0.3188 ns on 82 um before this rule, against
 the limit of 0.32 ns. Low-Vt x2 spares gave 1.0 to 1.4 ps per um.
 
+A leaf read straight lengthens its released net too, since the spare of its patch may
+stand up to 25 um from the point, and the driver already carries its released loads.
+So after mapping, every released net that a patch reads straight is checked: the
+half-perimeter that its readers add to the box of its released pins must fit in what
+the driver's span leaves, the span times one less the ratio of its released slew at
+SS to the limit (the slack step writes each driver's slew). A net that does not fit
+is dropped, and the whole patch is mapped again: the leaf takes its net of the other
+polarity where it has one, and a repeater beside the driver otherwise. Where even
+that fails the stage stops (``the driver of NET cannot drive the wire that its
+readers add, even repeated``). On release 1.2's rebuilt database the first trial
+read the hold buffer ``hold9275`` (HB2xp67, eight loads, 211 ps released) straight at
+``spare_29_oai``, 13.5 um from bank 6's ``ce_in``. Routing took its net from 9.2 to
+33.1 um and its slew to 340 ps, and ten pins missed the slew limit. The check finds
+18.6 um added against 11.5 um left, and the patch now reads the net's complement.
+
 Where no single spare beside the driver can drive the wire, the leaf goes through a
 chain of spares, as the far readers of a new register do (see New registers). The
 first link is one of the cells that a single repeater could have been, within 25 um
@@ -299,11 +314,12 @@ Release 1.2, as rebuilt, places the group's eight bank enable flops together at 
 87.6) and (26.8, 87.6) um and their ``read_returned`` flops at (63.5, 4.9) and
 (63.6, 4.0) um. A single repeater of bank 1's enable would have driven 201.7 um of
 wire, more than the free low-Vt x2 gates beside the flop (200 um) cover, since the
-group's BUFx4 repeats another bank's enable, and the stage stopped there. Both enables now go through chains: bank 1's through ``spare_04_inv0``,
-``spare_03_buf``, ``spare_23_buf`` and ``spare_22_buf`` (186.4 um of wire by the
-estimate), and bank 0's through ``spare_04_inv1``, ``spare_03_ao``, ``spare_23_xor``,
-``spare_20_buf`` and ``spare_22_xor`` (223.7 um). ``make eco-trial`` on that database
-then gives the figures below.
+group's BUFx4 repeats another bank's enable, and the stage stopped there. Both enables
+now go through chains. On the database rebuilt last, bank 0's goes through
+``spare_04_inv0``, ``spare_03_buf``, ``spare_23_buf`` and ``spare_22_buf`` (194.8 um
+of wire by the estimate), and bank 1's through ``spare_04_inv1``, ``spare_03_xor``,
+``spare_02_buf``, ``spare_23_ao`` and ``spare_22_ao`` (208.3 um). ``make eco-trial``
+on that database, with the check of straight reads above, gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -312,20 +328,20 @@ then gives the figures below.
      - Released
      - Patched
    * - Setup slack at SS (ps)
-     - 7.1
-     - 6.9
+     - 7.3
+     - 7.3
    * - Hold slack at FF, at SS (ps)
-     - 5.5, 22.7
-     - 5.5, 22.7
+     - 5.1, 18.6
+     - 5.1, 18.6
    * - Pins over the slew or load limit
      - 0, 0
      - 0, 0
    * - Signal wire (um)
-     - 404,478.9
-     - 406,479.2
+     - 403,841.0
+     - 405,739.9
 
-It takes 45 of the 341 free spare cells, routes 110 nets again and puts four spare
-hold buffers in front of ``ce_in``, two in bank 4 and two in bank 5.
+It takes 45 of the 341 free spare cells, routes 104 nets again and needs no spare
+hold buffer.
 
 The trial is never part of the released RTL. ``make eco-trial-bad`` applies
 ``tests/cases/eco_wide_read.patch`` instead, which clears the read data while
@@ -388,7 +404,14 @@ The patches read that net as two leaves, with different complements, so it gets 
 chain for each. One chain would load the inverter less, but the stage does not merge
 them.
 
-``make eco-trial_flop`` on the rebuilt database then gives the figures below.
+The flops, chains and lengths above are those of the earlier rebuild. On the database
+rebuilt last, bank 0's register goes on ``spare_00_flop`` and reaches
+``read_returned`` through ``spare_20_buf`` and ``spare_22_buf`` (109.7 um), bank 1's
+and bank 5's chains are as above (98.6 and 69.5 um), bank 4's goes through
+``spare_25_aoi`` and ``spare_26_xor`` (58.6 um), and the reset term goes through one
+chain of three gates (``spare_25_ao``, ``spare_22_ao``, ``spare_23_ao``, 134.6 um).
+The patch reads ``hold9275``'s net through its complement, as in the first trial.
+``make eco-trial_flop`` on that database gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -397,23 +420,28 @@ them.
      - Released
      - Patched
    * - Setup slack at SS (ps)
-     - 7.1
-     - 6.9
+     - 7.3
+     - 7.2
    * - Hold slack at FF, at SS (ps)
-     - 5.5, 22.7
-     - 5.5, 22.7
+     - 5.1, 18.6
+     - 5.1, 18.6
    * - Pins over the slew or load limit
      - 0, 0
      - 0, 0
    * - Signal wire (um)
-     - 404,478.9
-     - 407,150.2
+     - 403,841.0
+     - 406,375.2
 
-It takes 62 of the 341 free spare cells and 8 of the 31 free spare flops, routes 147
-nets again and puts four spare hold buffers in front of ``ce_in``, one in bank 2, two
-in bank 4 and one in bank 5. The setup and hold of the paths through each chain were
+It takes 61 of the 341 free spare cells and 8 of the 31 free spare flops, routes 142
+nets again and puts one spare hold buffer, ``spare_20_xor``, in front of bank 0's
+``ce_in``. The setup and hold of the paths through each chain were
 not read on their own on this database; the stage checks them with every other path.
 Sign-off, ``make check-scan-trial_flop`` and ``make flat-timing-trial_flop`` have not
 been run on this layout, nor the same for the first trial.
 
 The figures of both trials' runs are in the runs records.
+
+On the database rebuilt last, ``make eco-gated`` stops with a setup miss of 33.9 ps
+after its patch, which no spare can repair. Its patch is the same with and without
+the check of straight reads, so the miss is not of that check's making. It has not
+been traced yet, and the gated test stands unmet on that database.
