@@ -236,7 +236,7 @@ within 1 ps (run r19). Each gate starts at that size, the tree builder balances
 through it, and once the tree stands each gate takes the size among ``ICGx1`` to
 ``ICGx5`` (LVT or RVT) that brings its flops nearest the flops of the leaves beside it
 at the worse of SS and FF. The 4 ingress gates of a group, over 133 flops each, keep a
-buffered branch of their own as in release 1.0. The trees as routed (run r20, the
+buffered branch of their own as in release 1.0. The trees as routed (runs r17 and r20, the
 clock report of each routed database):
 
 .. list-table::
@@ -252,11 +252,11 @@ clock report of each routed database):
      - Top 1.2
    * - Buffers
      - 176
-     - 335
+     - 208
      - 79
      - 79
      - 202
-     - 258
+     - 224
    * - Clock gates
      - 4
      - 68
@@ -277,28 +277,28 @@ clock report of each routed database):
      - 4
      - 4
      - 5 to 13
-     - 5 to 14
+     - 5 to 13
    * - Mean insertion at SS / FF, ps
      - 261.8 / 159.7
-     - 275.1 / 163.6
+     - 258.4 / 156.2
      - 192.1 / 114.9
      - 192.1 / 114.9
      - 474.7 / 305.1
-     - 491.9 / 309.3
+     - 486.5 / 308.6
    * - Skew at SS / FF, ps
      - 39.3 / 33.0
-     - 67.0 / 63.2
+     - 61.6 / 44.8
      - 12.8 / 13.1
      - 12.8 / 13.1
      - 16.9 / 19.7
-     - 22.8 / 14.9
+     - 29.1 / 17.1
    * - Gated flops against the flops' mean at SS, ps
      - -2.3 to +1.8
-     - -8.0 to +6.7
+     - -10.8 to +6.6
      - none
      - none
      - none
-     - -8.2 to +11.2
+     - -6.4 to +4.0
 
 The top's figures count its own registers, from its clock port, with each partition as
 a sink; flat timing gives the figures across both levels. Left to itself, the tree

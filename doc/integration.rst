@@ -191,6 +191,85 @@ share. Each SRAM counts 4 mW (an estimate, as its model is typical only), 128 mW
 for the 32. The power of the logic comes from sign-off's run of the workload on the
 final netlist of each level.
 
+Power by level and part, at the typical corner and the SDC's period, in mW, by
+sign-off's power check on the testbench's workload (release 1.1: run r17; release
+1.2: run r20). The cells' power is ``power_mw`` less ``macro_power_mw``; the top's
+counts its own cells only. Parts are sign-off's: clock is the tree's buffers and
+gates with the nets they drive, sequential the registers, their clock pins
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release
+     - Clock
+     - Sequential
+     - Combinational
+     - Leakage
+     - Cells
+     - Cells at idle
+   * - ``port_group`` (each of 4)
+     - 1.1
+     - 3.36
+     - 11.80
+     - 14.46
+     - 1.05
+     - 29.61
+     - 25.17
+   * -
+     - 1.2
+     - 3.32
+     - 11.13
+     - 14.81
+     - 1.06
+     - 29.26
+     - 24.71
+   * - ``middle_stage``
+     - 1.1
+     - 2.09
+     - 11.05
+     - 9.89
+     - 0.03
+     - 23.02
+     - 20.81
+   * -
+     - 1.2
+     - 2.09
+     - 11.04
+     - 9.80
+     - 0.03
+     - 22.93
+     - 20.73
+   * - ``xbar`` (own cells)
+     - 1.1
+     - 3.80
+     - 9.52
+     - 9.96
+     - 0.01
+     - 23.29
+     - 20.16
+   * -
+     - 1.2
+     - 3.42
+     - 5.64
+     - 9.48
+     - 0.01
+     - 18.54
+     - @XBIDLE@
+
+The leakage figures include the SRAMs' at the typical corner. The slice's cells draw
+158.5 mW at the workload (164.75 in release 1.1), 3.8% less, against a target of
+10%. The idle run is the testbench's ``test=idle``; sign-off's idle power at the top
+counts each partition at its workload run, so only the top's own cells are given
+there. Where the power goes in release 1.1, by unit and with the clock network
+apart, is in run r19: the flops' clock pins took 42.7 mW of the slice, the leaf
+nets 11.6 and the tree's buffers 5.8. Release 1.2 gates the storage that loads
+under a condition of its own (Specification, Clock gates and memories); the other
+registers load on every cycle of the workload. Downstream logic sees no change at the
+pins: the gates open on exactly the loads that the registers made before, which the
+proof against release 1.1's RTL shows at every register.
+
 Hand-off
 --------
 
@@ -348,171 +427,283 @@ clocking and power (section Spare groups) gives their contents and grid.
   The release record counts the endpoints under 50 ps of setup slack at SS by
   unit at each level:
 
-.. list-table:: Setup endpoints under 50 ps at SS, by unit (run r16)
+.. list-table:: Setup endpoints under 50 ps at SS, by unit (runs r16 and r20)
    :header-rows: 1
 
    * - Level
      - Unit
-     - Endpoints
-     - Worst (ps)
+     - 1.1 endpoints
+     - 1.1 worst (ps)
+     - 1.2 endpoints
+     - 1.2 worst (ps)
    * - ``port_group``
      - ingress[*].u_rotator
      - 59
      - +28.5
+     - 0
+     - -
    * - ``port_group``
      - local_bank[*].u_channel
      - 38
      - +18.7
+     - 0
+     - -
    * - ``port_group``
      - local_bank[*].u_fifo
      - 91
      - +10.2
+     - 72
+     - +11.3
    * - ``port_group``
      - port free_credit
      - 5
      - +40.9
+     - 1
+     - +48.3
    * - ``port_group``
      - port rep_addr
      - 32
      - +25.7
+     - 20
+     - +34.4
    * - ``port_group``
      - port rep_bank
      - 15
      - +33.3
+     - 4
+     - +46.8
    * - ``port_group``
      - port rep_count
      - 17
      - +21.5
+     - 8
+     - +40.2
    * - ``port_group``
      - port rep_drop
      - 4
      - +42.5
+     - 2
+     - +37.4
    * - ``port_group``
      - port rep_first
      - 2
      - +41.2
+     - 1
+     - +49.5
    * - ``port_group``
      - port rep_last
      - 3
      - +37.9
+     - 3
+     - +45.1
    * - ``port_group``
      - port rep_port
      - 11
      - +39.6
+     - 4
+     - +49.3
    * - ``port_group``
      - port rep_valid
      - 4
      - +22.3
+     - 2
+     - +44.8
    * - ``port_group``
      - port scan_out
      - 1
      - +24.4
+     - 1
+     - +34.9
    * - ``port_group``
      - port to_mid_count
      - 18
      - +29.1
+     - 6
+     - +48.8
    * - ``port_group``
      - port to_mid_data
      - 480
      - +21.7
+     - 200
+     - +29.0
    * - ``port_group``
      - port to_mid_drop
      - 4
      - +28.5
+     - 0
+     - -
    * - ``port_group``
      - port to_mid_first
      - 4
      - +32.2
+     - 0
+     - -
    * - ``port_group``
      - port to_mid_last
      - 4
      - +33.4
+     - 1
+     - +48.7
    * - ``port_group``
      - port to_mid_port
      - 8
      - +26.7
+     - 3
+     - +48.4
    * - ``port_group``
      - port to_mid_valid
      - 2
      - +24.8
+     - 2
+     - +48.1
    * - ``port_group``
      - register bank_enable_q
      - 8
      - +18.9
+     - 8
+     - +11.7
    * - ``port_group``
      - register port_enable_q
      - 4
      - +33.0
+     - 4
+     - +29.1
    * - ``port_group``
      - register reset
      - 1
      - +12.0
+     - 1
+     - +30.8
    * - ``port_group``
      - u_input_switch
      - 1
      - +28.0
+     - 0
+     - -
    * - ``port_group``
      - u_output_stage
      - 573
      - +16.4
+     - 566
+     - +7.1
+   * - ``port_group``
+     - all
+     - 1389
+     -
+     - 909
+     -
    * - ``middle_stage``
      - port out_count
+     - 4
+     - +44.1
      - 4
      - +44.1
    * - ``middle_stage``
      - port out_data
      - 74
      - +40.5
+     - 74
+     - +40.5
    * - ``middle_stage``
      - port out_port
+     - 2
+     - +47.2
      - 2
      - +47.2
    * - ``middle_stage``
      - port scan_out
      - 1
      - +21.2
+     - 1
+     - +21.2
    * - ``middle_stage``
      - register link_count
+     - 80
+     - +8.2
      - 80
      - +8.2
    * - ``middle_stage``
      - register link_data
      - 2043
      - +1.1
+     - 2043
+     - +5.0
    * - ``middle_stage``
      - register link_drop
+     - 16
+     - +12.1
      - 16
      - +12.1
    * - ``middle_stage``
      - register link_first
      - 16
      - +19.5
+     - 16
+     - +19.5
    * - ``middle_stage``
      - register link_last
+     - 16
+     - +17.8
      - 16
      - +17.8
    * - ``middle_stage``
      - register link_port
      - 31
      - +9.5
+     - 31
+     - +9.5
    * - ``middle_stage``
      - register link_valid
+     - 17
+     - +11.8
      - 17
      - +11.8
    * - ``middle_stage``
      - register reset
      - 2
      - +11.6
+     - 2
+     - +11.6
+   * - ``middle_stage``
+     - all
+     - 2302
+     -
+     - 2302
+     -
    * - ``xbar``
      - bank[*].u_free_queue
      - 16
      - +21.5
+     - 35
+     - +9.2
+   * - ``xbar``
+     - port qm_wr_addr
+     - 0
+     - -
+     - 1
+     - +39.2
    * - ``xbar``
      - port qm_wr_bank
      - 1
      - +44.8
+     - 0
+     - -
+   * - ``xbar``
+     - all
+     - 17
+     -
+     - 36
+     -
 
-In all: ``port_group`` 1,389 of 18,930 register data pins, ``middle_stage`` 2,302 of 13,473 register data pins, ``xbar`` 17 of 26,062 register data pins. A port's endpoints are paths to an output
+The rows "all" give each level's total. In release 1.2 the port group has 909 such
+endpoints, the middle stage 2,302 and the top 36. At the top the free-address queues'
+input registers (``fill_addr``, ``fill_valid``, from the slice's ``qm_free_*`` pins)
+rose from 16 to 35 and one ``qm_wr_addr`` output came under 50 ps, so the top's
+count rose against release 1.1's, which the plan does not allow. The worst of them
+(bank 12's ``fill_addr[7]``, +9.2 ps) runs through its input buffer, which hold
+repair made a delay cell (``HB1xp67``), and keeps 122 ps of hold at FF: the step
+that makes such cells lighter runs only in the partitions' ECO stage and only under
+the 5 ps margin. A fix on those paths may need base layers. A port's endpoints are paths to an output
 port, timed against its budget; a unit of the form ``register NAME`` is a register of
 the level's own module. Slacks come from the flow's timing setup on sign-off's SS
 parasitics and may differ from sign-off's by a few ps.

@@ -407,6 +407,56 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - as r17
      - as r17
      - as r17
+   * - r20
+     - working checkout
+     - port_group
+     - release 1.2's layout, sign-off (SIGNOFF OPEN: goal on cells' power, 29.26 mW)
+     - +6.5
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 4,496
+   * - r20
+     - working checkout
+     - middle_stage
+     - release 1.2's layout, sign-off (SIGNOFF PASS, 22.93 mW)
+     - +9.0
+     - 0
+     - +6.7
+     - none
+     - 0
+     - 2,710
+   * - r20
+     - working checkout
+     - xbar
+     - release 1.2's layout, sign-off (every own check passed, 18.54 mW; levels failed)
+     - +9.7
+     - 0
+     - +12.1
+     - none
+     - 0
+     - 4,524
+   * - r20
+     - working checkout
+     - port_group_trial
+     - trial ECO on release 1.2's layout, sign-off (SIGNOFF PASS)
+     - +5.1
+     - 0
+     - +7.2
+     - no new route
+     - 0
+     - 4,496
+   * - r20
+     - working checkout
+     - port_group_trial_flop
+     - trial ECO with spare flops on release 1.2's layout, sign-off (SIGNOFF PASS)
+     - +6.6
+     - 0
+     - +7.3
+     - no new route
+     - 0
+     - 4,496
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
@@ -416,7 +466,8 @@ the middle stage's outline at 50%, sign-off's extraction in the flow and the top
 r14 the release run of release 1.0, r15 the first layout with the spare groups, r16
 the layout of release 1.1 with the spares, the spare ports and the trial ECO, r17 the
 release run of release 1.1, r18 the ECO stage with new registers on spare flops and
-both trial ECOs, r19 the estimate of release 1.2's clock gates against the leaf buffers
-and the proof of release 1.2's RTL against release 1.1's.
+both trial ECOs, r19 the estimate of release 1.2's clock gates against the leaf buffers,
+the proof of release 1.2's RTL against release 1.1's and the power of release 1.1 by
+unit, r20 the layouts and sign-off of release 1.2 in the working checkout.
 Pictures
 stand in ``img/``; each names its run.
