@@ -256,7 +256,7 @@ included.
      - 9.48
      - 0.01
      - 18.54
-     - @XBIDLE@
+     - 15.17
 
 The leakage figures include the SRAMs' at the typical corner. The slice's cells draw
 158.5 mW at the workload (164.75 in release 1.1), 3.8% less, against a target of

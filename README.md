@@ -16,100 +16,103 @@ column between its two slivers, and the queue logic at the column's south end.*
 
 ## Status
 
-Release 1.1 is commit e5cc6a2. It makes the slice ready for metal-only fixes: every
-level carries spare groups (31 in a port group, 9 in the middle stage, 29 at the
-top, 14 cells each), each partition has four spare inputs and four spare outputs,
-and a scripted ECO stage maps a patch of the RTL onto the spares of a released
-database (`eco/README.rst`). Its function at the slice's pins, its outline, pin
-edges, clock plan and every target are those of release 1.0, and each partition's
-synthesized netlist is proven equal to 1.0's RTL at every port that 1.0 has.
+Release 1.2 lowers the power of release 1.1 at the same
+function, pins, outline, pin edges, clock plan, spares and ECO stage. Storage that
+loads under a condition of its own has a clock gate written in the RTL for each
+group of at least 8 flops: each prefetch FIFO entry of a group (64 gates of 8
+flops) and, at the top, each free-address queue entry (512 gates of 8 flops) and
+each report lane's fields (16 gates of 21 flops). Each gate stands in its tree
+where a leaf buffer would, sized to a leaf buffer's delay at SS and FF, and the
+partitions' cells go to a slower threshold where every path through them keeps
+50 ps of setup at SS.
 
-`make signoff` and `make handoff` ran from a clean checkout of it with an empty
-build, in 82 and 3 minutes (run r17), and every final DEF and GDS came out byte for
-byte as in the working checkout's run r16. Every level gave **SIGNOFF PASS** in
-`make signoff`: `port_group` (29 checks), `middle_stage` (28) and the `xbar` top
-(30, `levels` on both partitions' passing runs), and so did the trial ECO's own
-configuration (30, `frozen` included). `signoff run --release` then ran at every
-level, the top included, on that same build, and gave **SIGNOFF PASS** at each: `port_group` (29 checks),
-`middle_stage` (28) and `xbar` (30); release 1.0's top had none. Every own check passed
-in the same run: scan shift through all 16 chains (the trial's too), the four-state
-check, the target checks, flat timing at SS and FF in both modes (also with the trial
-in all four group copies), the spare check at every level, the pins check against
-release 1.0, the proof against 1.0's RTL and every bad case. Nothing stands in
-`signoff/pending`. The thinnest margins are the middle stage's setup slack (+5.1 ps)
-and hold at FF in flat timing (+6.7 ps).
+Run r20 built every level of it and signed each off in the working checkout
+(`runs/r20_release_1_2_layout.rst`): the middle stage gave **SIGNOFF PASS**, the port
+group passed every check but its goal on cells' power (**SIGNOFF OPEN**), and the top
+passed every check of its own and is open through the port group. Flat timing met
+every target, and so did the spare check, the pins check against release 1.0, scan
+shift, the four-state check, the proof against release 1.1's RTL and both trial
+ECOs, each with **SIGNOFF PASS** under its own configuration.
 
-What changed from release 1.0 (commit 571d6c7):
+The cells' power of the slice at the testbench's workload, by sign-off's power
+check (typical corner, `power_mw` less `macro_power_mw`; each SRAM's fixed 4 mW
+estimate is left out):
 
-- RTL: the spare ports of both partitions (`spare_in[3:0]` unread, `spare_out[3:0]`
-  held low), tied low and left open at the top. Nothing else.
-- Layout: spare groups placed after global placement and before the tree at every
-  level, fast (LVT, x2) near the allocator and in the middle stage; a clock tap of
-  the top's own for the spare flops of the channel's east half; the top's chains
-  aimed again; partition clock buffers kept beside the rails' via stacks (IR drop).
-  The middle stage's clock, reset and scan pins moved 0.768 um along its south edge
-  to make room for its spare ports. The slice's own pins and outline are 1.0's.
-- Checks: the spare check, the pins check against 1.0, the proof against 1.0's RTL,
-  and the trial ECO with its own sign-off, all in `make signoff`; the hand-off lists
-  every spare cell and spare port.
+| Level | Release 1.1 (run r17) | Release 1.2 (run r20) | Change | Idle, 1.1 (run r19) | Idle, 1.2 (run r20) |
+|---|---|---|---|---|---|
+| `port_group`, each of 4 | 29.61 mW | 29.26 mW | -1.2% | 25.17 mW | 24.71 mW |
+| `middle_stage` | 23.02 mW | 22.93 mW | -0.4% | 20.81 mW | 20.73 mW |
+| `xbar` top, own cells | 23.29 mW | 18.54 mW | -20.4% | 20.16 mW | 15.17 mW |
+| Slice | 164.75 mW | 158.51 mW | -3.8% | 141.66 mW | 134.74 mW |
 
-Release 1.0 is rebuilt from its own commit: `git checkout 571d6c7`, then `make
-signoff` and `make handoff` as it documents. Rebuilt through `make eco-xbar` in
-r16's session, its partitions' GDS and its top's DEF came out with r14's hashes,
-and so did its top's GDS when merged again from them. The top's GDS of that build
-lacked the partitions: the make include listed their GDS with a wildcard, read when
-make starts, which is empty on an empty build. `make signoff` builds the top in a
-make of its own after the partitions, so the release runs (r14, r17) and a rebuild
-of either release by `make signoff` are not affected. The list is fixed since
-release 1.1, and `make -n eco-xbar` on an empty build shows both partitions' GDS in
-the top's merge.
+The target of release 1.2, 10% under release 1.1 (148.3 mW), is **missed** after
+three attempts, and the port group's goal on its cells' power stands open in
+`signoff/pending` with its best figure and cause: at the workload every other
+register loads on every cycle with no load condition to gate, and the largest
+group that has one, the port group's read data, is a partition port register and
+stays on the ungated clock (runs r19 and r20). The middle stage and the top meet
+their goals (23.0 and 18.8 mW). The integration notes give power by level and part.
 
-The trial ECO (`eco/trial`, run r16) changed eight SRAM chip enables and eight
-registers' next states on 46 spares and one spare hold buffer, rewired and routed
-103 nets (2,200 um of wire), and gave **SIGNOFF PASS** under its own configuration
-with `equiv`, `rtl` and `frozen` (no cell added, removed, moved or resized; 226 nets
-rerouted by sign-off's count). It is not part of the released RTL.
+What changed from release 1.1 (commit e5cc6a2):
 
-After release 1.1 the ECO stage was extended, with no change to the release's RTL or
-layout (run r18). A register that the release lacks now goes on a spare flop, and a
-second trial (`eco/trial_flop`) puts eight such registers on spare flops, scan
-shift passing through them; it gives **SIGNOFF PASS** under its own configuration
-(setup +9.8 ps at SS, hold +7.2 ps at FF, 298 nets rerouted against a bound of 320).
-The stage now sizes its repeaters for their wire and stops on any new slew miss:
-the first trial had signed off in r16 with one pin at 0.3188 ns of slew against
-0.32, and gives 0.259 ns and **SIGNOFF PASS** again in r18 (47 spares, no hold
-buffer). Both trials run in `make signoff`, which was run again from a clean
-checkout of commit 7071e37 with an empty build (134 minutes): every level's DEF and
-GDS came out byte for byte as in release 1.1, every level and both trials gave
-**SIGNOFF PASS** (the trials' after the fix in commit 101f8ed, on the same build),
-and every own check passed.
+- RTL: the clock gates above, through the `clock_gate` wrapper, with `scan_en` as
+  test enable; the queue and FIFO entries became packed arrays. Nothing else. The
+  RTL is proven equal to release 1.1's at every register and port of every level,
+  gates compared as enables, with a bad case that drops a gate's reset term
+  (`make equiv-rtl-LEVEL`, `make equiv-rtl-bad`); that proof replaces the one
+  against release 1.0 in `make signoff`.
+- Layout: gates sized as leaf buffers before and after the tree (the Liberty
+  estimate: `make gate-estimate`); the port group's clock leaves clustered by up to
+  48 sinks; a threshold recovery stage in each partition between routing and the
+  final files (`make recover-bad-LEVEL` shows its check stopping); the ECO stage
+  makes delay cells on setup misses lighter once the layout is extracted.
+- ECO stage: registers behind a clock gate are compared as equivalence takes them,
+  and a fix that changes a register's clock stops the stage; far readers of a new
+  register or of a released net are reached through chains of spares; a released
+  net that a patch reads must keep its slew. Both trials run on release 1.2's
+  database.
+- Checks: goals on each level's cells' power, sign-off configurations on the
+  idle run (`signoff/LEVEL_idle.toml`, `make power-idle-LEVEL`), and the power
+  breakdown (`make power-breakdown-LEVEL`).
+
+Release 1.1 is rebuilt from its own commit: `git checkout e5cc6a2`, then `make
+signoff` and `make handoff`; run r17 did so from a clean clone in 82 and 3 minutes,
+and every level's DEF and GDS came out byte for byte as in its working checkout.
+Release 1.0 is rebuilt the same way from commit 571d6c7. Rebuilt through `make
+eco-xbar` in r16's session, its partitions' GDS and its top's DEF came out with
+r14's hashes; the top's GDS of that build lacked the partitions, because the make
+include of 1.0 listed their GDS with a wildcard read when make starts, which is
+empty on an empty build. `make signoff` builds the top in a make of its own after
+the partitions, so the release runs (r14, r17) are not affected.
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, parasitics, SDC
 by mode and corner, budgets and clock latencies, the spare list) are built by `make
 handoff`; the integration notes (`doc/integration.rst`) describe them, give each
-interface's budget and the clock arrival that the neighbours need, and say how a
-metal-only fix uses the spares.
+interface's budget and the clock arrival that the neighbours need, say how a
+metal-only fix uses the spares, and how it treats a gated register.
 
-RTL freeze: commit d4c50d8, and release 1.1's spare ports. Later RTL changes need a
-reason from a report, a review or a failing test.
+RTL freeze: commit d4c50d8, release 1.1's spare ports and release 1.2's clock gates.
+Later RTL changes need a reason from a report, a review or a failing test.
 
-| Target (specification) | Measured | Run | Status |
+| Target (specification) | Measured, release 1.2 | Run | Status |
 |---|---|---|---|
 | Throughput 16 cells per cycle | 16.0 | bench `test=workload` | met |
 | Cell written within 11 cycles of its last byte | 10 | bench `test=workload` | met |
 | Read data within 4 cycles | 4 | bench `test=workload` | met |
-| Sign-off of every level | SIGNOFF PASS: port_group setup +9.6 ps, hold +7.3 ps; middle_stage setup +5.1 ps, hold +6.7 ps; xbar setup +23.1 ps, hold +9.6 ps (partitions by their views) | r16, r17 | met |
-| Setup and hold at SS and FF, flat across both levels | setup +18.2 ps at SS, hold +6.7 ps at FF, in both modes | r16 | met |
-| Insertion at most 600 ps to every flop and SRAM clock pin | 513.6 ps at SS, 339.8 ps at FF | r16 | met |
-| Skew within 100 ps across both levels | 46.4 ps at SS, 40.2 ps at FF | r16 | met |
-| Registers on both sides of a boundary within 20 ps | 15.4 ps at SS, 16.7 ps at FF | r16 | met |
-| Hold buffers under 10% of cell area | port_group 3.4%, middle_stage 3.8%, top 2.1% | r16 | met |
-| SLVT at most 32% of cells | port_group 1.6%, middle_stage 12.6%, top 0.5% | r16 | met |
-| Utilization 48% port group, 50% middle stage | 49.2%, 51.4% | r16 | met |
-| Outline: port_group at most 32,600 um2, middle_stage at most 5,350 um2, slice 174,000 to 174,100 um2 | 32,245.6, 5,341.9 and 174,049.2 um2 (1.0's) | r16 | met |
-| Plain channels at most 12 um | 8.0 um (SRAM channels), 10.008 um (top channel) | r16 | met |
-| Static IR drop, 1% per partition and 2% at the top, 3% in all | 0.58% and 0.54% (partitions), 1.04% (top), 1.61% summed | r16 | met |
-| Every register, clock gate and SRAM pin within 25 um of a spare group | 21.31 um (port_group), 18.71 um (middle_stage), 21.05 um (top) | r16 | met |
+| Sign-off of every level | middle_stage SIGNOFF PASS (setup +9.0 ps, hold +6.7 ps); port_group every check passed but its goal on cells' power, which is open, so SIGNOFF OPEN (setup +6.5 ps, hold +7.4 ps); xbar every check of its own passed (setup +9.7 ps, hold +12.1 ps), OPEN through its levels check on the port group | r20, r20 | open |
+| Cells' power of the slice at the workload at least 10% under release 1.1's | 158.51 mW against 164.75 mW, 3.8% under | r17, r20 | missed, listed |
+| Setup and hold at SS and FF, flat across both levels | setup +5.5 ps at SS, hold +6.7 ps at FF, in both modes | r20 | met |
+| Insertion at most 600 ps to every flop and SRAM clock pin | 526.1 ps at SS, 345.2 ps at FF | r20 | met |
+| Skew within 100 ps across both levels | 70.3 ps at SS, 51.2 ps at FF | r20 | met |
+| Registers on both sides of a boundary within 20 ps | 17.4 ps at SS, 14.7 ps at FF | r20 | met |
+| Hold buffers under 10% of cell area | port_group 4.1%, middle_stage 3.8%, top 3.4% | r20 | met |
+| SLVT at most 32% of cells | port_group 3.3%, middle_stage 6.4%, top 1.1% | r20 | met |
+| Utilization 48% port group, 50% middle stage | 49.3%, 51.4% | r20 | met |
+| Outline: port_group at most 32,600 um2, middle_stage at most 5,350 um2, slice 174,000 to 174,100 um2 | 32,245.6, 5,341.9 and 174,049.2 um2 (1.0's) | r20 | met |
+| Plain channels at most 12 um | 8.0 um (SRAM channels), 10.008 um (top channel) | r20 | met |
+| Static IR drop, 1% per partition and 2% at the top, 3% in all | 0.67% and 0.54% (partitions), 1.03% (top), 1.69% summed | r20 | met |
+| Every register, clock gate and SRAM pin within 25 um of a spare group | 21.31 um (port_group), 18.71 um (middle_stage), 20.91 um (top) | r20 | met |
+| Setup endpoints under 50 ps at SS, no unit's count above release 1.1's | port_group 909 (1.1: 1,389), middle_stage 2,302 (2,302), none rising; top 36 (17): the free-address queues' input registers rose from 16 to 35 | r16, r20 | missed at the top |
 | About 123,000 cells and 32 SRAMs | 121,148 cells at synthesis (r01), 32 SRAMs, `BANKS` = 8 | r01 | met |
 
 Figures marked SS and FF rest on the SRAM's typical-only timing view, derated by
@@ -118,20 +121,27 @@ Figures marked SS and FF rest on the SRAM's typical-only timing view, derated by
 
 ## Open items
 
-`signoff/pending` is empty: no check of any level is open. What is not covered, or
-rests on a weaker check, is written down here:
+`signoff/pending` holds one row, the port group's goal on its cells' power (above).
+What is not covered, or rests on a weaker check, is written down here:
 
-- The ECO stage maps changed logic and new registers on the ungated clock (on
-  spare flops). A new register behind a clock gate or with a set or reset pin, and a
-  new crossing of a partition boundary, stop it (`eco stopped`): the spare ports are
-  placed and wired for such fixes, but using them is a manual edit in both the
-  partition and the top, with no script and no trial behind it.
-- The second trial's layout rerouted 298 nets by sign-off's count, near its bound
-  of 320, since the router rips up neighbours of the nets that it routes again.
+- The power target is missed (above).
+- The top's count of setup endpoints under 50 ps at SS rose from 17 to 36 (the
+  free-address queues' input registers), against the plan's rule that no unit's
+  count rises. The worst runs through its input buffer, which hold repair made a
+  delay cell, with 122 ps of hold to spare at FF; the step that makes such cells
+  lighter runs only in the partitions' ECO stage and only under 5 ps.
+- `make eco-gated`, a test fix on the gate enables of the FIFOs' entry 0, stops on
+  release 1.2's layout with a setup miss of 33.9 ps: a gate's clock arrives at the
+  leaf level, before its flops', so its enable has less time than a register's data,
+  and spare cells up to 25 um away take it. It stays in as a failing test. A fix on a
+  gate's enable should expect to need base layers.
+- The top has no threshold recovery stage, and no level recovers size: resizing at
+  global route moved unrelated paths under 50 ps.
+- A fix that uses a spare port is a manual edit in both the partition and the top,
+  with no script and no trial behind it.
 - A fix on an endpoint with little setup slack may need base layers. The endpoint
   report (`make near-endpoints-LEVEL`) reads slack with the flow's timing setup on
-  sign-off's parasitics, a few ps off sign-off's own figure (the middle stage's
-  worst: +1.1 ps there, +5.1 ps in sign-off).
+  sign-off's parasitics, a few ps off sign-off's own figure.
 - The SRAM has a typical-only timing view and no layout in the kit (integration
   notes, last section).
 
