@@ -253,7 +253,7 @@ Own scripts
        gate enabled by ``apply`` alone, which drops their reset
        (``make equiv-rtl-bad``), and to pass with the gate enabled by ``apply``
        or reset (``make equiv-rtl-gate-reset``).
-     - none
+     - 22, 23
    * - Proof against release 1.0 (``make equiv-release-LEVEL``)
      - Release 1.1's synthesized netlist of each partition, with its spare ports
        taken out, against release 1.0's RTL, taken from 1.0's commit: every
@@ -271,8 +271,30 @@ Own scripts
        all four copies. The second trial puts eight new registers on spare flops.
        The stage must be seen to stop once on a patch that the spare gates cannot
        carry (``make eco-trial-bad``) and once on one that the spare flops cannot
-       (``make eco-trial_flop-bad``).
-     - 15, 16, 18
+       (``make eco-trial_flop-bad``). Since release 1.2 both trials run on the
+       gated database, a fix on the FIFO gates' enables is a test of its own
+       (``make eco-gated``, which stops on a setup miss on release 1.2's layout and
+       is listed as failing), and the stage must stop once on a fix that moves a
+       register onto a gate (``make eco-gated-bad``).
+     - 15, 16, 18, 21
+   * - Gate estimate (``make gate-estimate``)
+     - From the kit's Liberty at SS and FF, the delay and slew of each clock gate
+       master driving 8 or 21 flops against a ``BUFx12_L`` leaf driving 20 to 60,
+       and the master that matches best. It must stop once on a master that does
+       not exist and on a truncated library (``make gate-estimate-bad``).
+     - 20
+   * - Threshold recovery's own check (``flow/common/recover.tcl``)
+     - After the swaps, and again on the extraction of the written layout: no
+       swapped cell under 50 ps of setup at SS, no new setup end under 50 ps, no
+       new hold end under 0 ps at FF or SS, no slew or load limit missed; the
+       stage writes nothing otherwise. It must be seen to stop once on a guard of
+       -30 ps (``make recover-bad-LEVEL``).
+     - 21
+   * - Power breakdown (``make power-breakdown-LEVEL``)
+     - Splits a level's sign-off power by unit and by part, with the flops' clock
+       pins from a run of the timer with their data activity set to zero. It must
+       stop once on each bad input of ``make power-breakdown-bad``.
+     - none
 
 The hold-buffer share (under 10% of cell area) and the SLVT share (at most 32% of
 cells) are not measured by sign-off either. The target scripts

@@ -175,6 +175,10 @@ the project's sign-off: only its SIGNOFF PASS signs a level off.
     make eco-trial              # the trial metal-only ECO on the released port group
     make eco-trial_flop         # the second trial, with new registers on spare flops
     make signoff-trial          # its own sign-off against the released DEF
+    make equiv-rtl-xbar         # the RTL against release 1.1's, clock gates as enables
+    make gate-estimate          # clock gate masters against a leaf buffer, from the Liberty
+    make power-breakdown-port_group POWER_FROM=build/signoff/port_group
+    make power-idle-port_group  # sign-off's power check on the testbench's idle run
     signoff run signoff/xbar.toml --only design,bench --out build/signoff/bench
 
 Stages are redone when the content of their inputs changes. `build/` holds every
