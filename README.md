@@ -10,8 +10,8 @@ free-address queues, write reports, configuration decoder and reset pipeline.
 
 ![The slice as routed](runs/img/xbar_routed_small.png)
 
-*The slice as routed in run r16 (release 1.1's layout), drawn without its supply
-grid: the four groups mirrored into the quadrants, the middle stage in the central
+*The slice as routed in run r20 (release 1.2's layout, the release run's alike), drawn
+without its supply grid: the four groups mirrored into the quadrants, the middle stage in the central
 column between its two slivers, and the queue logic at the column's south end.*
 
 ## Status
