@@ -457,6 +457,36 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - no new route
      - 0
      - 4,496
+   * - r21
+     - 2113fe0
+     - port_group
+     - release run, clean clone (make signoff: SIGNOFF OPEN, goal on cells' power; --release: SIGNOFF FAIL)
+     - +6.5
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 4,496
+   * - r21
+     - 2113fe0
+     - middle_stage
+     - release run, clean clone (SIGNOFF PASS, --release SIGNOFF PASS)
+     - +9.0
+     - 0
+     - +6.7
+     - none
+     - 0
+     - 2,710
+   * - r21
+     - 2113fe0
+     - xbar
+     - release run, clean clone (make signoff: SIGNOFF OPEN through levels; --release: SIGNOFF FAIL on levels)
+     - +9.7
+     - 0
+     - +12.1
+     - none
+     - 0
+     - 4,524
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
@@ -468,6 +498,7 @@ the layout of release 1.1 with the spares, the spare ports and the trial ECO, r1
 release run of release 1.1, r18 the ECO stage with new registers on spare flops and
 both trial ECOs, r19 the estimate of release 1.2's clock gates against the leaf buffers,
 the proof of release 1.2's RTL against release 1.1's and the power of release 1.1 by
-unit, r20 the layouts and sign-off of release 1.2 in the working checkout.
+unit, r20 the layouts and sign-off of release 1.2 in the working checkout, r21 the
+release run of release 1.2.
 Pictures
 stand in ``img/``; each names its run.

@@ -16,7 +16,7 @@ column between its two slivers, and the queue logic at the column's south end.*
 
 ## Status
 
-Release 1.2 lowers the power of release 1.1 at the same
+Release 1.2 is commit 2113fe0. It lowers the power of release 1.1 at the same
 function, pins, outline, pin edges, clock plan, spares and ECO stage. Storage that
 loads under a condition of its own has a clock gate written in the RTL for each
 group of at least 8 flops: each prefetch FIFO entry of a group (64 gates of 8
@@ -26,13 +26,18 @@ where a leaf buffer would, sized to a leaf buffer's delay at SS and FF, and the
 partitions' cells go to a slower threshold where every path through them keeps
 50 ps of setup at SS.
 
-Run r20 built every level of it and signed each off in the working checkout
-(`runs/r20_release_1_2_layout.rst`): the middle stage gave **SIGNOFF PASS**, the port
-group passed every check but its goal on cells' power (**SIGNOFF OPEN**), and the top
-passed every check of its own and is open through the port group. Flat timing met
-every target, and so did the spare check, the pins check against release 1.0, scan
-shift, the four-state check, the proof against release 1.1's RTL and both trial
-ECOs, each with **SIGNOFF PASS** under its own configuration.
+`make signoff` and `make handoff` ran from a clean checkout of it with an empty
+build, in 100 and 2 minutes (run r21, `runs/r21_release_1_2.rst`), and every level's
+DEF and GDS came out byte for byte as in the working checkout's run r20. In that
+`make signoff` the middle stage gave **SIGNOFF PASS**, the port group passed every
+check but its goal on cells' power (**SIGNOFF OPEN**), and the top passed every
+check of its own and is open through the port group; every own check passed: flat
+timing at SS and FF, the targets, the spare check, the pins check against release
+1.0, scan shift, the four-state check and the proof against release 1.1's RTL. Both
+trial ECOs gave **SIGNOFF PASS** under their own configurations. `signoff run
+--release` then gave **SIGNOFF PASS** for the middle stage and both trials, and
+**SIGNOFF FAIL** for the port group (its open goal, which a
+release does not allow) and the top (its `levels` check on the port group).
 
 The cells' power of the slice at the testbench's workload, by sign-off's power
 check (typical corner, `power_mw` less `macro_power_mw`; each SRAM's fixed 4 mW
@@ -99,7 +104,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Throughput 16 cells per cycle | 16.0 | bench `test=workload` | met |
 | Cell written within 11 cycles of its last byte | 10 | bench `test=workload` | met |
 | Read data within 4 cycles | 4 | bench `test=workload` | met |
-| Sign-off of every level | middle_stage SIGNOFF PASS (setup +9.0 ps, hold +6.7 ps); port_group every check passed but its goal on cells' power, which is open, so SIGNOFF OPEN (setup +6.5 ps, hold +7.4 ps); xbar every check of its own passed (setup +9.7 ps, hold +12.1 ps), OPEN through its levels check on the port group | r20, r20 | open |
+| Sign-off of every level | middle_stage SIGNOFF PASS (setup +9.0 ps, hold +6.7 ps); port_group every check passed but its goal on cells' power, which is open, so SIGNOFF OPEN (setup +6.5 ps, hold +7.4 ps); xbar every check of its own passed (setup +9.7 ps, hold +12.1 ps), OPEN through its levels check on the port group | r20, r21 | open |
 | Cells' power of the slice at the workload at least 10% under release 1.1's | 158.51 mW against 164.75 mW, 3.8% under | r17, r20 | missed, listed |
 | Setup and hold at SS and FF, flat across both levels | setup +5.5 ps at SS, hold +6.7 ps at FF, in both modes | r20 | met |
 | Insertion at most 600 ps to every flop and SRAM clock pin | 526.1 ps at SS, 345.2 ps at FF | r20 | met |
@@ -190,5 +195,5 @@ The test command is `bash .ci/run`. It runs sign-off's function checks (lock,
 design, every bench run and the mutants), the flow of `port_group` through
 placement with its floorplan and spare checks, the equivalence proof of that netlist against
 the RTL, and early sign-off of every level, and ends with a line `N passed, N
-failed`. On a clean clone with an empty home folder and 8 threads it took 469 s (7.8 minutes) at commit
-c1b0e9b, with 13 steps passed.
+failed`. On a clean clone with an empty home folder and 8 threads its steps took
+322 s in all at commit 2113fe0, release 1.2, with 13 passed and none failed.
