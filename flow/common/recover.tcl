@@ -3,33 +3,37 @@
 # wire changes. Run alone, the stage reads the platform itself; a level's stage script that has
 # read it already sources this file as it stands.
 
-if {![info exists nldm_dir]} {
-    source [file join [file dirname [info script]] platform.tcl]
+# In a stage of its own the script reads the database and its extraction. A stage that has them
+# loaded already (the top's ECO stage) sets recover_in_session and names recover_to itself.
+if {![info exists recover_in_session]} {
+    if {![info exists nldm_dir]} {
+        source [file join [file dirname [info script]] platform.tcl]
+    }
+    set recover_from [expr {[info exists ::env(RECOVER_FROM)] ? $::env(RECOVER_FROM) : "4_route"}]
+    set recover_to [expr {[info exists ::env(RECOVER_TO)] ? $::env(RECOVER_TO) : "4_recover"}]
+
+    read_db $build_dir/$recover_from.odb
+    set block [ord::get_db_block]
+    set ::clock_tree_built 1
+    load_timing
+    set_propagated_clock [all_clocks]
+    source [file join [file dirname [info script]] stage.tcl]
+    set reports $build_dir/reports
+    file mkdir $reports
+
+    # Tool-only settings for this stage, when the layout tool has any
+    set hook [file join $::env(PNR_HOOK_DIR) recover.tcl]
+    if {[file exists $hook]} {
+        source $hook
+    }
+
+    # Extracted wires
+    # ASAP7 has one set of extraction rules, so both corners read the same file.
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/$recover_from.spef
+    }
 }
-set recover_from [expr {[info exists ::env(RECOVER_FROM)] ? $::env(RECOVER_FROM) : "4_route"}]
-set recover_to [expr {[info exists ::env(RECOVER_TO)] ? $::env(RECOVER_TO) : "4_recover"}]
 set start_time [clock seconds]
-
-read_db $build_dir/$recover_from.odb
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-load_timing
-set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] stage.tcl]
-set reports $build_dir/reports
-file mkdir $reports
-
-# Tool-only settings for this stage, when the layout tool has any
-set hook [file join $::env(PNR_HOOK_DIR) recover.tcl]
-if {[file exists $hook]} {
-    source $hook
-}
-
-# Extracted wires
-# ASAP7 has one set of extraction rules, so both corners read the same file.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$recover_from.spef
-}
 
 # Slack bound
 # A later metal-only fix on a spare cell up to 25 um away costs tens of ps and can neither resize
