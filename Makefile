@@ -28,8 +28,8 @@ sdc_of = $(if $(wildcard constraints/$(1)_func.sdc),constraints/$(1)_func.sdc,$(
 
 # The views' and the extraction's scripts are left out: they serve only the stages after routing.
 # The spare groups' picture serves no stage, the clock gates' script only the tree's, and the
-# delay cells' lightening only the ECO stages.
-FLOW_COMMON := $(sort $(filter-out flow/common/abstract.tcl flow/common/extract.tcl flow/common/spares_picture.tcl flow/common/gates.tcl flow/common/recover.tcl flow/common/lighten.tcl,$(wildcard flow/common/*.tcl)))
+# ECO stages' own procedures only those stages.
+FLOW_COMMON := $(sort $(filter-out flow/common/abstract.tcl flow/common/extract.tcl flow/common/spares_picture.tcl flow/common/gates.tcl flow/common/recover.tcl flow/common/eco_procs.tcl,$(wildcard flow/common/*.tcl)))
 flow_of     = $(FLOW_COMMON) $(sort $(wildcard flow/$(1)/*.tcl)) $(sort $(wildcard $(PNR_HOOK_DIR)/*.tcl))
 
 # Content stamps: a stamp file changes only when the hash of its inputs does, so
@@ -165,7 +165,7 @@ BACKEND_CORNERS := slow fast
 KLAYOUT         := klayout
 stage_flow_of    = flow/common/platform.tcl flow/common/stage.tcl flow/common/extract.tcl flow/common/$(2).tcl \
                    flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(wildcard $(PNR_HOOK_DIR)/$(2).tcl) \
-                   $(if $(filter eco,$(2)),flow/common/lighten.tcl)
+                   $(if $(filter eco,$(2)),flow/common/eco_procs.tcl)
 
 # Clock reports of a stage: $(call clock_reports,LEVEL,STAGE,DATABASE,ENVIRONMENT)
 clock_reports = for corner in $(BACKEND_CORNERS) ; do \

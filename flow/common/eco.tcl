@@ -23,8 +23,9 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/4_recover.spef
 }
 
-# Hold cells on setup misses: lighten_delay_cells
-source [file join [file dirname [info script]] lighten.tcl]
+# Hold cells on setup misses (lighten_delay_cells), and the steps that place and route changed
+# cells again
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 # Timing as routed
 set_case_analysis 0 [get_ports scan_en]
@@ -104,17 +105,7 @@ foreach inst $changed {
 puts "eco: [llength $changed] cells changed, $added of them new"
 
 # Legalize the changed cells alone
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_alone $changed
 
 # Nets of the changed cells lose their wires and are routed again
 set touched [dict create]
@@ -152,29 +143,7 @@ extract_routed $build_dir/final.def [lmap corner {slow typical fast} {file join 
 
 set lightened [lighten_delay_cells $eco_setup_margin $eco_hold_margin]
 if {[llength $lightened] > 0} {
-    remove_fillers
-    global_route -start_incremental
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $lightened $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    foreach inst $lightened {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $reports/eco_drc.rpt -verbose 1
+    reroute_lightened $lightened M6 $reports/eco_drc.rpt
     check_antennas -report_file $reports/eco_antennas.rpt
     filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

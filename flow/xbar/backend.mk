@@ -67,7 +67,7 @@ finish-xbar: $(XBAR_DIR)/final.gds
 # ECO on the routed database and its extraction, which writes the finish stage's files again
 $(XBAR_DIR)/stamps/eco: FORCE $(XBAR_DIR)/final.gds
 	$(call stamp,$(XBAR_DIR)/4_route.odb $(XBAR_DIR)/4_route.spef $(XBAR_DIR)/stamps/finish $(call sdc_of,xbar) \
-	  $(wildcard constraints/*.tcl) $(call xbar_stage_flow,eco) flow/common/lighten.tcl flow/common/recover.tcl flow/xbar/gds_merge.py flow/xbar/picture.tcl tools/tools.mk,$(THREADS))
+	  $(wildcard constraints/*.tcl) $(call xbar_stage_flow,eco) flow/common/eco_procs.tcl flow/common/recover.tcl flow/xbar/gds_merge.py flow/xbar/picture.tcl tools/tools.mk,$(THREADS))
 
 $(XBAR_DIR)/5_eco.odb: $(XBAR_DIR)/stamps/eco
 	$(xbar_run) $(call run_pnr,flow/xbar/eco.tcl,$(XBAR_DIR)/logs/6_eco.log) > /dev/null

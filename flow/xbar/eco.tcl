@@ -12,6 +12,7 @@ load_timing
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] .. common stage.tcl]
 set reports $build_dir/reports
+source [file join [file dirname [info script]] .. common eco_procs.tcl]
 
 # Tool-only settings for this stage, when the layout tool has any
 set hook [file join $::env(PNR_HOOK_DIR) xbar eco.tcl]
@@ -166,17 +167,7 @@ proc eco_round {round {near_bound {}}} {
     }
 
     # Legalize the changed cells alone
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    legalize_alone $changed
 
     # Nets of the changed cells lose their wires and are routed again
     set touched [dict create]
@@ -247,34 +238,9 @@ lassign $counts changed added stubborn touched
 # (release 1.2's first layout, 35 such ends against 16). As extracted, a delay cell on a path
 # under the bound takes the next smaller delay cell, or a plain buffer, while its end keeps
 # 2 ps over the hold margin.
-source [file join [file dirname [info script]] .. common lighten.tcl]
 set lightened [lighten_delay_cells $near_bound $eco_hold_margin]
 if {[llength $lightened] > 0} {
-    remove_fillers
-    global_route -start_incremental
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $lightened $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    set relit 0
-    foreach inst $lightened {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr relit
-            }
-        }
-    }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 1
+    set relit [reroute_lightened $lightened M7 $reports/eco_drc.rpt]
     filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect

@@ -1,5 +1,5 @@
-# Delay cells on setup paths made lighter, once the layout is extracted
-# Sourced by the ECO stages of the partitions and of the top.
+# Procedures of the ECO stages of the partitions and of the top: delay cells on setup paths made
+# lighter once the layout is extracted, and changed cells placed and routed again
 #
 # Hold repair before extraction can leave a path more delay than its extracted wires need: the
 # scan input of the port group's first chain kept 22 ps of hold at FF behind two delay cells and
@@ -57,4 +57,46 @@ proc lighten_delay_cells {setup_margin hold_margin} {
     unset_case_analysis [get_ports scan_en]
     puts "eco: [llength $changed] delay cells made lighter on setup misses"
     return $changed
+}
+
+# Legalize the given cells alone: every other placed cell is locked around the placer
+proc legalize_alone {cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Nets of the given cells lose their wires, so that the router routes them again; the count of
+# nets whose wires went
+proc unroute_nets_of {cells} {
+    set count 0
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# Lightened cells placed and routed again, up to the given layer
+proc reroute_lightened {cells top_layer drc_report} {
+    remove_fillers
+    global_route -start_incremental
+    legalize_alone $cells
+    set count [unroute_nets_of $cells]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer -output_drc $drc_report -verbose 1
+    return $count
 }
