@@ -331,13 +331,15 @@ kit's Liberty, not measured ones.
      - high
      - The recovery stage swaps a cell to a slower threshold only where every
        path through it keeps 50 ps at SS, with a 5 ps guard, and its own check
-       stops on a swapped cell under 50 ps or a new setup end under 50 ps.
-       Sizes are not recovered, since resizing at global route moved paths that
-       the resized cells did not touch.
+       stops on a swapped cell under 50 ps or a new setup end under 50 ps. It
+       runs in each partition between routing and the final files, and at the
+       end of the top's ECO stage. Sizes are not recovered, since resizing at
+       global route moved paths that the resized cells did not touch.
      - the recovery stage's check and its bad case (``make
-       recover-bad-LEVEL``); the table of endpoints under 50 ps by unit,
-       release 1.1 against 1.2 (``make near-endpoints-LEVEL``, run r20); both
-       trial ECOs on release 1.2's database with their own sign-off
+       recover-bad-LEVEL``, on the partitions; the top runs the same script);
+       the table of endpoints under 50 ps by unit, release 1.1 against 1.2
+       (``make near-endpoints-LEVEL``, runs r20 and r22); both trial ECOs on
+       release 1.2's database with their own sign-off
    * - 22
      - Inferred gating with no exclusions gates the port group's free-address
        input register, whose enable then starts at a partition pin and whose

@@ -193,7 +193,7 @@ final netlist of each level.
 
 Power by level and part, at the typical corner and the SDC's period, in mW, by
 sign-off's power check on the testbench's workload (release 1.1: run r17; release
-1.2: run r20). The cells' power is ``power_mw`` less ``macro_power_mw``; the top's
+1.2: run r20, and run r22 for the top). The cells' power is ``power_mw`` less ``macro_power_mw``; the top's
 counts its own cells only. Parts are sign-off's: clock is the tree's buffers and
 gates with the nets they drive, sequential the registers, their clock pins
 included.
@@ -252,14 +252,14 @@ included.
    * -
      - 1.2
      - 3.42
-     - 5.64
-     - 9.48
-     - 0.01
-     - 18.54
-     - 15.17
+     - 5.63
+     - 9.51
+     - 0.00
+     - 18.56
+     - 15.19
 
 The leakage figures include the SRAMs' at the typical corner. The slice's cells draw
-158.5 mW at the workload (164.75 in release 1.1), 3.8% less, against a target of
+158.55 mW at the workload (164.75 in release 1.1), 3.8% less, against a target of
 10%. The idle run is the testbench's ``test=idle``; sign-off's idle power at the top
 counts each partition at its workload run, so only the top's own cells are given
 there. Where the power goes in release 1.1, by unit and with the clock network
@@ -427,7 +427,7 @@ clocking and power (section Spare groups) gives their contents and grid.
   The release record counts the endpoints under 50 ps of setup slack at SS by
   unit at each level:
 
-.. list-table:: Setup endpoints under 50 ps at SS, by unit (runs r16 and r20)
+.. list-table:: Setup endpoints under 50 ps at SS, by unit (runs r16, r20 and, for the top, r22)
    :header-rows: 1
 
    * - Level
@@ -674,14 +674,8 @@ clocking and power (section Spare groups) gives their contents and grid.
      - bank[*].u_free_queue
      - 16
      - +21.5
-     - 35
-     - +9.2
-   * - ``xbar``
-     - port qm_wr_addr
      - 0
      - -
-     - 1
-     - +39.2
    * - ``xbar``
      - port qm_wr_bank
      - 1
@@ -692,18 +686,15 @@ clocking and power (section Spare groups) gives their contents and grid.
      - all
      - 17
      -
-     - 36
+     - 0
      -
 
 The rows "all" give each level's total. In release 1.2 the port group has 909 such
-endpoints, the middle stage 2,302 and the top 36. At the top the free-address queues'
-input registers (``fill_addr``, ``fill_valid``, from the slice's ``qm_free_*`` pins)
-rose from 16 to 35 and one ``qm_wr_addr`` output came under 50 ps, so the top's
-count rose against release 1.1's, which the plan does not allow. The worst of them
-(bank 12's ``fill_addr[7]``, +9.2 ps) runs through its input buffer, which hold
-repair made a delay cell (``HB1xp67``), and keeps 122 ps of hold at FF: the step
-that makes such cells lighter runs only in the partitions' ECO stage and only under
-the 5 ps margin. A fix on those paths may need base layers. A port's endpoints are paths to an output
+endpoints, the middle stage 2,302 and the top none. The top's first layout of
+release 1.2 (run r20) had 36, 35 of them the free-address queues' input registers
+behind input buffers that hold repair had made delay cells; the top's ECO stage
+now gives such cells a plain buffer's master on those paths, puts the delay next to
+the register pins, and aims setup repair at 55 ps there (run r22). A port's endpoints are paths to an output
 port, timed against its budget; a unit of the form ``register NAME`` is a register of
 the level's own module. Slacks come from the flow's timing setup on sign-off's SS
 parasitics and may differ from sign-off's by a few ps.

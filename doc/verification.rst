@@ -176,6 +176,16 @@ more drawn from control logic. A mutant that survives is answered by a better te
 not by an exclusion. Because a mutant shows on an output in any cycle, valid or
 not, the testbench checks that the field outputs hold while their valid is low.
 
+Release 1.2 keeps the testbench as locked at release 1.1, so a mutant that survives
+its RTL is listed in ``signoff/pending`` (keys ``mutant-survivors:LEVEL:NUMBER``)
+with its cause as read from the RTL, and is not answered by a new test. Three
+survive (run r22): at the top, the clock inverted at one free-address queue
+entry's gate, which loads the entry at a falling edge of the cycle that writes it
+with the same data, new with the gates; in the port group, a prefetch FIFO's full
+bit stuck at 0 on a push, and the rotator's residue count reset to 4, both also
+survivors of release 1.1. The scores stay over their bars (top 29 of 30 and 20 of
+20, port group 29 of 30 and 19 of 20, middle stage 30 of 30 and 20 of 20).
+
 Sign-off also times every level in both modes at SS and FF. Shift-mode hold at FF
 covers review row 7, and CI's early run at every level fails if ``scan_en``, as an
 inserted enable, is held at one value in every mode.

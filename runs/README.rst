@@ -487,6 +487,16 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - none
      - 0
      - 4,524
+   * - r22
+     - da068c5
+     - xbar
+     - ECO stage with a round on the setup ends under 50 ps and threshold recovery; sign-off (SIGNOFF FAIL on levels: the middle stage's folder predates the packed entries, the port group's run is OPEN)
+     - +56.7
+     - 0
+     - +11.6
+     - none
+     - 0
+     - 4,531
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
@@ -499,6 +509,7 @@ release run of release 1.1, r18 the ECO stage with new registers on spare flops 
 both trial ECOs, r19 the estimate of release 1.2's clock gates against the leaf buffers,
 the proof of release 1.2's RTL against release 1.1's and the power of release 1.1 by
 unit, r20 the layouts and sign-off of release 1.2 in the working checkout, r21 the
-release run of release 1.2.
+release run of an earlier commit of release 1.2, r22 the top's round on the setup
+ends under 50 ps, its threshold recovery and the surviving mutants.
 Pictures
 stand in ``img/``; each names its run.

@@ -37,7 +37,7 @@ What changed (commit da068c5)
   to their pins. A further round follows if hold at FF ends more than 1 ps under its
   margin.
 - The partitions' step that makes delay cells lighter moved to a file of its own
-  (``flow/common/lighten.tcl``) and runs at the top too, under 55 ps. It now also
+  (``flow/common/eco_procs.tcl``) and runs at the top too, under 55 ps. It now also
   keeps the level's worst hold at FF 2 ps over the margin, since a delay cell can
   drive other ends than the one it is lightened for. The partitions' layouts came
   out byte for byte as in run r20.

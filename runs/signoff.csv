@@ -74,16 +74,16 @@ xbar,bench_workload_window_end_ns,2758.4
 xbar,bench_workload_window_start_ns,69.5
 xbar,bench_write_cells_per_cycle,16
 xbar,bench_write_latency_cycles,10
-xbar,cell_area_um2,4523.55
-xbar,cells_power_mw,18.5437
+xbar,cell_area_um2,4530.75
+xbar,cells_power_mw,18.5578
 xbar,core_area_um2,174014
 xbar,die_area_um2,174049
 xbar,excepted_endpoints,10
 xbar,exceptions,3
-xbar,hold_slack_ns,0.012119
+xbar,hold_slack_ns,0.011551
 xbar,period_ns,0.909
-xbar,power_mw,385.79
-xbar,setup_slack_ns,0.009669
+xbar,power_mw,385.804
+xbar,setup_slack_ns,0.056688
 xbar,synth_cells,17849
 xbar,timed_endpoints,49636
-xbar,wire_length_um,422195
+xbar,wire_length_um,422500

@@ -10,7 +10,7 @@ free-address queues, write reports, configuration decoder and reset pipeline.
 
 ![The slice as routed](runs/img/xbar_routed_small.png)
 
-*The slice as routed in run r20 (release 1.2's layout, the release run's alike), drawn
+*The slice as routed in run r22 (release 1.2's layout), drawn
 without its supply grid: the four groups mirrored into the quadrants, the middle stage in the central
 column between its two slivers, and the queue logic at the column's south end.*
 
@@ -22,33 +22,33 @@ loads under a condition of its own has a clock gate written in the RTL for each
 group of at least 8 flops: each prefetch FIFO entry of a group (64 gates of 8
 flops) and, at the top, each free-address queue entry (512 gates of 8 flops) and
 each report lane's fields (16 gates of 21 flops). Each gate stands in its tree
-where a leaf buffer would, sized to a leaf buffer's delay at SS and FF, and the
-partitions' cells go to a slower threshold where every path through them keeps
-50 ps of setup at SS.
+where a leaf buffer would, sized to a leaf buffer's delay at SS and FF, and every
+level's cells go to a slower threshold where every path through them keeps 50 ps of
+setup at SS.
 
-`make signoff` and `make handoff` ran from a clean checkout of it with an empty
-build, in 100 and 2 minutes (run r21, `runs/r21_release_1_2.rst`), and every level's
-DEF and GDS came out byte for byte as in the working checkout's run r20. In that
-`make signoff` the middle stage gave **SIGNOFF PASS**, the port group passed every
-check but its goal on cells' power (**SIGNOFF OPEN**), and the top passed every
-check of its own and is open through the port group; every own check passed: flat
-timing at SS and FF, the targets, the spare check, the pins check against release
-1.0, scan shift, the four-state check and the proof against release 1.1's RTL. Both
-trial ECOs gave **SIGNOFF PASS** under their own configurations. `signoff run
---release` then gave **SIGNOFF PASS** for the middle stage and both trials, and
-**SIGNOFF FAIL** for the port group (its open goal, which a
-release does not allow) and the top (its `levels` check on the port group).
+Run r20 built every level of it and signed each off in the working checkout
+(`runs/r20_release_1_2_layout.rst`), and run r22 rebuilt the top's ECO stage
+(`runs/r22_top_near_endpoints.rst`): a round aimed at the setup ends under 50 ps,
+which had risen at the top, and threshold recovery at the top. The middle stage
+gives **SIGNOFF PASS**, the port group passes every check but its goal on cells'
+power (**SIGNOFF OPEN**), and the top passes every check of its own (setup
++56.7 ps, hold +11.6 ps) and is open through the port group. Flat timing meets
+every target, and so do the spare check, the pins check against release 1.0, scan
+shift, the four-state check, the proof against release 1.1's RTL and both trial
+ECOs, each with **SIGNOFF PASS** under its own configuration (run r20). Run r21
+was the release run of an earlier commit of release 1.2 (2113fe0), before the top's
+near-end round; its record stays as it ran.
 
 The cells' power of the slice at the testbench's workload, by sign-off's power
 check (typical corner, `power_mw` less `macro_power_mw`; each SRAM's fixed 4 mW
 estimate is left out):
 
-| Level | Release 1.1 (run r17) | Release 1.2 (run r20) | Change | Idle, 1.1 (run r19) | Idle, 1.2 (run r20) |
+| Level | Release 1.1 (run r17) | Release 1.2 (runs r20, r22) | Change | Idle, 1.1 (run r19) | Idle, 1.2 (runs r20, r22) |
 |---|---|---|---|---|---|
 | `port_group`, each of 4 | 29.61 mW | 29.26 mW | -1.2% | 25.17 mW | 24.71 mW |
 | `middle_stage` | 23.02 mW | 22.93 mW | -0.4% | 20.81 mW | 20.73 mW |
-| `xbar` top, own cells | 23.29 mW | 18.54 mW | -20.4% | 20.16 mW | 15.17 mW |
-| Slice | 164.75 mW | 158.51 mW | -3.8% | 141.66 mW | 134.74 mW |
+| `xbar` top, own cells | 23.29 mW | 18.56 mW | -20.3% | 20.16 mW | 15.19 mW |
+| Slice | 164.75 mW | 158.55 mW | -3.8% | 141.66 mW | 134.76 mW |
 
 The target of release 1.2, 10% under release 1.1 (148.3 mW), is **missed** after
 three attempts, and the port group's goal on its cells' power stands open in
@@ -104,20 +104,20 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Throughput 16 cells per cycle | 16.0 | bench `test=workload` | met |
 | Cell written within 11 cycles of its last byte | 10 | bench `test=workload` | met |
 | Read data within 4 cycles | 4 | bench `test=workload` | met |
-| Sign-off of every level | middle_stage SIGNOFF PASS (setup +9.0 ps, hold +6.7 ps); port_group every check passed but its goal on cells' power, which is open, so SIGNOFF OPEN (setup +6.5 ps, hold +7.4 ps); xbar every check of its own passed (setup +9.7 ps, hold +12.1 ps), OPEN through its levels check on the port group | r20, r21 | open |
-| Cells' power of the slice at the workload at least 10% under release 1.1's | 158.51 mW against 164.75 mW, 3.8% under | r17, r20 | missed, listed |
-| Setup and hold at SS and FF, flat across both levels | setup +5.5 ps at SS, hold +6.7 ps at FF, in both modes | r20 | met |
+| Sign-off of every level | middle_stage SIGNOFF PASS (setup +9.0 ps, hold +6.7 ps); port_group every check passed but its goal on cells' power, which is open, so SIGNOFF OPEN (setup +6.5 ps, hold +7.4 ps); xbar every check of its own passed (setup +56.7 ps, hold +11.6 ps), OPEN through its levels check on the port group | r20, r22 | open |
+| Cells' power of the slice at the workload at least 10% under release 1.1's | 158.55 mW against 164.75 mW, 3.8% under | r17, r20, r22 | missed, listed |
+| Setup and hold at SS and FF, flat across both levels | setup +26.6 ps at SS, hold +6.7 ps at FF, in both modes | r22 | met |
 | Insertion at most 600 ps to every flop and SRAM clock pin | 526.1 ps at SS, 345.2 ps at FF | r20 | met |
 | Skew within 100 ps across both levels | 70.3 ps at SS, 51.2 ps at FF | r20 | met |
-| Registers on both sides of a boundary within 20 ps | 17.4 ps at SS, 14.7 ps at FF | r20 | met |
+| Registers on both sides of a boundary within 20 ps | 17.4 ps at SS, 14.8 ps at FF | r22 | met |
 | Hold buffers under 10% of cell area | port_group 4.1%, middle_stage 3.8%, top 3.4% | r20 | met |
-| SLVT at most 32% of cells | port_group 3.3%, middle_stage 6.4%, top 1.1% | r20 | met |
+| SLVT at most 32% of cells | port_group 3.3%, middle_stage 6.4%, top 0.0% (14 cells) | r20, r22 | met |
 | Utilization 48% port group, 50% middle stage | 49.3%, 51.4% | r20 | met |
 | Outline: port_group at most 32,600 um2, middle_stage at most 5,350 um2, slice 174,000 to 174,100 um2 | 32,245.6, 5,341.9 and 174,049.2 um2 (1.0's) | r20 | met |
 | Plain channels at most 12 um | 8.0 um (SRAM channels), 10.008 um (top channel) | r20 | met |
 | Static IR drop, 1% per partition and 2% at the top, 3% in all | 0.67% and 0.54% (partitions), 1.03% (top), 1.69% summed | r20 | met |
 | Every register, clock gate and SRAM pin within 25 um of a spare group | 21.31 um (port_group), 18.71 um (middle_stage), 20.91 um (top) | r20 | met |
-| Setup endpoints under 50 ps at SS, no unit's count above release 1.1's | port_group 909 (1.1: 1,389), middle_stage 2,302 (2,302), none rising; top 36 (17): the free-address queues' input registers rose from 16 to 35 | r16, r20 | missed at the top |
+| Setup endpoints under 50 ps at SS, no unit's count above release 1.1's | port_group 909 (1.1: 1,389), middle_stage 2,302 (2,302), top 0 (17); no unit rising | r16, r20, r22 | met |
 | About 123,000 cells and 32 SRAMs | 121,148 cells at synthesis (r01), 32 SRAMs, `BANKS` = 8 | r01 | met |
 
 Figures marked SS and FF rest on the SRAM's typical-only timing view, derated by
@@ -126,22 +126,27 @@ Figures marked SS and FF rest on the SRAM's typical-only timing view, derated by
 
 ## Open items
 
-`signoff/pending` holds one row, the port group's goal on its cells' power (above).
-What is not covered, or rests on a weaker check, is written down here:
+`signoff/pending` holds the port group's goal on its cells' power (above) and three
+rows of the project's own for the mutants that survive the locked testbench. What is
+not covered, or rests on a weaker check, is written down here:
 
 - The power target is missed (above).
-- The top's count of setup endpoints under 50 ps at SS rose from 17 to 36 (the
-  free-address queues' input registers), against the plan's rule that no unit's
-  count rises. The worst runs through its input buffer, which hold repair made a
-  delay cell, with 122 ps of hold to spare at FF; the step that makes such cells
-  lighter runs only in the partitions' ECO stage and only under 5 ps.
+- Three of sign-off's mutants survive the locked testbench, which release 1.2 may
+  not change: at the top, the clock inverted at one free-address queue entry's
+  gate (new with the gates); in the port group, a prefetch FIFO's full bit stuck
+  on a push and the rotator's residue count reset to 4 (both survived release 1.1
+  too). The mutant scores stay over their bars; each survivor stands in
+  `signoff/pending` with its cause as read from the RTL (run r22).
 - `make eco-gated`, a test fix on the gate enables of the FIFOs' entry 0, stops on
   release 1.2's layout with a setup miss of 33.9 ps: a gate's clock arrives at the
   leaf level, before its flops', so its enable has less time than a register's data,
   and spare cells up to 25 um away take it. It stays in as a failing test. A fix on a
   gate's enable should expect to need base layers.
-- The top has no threshold recovery stage, and no level recovers size: resizing at
-  global route moved unrelated paths under 50 ps.
+- No level recovers size: resizing at global route moved unrelated paths under
+  50 ps. In sign-off's instance list of the port group (run r20) the 8,302
+  buffers and delay cells outside the clock tree draw 7.93 mW, of which 1.73 mW is
+  their own internal power and the rest the nets they drive, so smaller sizes
+  could not close the power target's gap of 2.7 mW a group.
 - A fix that uses a spare port is a manual edit in both the partition and the top,
   with no script and no trial behind it.
 - A fix on an endpoint with little setup slack may need base layers. The endpoint
