@@ -497,7 +497,36 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - none
      - 0
      - 4,531
-
+   * - r23
+     - f71a088
+     - port_group
+     - release run, clean clone (make signoff: SIGNOFF OPEN, goal on cells' power; --release: SIGNOFF FAIL)
+     - +6.5
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 4,496
+   * - r23
+     - f71a088
+     - middle_stage
+     - release run, clean clone (SIGNOFF PASS, --release SIGNOFF PASS)
+     - +9.0
+     - 0
+     - +6.7
+     - none
+     - 0
+     - 2,710
+   * - r23
+     - f71a088
+     - xbar
+     - release run, clean clone (make signoff: SIGNOFF OPEN through levels; --release: SIGNOFF FAIL on levels)
+     - +56.7
+     - 0
+     - +11.6
+     - none
+     - 0
+     - 4,531
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
 the top routed clean with its scan order, hold and clock balance, r12 whole sign-off
@@ -510,6 +539,7 @@ both trial ECOs, r19 the estimate of release 1.2's clock gates against the leaf 
 the proof of release 1.2's RTL against release 1.1's and the power of release 1.1 by
 unit, r20 the layouts and sign-off of release 1.2 in the working checkout, r21 the
 release run of an earlier commit of release 1.2, r22 the top's round on the setup
-ends under 50 ps, its threshold recovery and the surviving mutants.
+ends under 50 ps, its threshold recovery and the surviving mutants, r23 the release run
+of release 1.2 at commit f71a088.
 Pictures
 stand in ``img/``; each names its run.

@@ -1,5 +1,5 @@
 r22: the top's setup ends under 50 ps, threshold recovery at the top, and surviving mutants
-========================================================================================
+===========================================================================================
 
 Working checkout, commit da068c5 (flow) and the release commit, built with 8 threads
 through ``make eco-xbar``, signed off with ``signoff run signoff/xbar.toml --record``

@@ -16,8 +16,7 @@ column between its two slivers, and the queue logic at the column's south end.*
 
 ## Status
 
-Release 1.2 is commit 2113fe0. It lowers the power of release 1.1 at the same
-function, pins, outline, pin edges, clock plan, spares and ECO stage. Storage that
+Release 1.2 lowers the power of release 1.1 at the same function, pins, outline, pin edges, clock plan, spares and ECO stage. Storage that
 loads under a condition of its own has a clock gate written in the RTL for each
 group of at least 8 flops: each prefetch FIFO entry of a group (64 gates of 8
 flops) and, at the top, each free-address queue entry (512 gates of 8 flops) and
@@ -26,18 +25,25 @@ where a leaf buffer would, sized to a leaf buffer's delay at SS and FF, and ever
 level's cells go to a slower threshold where every path through them keeps 50 ps of
 setup at SS.
 
-Run r20 built every level of it and signed each off in the working checkout
-(`runs/r20_release_1_2_layout.rst`), and run r22 rebuilt the top's ECO stage
-(`runs/r22_top_near_endpoints.rst`): a round aimed at the setup ends under 50 ps,
-which had risen at the top, and threshold recovery at the top. The middle stage
-gives **SIGNOFF PASS**, the port group passes every check but its goal on cells'
-power (**SIGNOFF OPEN**), and the top passes every check of its own (setup
-+56.7 ps, hold +11.6 ps) and is open through the port group. Flat timing meets
-every target, and so do the spare check, the pins check against release 1.0, scan
-shift, the four-state check, the proof against release 1.1's RTL and both trial
-ECOs, each with **SIGNOFF PASS** under its own configuration (run r20). Run r21
-was the release run of an earlier commit of release 1.2 (2113fe0), before the top's
-near-end round; its record stays as it ran.
+Release 1.2 is commit f71a088. `make signoff` and `make handoff` ran from a clean
+checkout of it with an empty build, in 97 and 2 minutes (run r23,
+`runs/r23_release_1_2.rst`), and every level's DEF and GDS came out byte for byte as
+in the working checkout's runs r20 (partitions) and r22 (top). In that `make
+signoff` the middle stage gave **SIGNOFF PASS**, the port group passed every check
+but its goal on cells' power (**SIGNOFF OPEN**), and the top passed every check of
+its own (setup +56.7 ps, hold +11.6 ps) and is open through the port group; every
+own check passed: flat timing at SS and FF, the targets, the spare check, the pins
+check against release 1.0, scan shift, the four-state check and the proof against
+release 1.1's RTL. Both trial ECOs gave **SIGNOFF PASS** under their own
+configurations. `signoff run --release` then gave **SIGNOFF PASS** for the middle
+stage and both trials, and **SIGNOFF FAIL** for the port group (its open goal, which
+a release does not allow) and the top (its `levels` check on the port group).
+
+Against the earlier release run of release 1.2 (run r21, commit 2113fe0), this
+commit adds a round in the top's ECO stage aimed at the setup ends under 50 ps,
+which had risen at the top from 17 to 36 and are now none, and threshold recovery at
+the top (run r22, `runs/r22_top_near_endpoints.rst`); the three mutants that survive
+the locked testbench are listed in `signoff/pending`.
 
 The cells' power of the slice at the testbench's workload, by sign-off's power
 check (typical corner, `power_mw` less `macro_power_mw`; each SRAM's fixed 4 mW
@@ -69,8 +75,10 @@ What changed from release 1.1 (commit e5cc6a2):
 - Layout: gates sized as leaf buffers before and after the tree (the Liberty
   estimate: `make gate-estimate`); the port group's clock leaves clustered by up to
   48 sinks; a threshold recovery stage in each partition between routing and the
-  final files (`make recover-bad-LEVEL` shows its check stopping); the ECO stage
-  makes delay cells on setup misses lighter once the layout is extracted.
+  final files (`make recover-bad-LEVEL` shows its check stopping), and the same
+  recovery at the end of the top's ECO stage; the ECO stage makes delay cells on
+  setup misses lighter once the layout is extracted, and at the top it runs a round
+  on the setup ends under 50 ps (delay cells off long wires, setup aimed at 55 ps).
 - ECO stage: registers behind a clock gate are compared as equivalence takes them,
   and a fix that changes a register's clock stops the stage; far readers of a new
   register or of a released net are reached through chains of spares; a released
@@ -104,7 +112,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Throughput 16 cells per cycle | 16.0 | bench `test=workload` | met |
 | Cell written within 11 cycles of its last byte | 10 | bench `test=workload` | met |
 | Read data within 4 cycles | 4 | bench `test=workload` | met |
-| Sign-off of every level | middle_stage SIGNOFF PASS (setup +9.0 ps, hold +6.7 ps); port_group every check passed but its goal on cells' power, which is open, so SIGNOFF OPEN (setup +6.5 ps, hold +7.4 ps); xbar every check of its own passed (setup +56.7 ps, hold +11.6 ps), OPEN through its levels check on the port group | r20, r22 | open |
+| Sign-off of every level | middle_stage SIGNOFF PASS (setup +9.0 ps, hold +6.7 ps); port_group every check passed but its goal on cells' power, which is open, so SIGNOFF OPEN (setup +6.5 ps, hold +7.4 ps); xbar every check of its own passed (setup +56.7 ps, hold +11.6 ps), OPEN through its levels check on the port group | r23 | open |
 | Cells' power of the slice at the workload at least 10% under release 1.1's | 158.55 mW against 164.75 mW, 3.8% under | r17, r20, r22 | missed, listed |
 | Setup and hold at SS and FF, flat across both levels | setup +26.6 ps at SS, hold +6.7 ps at FF, in both modes | r22 | met |
 | Insertion at most 600 ps to every flop and SRAM clock pin | 526.1 ps at SS, 345.2 ps at FF | r20 | met |
@@ -201,4 +209,4 @@ design, every bench run and the mutants), the flow of `port_group` through
 placement with its floorplan and spare checks, the equivalence proof of that netlist against
 the RTL, and early sign-off of every level, and ends with a line `N passed, N
 failed`. On a clean clone with an empty home folder and 8 threads its steps took
-322 s in all at commit 2113fe0, release 1.2, with 13 passed and none failed.
+347 s in all at commit f71a088, release 1.2, with 13 passed and none failed.
