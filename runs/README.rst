@@ -527,6 +527,7 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - none
      - 0
      - 4,531
+
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
 the top routed clean with its scan order, hold and clock balance, r12 whole sign-off
