@@ -25,6 +25,7 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_de
 # finds elsewhere; the spare groups are placed for the registers' legal places.
 detailed_placement
 source [file join [file dirname [info script]] .. common spares.tcl]
+source [file join [file dirname [info script]] spare_map.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # The regions have placed their logic. They go before the repairs, whose buffers would join none

@@ -192,7 +192,8 @@ set max_fanout 24
 # partition's spare ports a group outside them, which puts groups at the column's north end.
 # A register left out of reach gets a group of its own. The slivers have no rows, and the edge
 # bands hold only port buffers, so neither gets a group. No top register is on a path that
-# sets closure, so every group is regular.
+# sets closure; the spare map (spare_map.tcl) makes fast the groups that a chain of spares needs
+# to leave an island of rows or to reach a partition's spare ports.
 set spare_reach 22
 set spare_halo $partition_halo_x
 set spare_keepouts [list [list 0 0 $die_width $band] [list 0 [expr {$die_height - $band}] $die_width $die_height] \
