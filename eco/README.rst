@@ -445,3 +445,147 @@ On the database rebuilt last, ``make eco-gated`` stops with a setup miss of 33.9
 after its patch, which no spare can repair. Its patch is the same with and without
 the check of straight reads, so the miss is not of that check's making. It has not
 been traced yet, and the gated test stands unmet on that database.
+
+The port trial
+--------------
+
+``trial_port`` is the first trial that crosses the partition boundary. It adds one
+setting, a read hold of the whole slice, which the top's configuration decoder
+decodes and every port group obeys. While the hold is set, a read request returns no
+``rd_valid`` and its data is lost, so the queue manager must not rely on such a read.
+The hold is one bit from the top to each group, which is what the groups' spare
+inputs are for (Specification, section Spare cells and ports), so it needs no new
+pin.
+
+The hold has a packet type of its own. A hold packet is a packet on port 0 whose start
+beat has the configuration signature in ``ing_data[31:0]`` and an ``ing_count`` under
+12 (0 to 11). Bit 32 of that beat is the new hold value: 1 sets the hold and 0 clears
+it. Release 1.2 takes such a packet as plain data, since a configuration packet has a
+count of 12 to 16 (Interface, section Configuration). The hold is not one more bit of
+the configuration packet because the testbench and real software fill the start
+beat's free bits at will, and a configuration packet of release 1.2 could then set
+it. So a configuration packet never changes the hold, and a hold packet never changes
+the port or bank enables. A data packet that begins with the signature at a count
+under 12 is taken as a hold packet, just as one that begins with it at a count of 12
+to 16 is taken as a configuration packet. A hold packet is written to the buffer like
+any other packet of port 0 when port 0 is enabled, and takes effect when port 0 is
+disabled as well.
+
+The framing is that of a configuration packet. The hold takes effect when the packet
+ends at the pins with correct framing, an end beat with no start and no bad count
+between the start beat and the end beat (a bad count is ``ing_count`` over 16, or 0 on
+a beat that is not an end beat). A packet that breaks the framing has no effect. A
+start beat that also carries end takes effect at once. A start beat of count 0
+without end has a bad count and opens nothing, a case that no configuration packet
+meets. The decoder keeps a hold-open flag of its own (``hold_open``) beside the
+configuration's.
+
+If the hold packet's end beat is sampled at edge *e*, the new hold value applies to
+read requests sampled from edge *e* + 1 on. The registers load as follows, for a
+request sampled at edge *q*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Loads
+   * - *e* + 1
+     - ``read_hold`` in the top's decoder
+     - Bit 32 of the hold packet's start beat
+   * - *e* + 2
+     - ``read_hold_q`` in each port group
+     - ``spare_in[0]``
+   * - *q* + 2
+     - ``read_returned`` in each bank channel
+     - ``read & ~read_hold_q``
+
+So ``rd_valid`` for a request sampled at edge *q*, which rises at edge *q* + 3 in
+release 1.2, stays low when the hold applied to that request, and ``rd_data`` keeps
+its previous value. The SRAM read is still made, since its chip enable is unchanged.
+Reset clears the hold. The decoder's register is reset to 0 like the enables, and the
+group's copy follows it one edge later with no reset of its own. The group registers
+``spare_in[0]`` before any bank reads it, as it registers every other input, so the
+path from the top's register ends at a flop of the group and the wire to the eight
+banks starts there.
+
+The points that change are below. No output port changes, and the middle stage is
+untouched. ``spare_in[3:1]`` stay unread and ``spare_out`` stays low at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Point
+     - Released function
+     - Trial function
+   * - Top
+     - ``u_config.hold_open`` (new)
+     - none
+     - Set by a hold packet's start beat without end and with a good count, and
+       cleared by any other start beat, a bad count or an end beat (0 in reset)
+   * - Top
+     - ``u_config.read_hold`` (new)
+     - none
+     - Bit 32 of the start beat where a hold packet ends with correct framing, its
+       own value otherwise (0 in reset)
+   * - Top
+     - ``spare_in[0]`` of the four port groups (partition input pins)
+     - 0
+     - ``u_config.read_hold``
+   * - Port group
+     - ``read_hold_q`` (new)
+     - none
+     - ``spare_in[0]``
+   * - Port group
+     - ``read_returned``, eight banks
+     - ``read`` (0 in reset)
+     - ``read & ~read_hold_q`` (0 in reset)
+
+The released bench sends hold packets too. Its short configuration case, a start
+beat with the signature and a count of 11 in a cleanly framed packet, is a hold packet
+under the trial. In ``test=config`` it carries 0 in bit 32 and clears a hold that is
+already clear. In ``test=random`` it carries port 0's enable bit, which that test
+always sets, so a seed that draws the case sets the hold and every later read of the
+run returns nothing until a reset. The trial's bench has to expect that.
+
+No layout of the trial has been made yet, at either level.
+
+Two test patches go with the trial. ``tests/cases/eco_spare_unregistered.patch`` makes
+the same change, but the read-return registers read ``spare_in[0]`` straight, with no
+register beside the pin. At the group its points are the eight ``read_returned``
+registers, now ``read & ~spare_in[0]``, and no new register. The stage must stop on
+it, since the path from the top's register would then run through the pin to the
+eight read-return flops in one period, while a group keeps only a quarter of a port's
+period for itself.
+
+``tests/cases/eco_status_out.patch`` tests the other direction. Each group drives
+``spare_out[0]`` with the filled flag of bank 0's prefetch FIFO
+(``local_bank[0].u_fifo.filled``, high while the FIFO holds an address, 0 in reset).
+That flag is already a register, so the output port stays registered inside the group
+and the group gains no logic. A bank whose FIFO runs empty can take no write, which
+makes the flag a status that the top may well want to watch. The top registers group
+0's flag in a new register and drives it to the middle stage's ``spare_in[1]``, so a
+new register of the top feeds a partition input pin. The new register has no reset,
+since the group's register behind it is reset. The patch is never laid out for
+release. It only has to synthesize, map and be proven equivalent at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Point
+     - Released function
+     - Test function
+   * - Port group
+     - ``spare_out[0]`` (output port)
+     - 0
+     - ``local_bank[0].u_fifo.filled``
+   * - Top
+     - ``group0_fifo_filled`` (new)
+     - none
+     - ``spare_out[0]`` of ``u_group0``
+   * - Top
+     - ``spare_in[1]`` of ``u_middle`` (partition input pin)
+     - 0
+     - ``group0_fifo_filled``
