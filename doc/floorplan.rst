@@ -609,3 +609,76 @@ The slivers beside the middle stage have no rows, and the edge bands hold only t
 port buffers, so neither holds a group. The middle stage's grid keeps out of the
 rows beside its cut band, where its global route runs over capacity.
 
+The top's spare map
+~~~~~~~~~~~~~~~~~~~
+
+The top's groups stand in islands that no top row joins: the two halves of the channel,
+the column's south end with the rows under the south groups, and the column's north end.
+A regular link of a chain of spares stands within 50 um of what it drives (Metal-only
+ECOs, section How a patch is made), and the islands stand 94.7 to 172.1 um apart as the
+wire runs. On regular groups alone no chain leaves an island. On release 1.2's top layout
+no chain leaves the channel's west half, where the configuration decoder stands, and none
+of the partitions' 40 spare pins is reached from it (run r24).
+
+Release 1.3 therefore makes some of the top's groups fast. A fast link drives up to
+200 um of wire and may stand that far from what it drives. The placement stage makes fast
+the group of each island nearest each other island, as the wire runs, and the group
+outside each partition's spare ports, 7 of the 28:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Place
+     - Reason
+   * - ``spare_04``, ``spare_05``
+     - the channel halves' ends beside the column
+     - nearest the other islands
+   * - ``spare_20``, ``spare_22``, ``spare_24``
+     - the column's south end
+     - outside the spare ports of groups 0 and 2 and of the middle stage
+   * - ``spare_21``, ``spare_23``
+     - the column's north end
+     - outside the spare ports of groups 1 and 3
+
+The reach analysis (``make spare-reach``) times at SS the chain of least delay from the
+spare flop nearest the decoder's snoop registers (``spare_00``) to each spare pin, against
+three quarters of the period (681.75 ps), and leaves the last quarter to the partition. On
+the top layout of run r24 every spare pin is reached. Each chain starts with the buffers of
+``spare_00`` to ``spare_03`` and hops from ``spare_04``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Last link
+     - Arrival at SS (ps)
+   * - ``u_group0``
+     - ``spare_20``
+     - 481.3
+   * - ``u_group1``
+     - ``spare_21``
+     - 481.9
+   * - ``u_group2``
+     - ``spare_19`` (regular)
+     - 525.0
+   * - ``u_group3``
+     - ``spare_23``
+     - 531.0
+   * - ``u_middle``
+     - ``spare_24``
+     - 485.6
+
+The analysis counts as an island the groups that a regular link joins, not a run of rows.
+That splits the north end into ``spare_21`` and ``spare_23``, 52.2 um apart, which the
+map makes fast anyway. It also leaves ``spare_27`` on its own. That group stands beside an
+outlying register in the rows below group 0, 74.3 um from ``spare_25``, and no chain
+leaves it under the map. So the map does not let a chain leave every island, and it is not
+the least set either. Among the map's groups and those that the same rule picks on these
+islands, the least sets have six groups: ``spare_04`` (or ``spare_02``), ``spare_05``,
+``spare_20``, ``spare_21``, ``spare_23`` and ``spare_27``. With ``spare_27`` left out, five
+are enough: ``spare_04``, ``spare_05``, ``spare_21``, ``spare_23`` and one of ``spare_20``,
+``spare_22`` and ``spare_24``. The fast ``spare_04`` reaches every copy's spare pins from
+the channel, so the groups beside the pins need not be fast, and one fast group is enough
+to leave the column's south end. Whether ``spare_27`` is to be fast, or its island counted
+by rows, is still open (run r24).

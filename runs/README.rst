@@ -527,6 +527,16 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - none
      - 0
      - 4,531
+   * - r24
+     - f71a088 (run r23's build) and ea1fdc0
+     - xbar
+     - reach of chains of spares, estimated at SS on the final DEFs (release 1.2's top reaches no spare pin, the top of run r24 every one in 481.2 to 531.0 ps of 681.75, with ``spare_27`` not left)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not recorded
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
@@ -541,6 +551,7 @@ the proof of release 1.2's RTL against release 1.1's and the power of release 1.
 unit, r20 the layouts and sign-off of release 1.2 in the working checkout, r21 the
 release run of an earlier commit of release 1.2, r22 the top's round on the setup
 ends under 50 ps, its threshold recovery and the surviving mutants, r23 the release run
-of release 1.2 at commit f71a088.
+of release 1.2 at commit f71a088, r24 the reach of chains of spares across the top's
+islands of spare groups, on release 1.2's top and with release 1.3's spare map.
 Pictures
 stand in ``img/``; each names its run.
