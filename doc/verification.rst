@@ -12,7 +12,7 @@ levels, the floorplan and the reach of the spare groups.
 
 The reference model and the SRAM's simulation model
 (``tb/models/fakeram_256x128.v``, in which a write replaces the word and a read
-returns the word held before the edge), the testbench with its twelve runs and
+returns the word held before the edge), the testbench with its nine runs and
 every script on this page exist. Their results stand in the runs records and the
 README, each with the run that made it.
 
@@ -176,15 +176,74 @@ more drawn from control logic. A mutant that survives is answered by a better te
 not by an exclusion. Because a mutant shows on an output in any cycle, valid or
 not, the testbench checks that the field outputs hold while their valid is low.
 
-Release 1.2 keeps the testbench as locked at release 1.1, so a mutant that survives
-its RTL is listed in ``signoff/pending`` (keys ``mutant-survivors:LEVEL:NUMBER``)
-with its cause as read from the RTL, and is not answered by a new test. Three
-survive (run r22): at the top, the clock inverted at one free-address queue
-entry's gate, which loads the entry at a falling edge of the cycle that writes it
-with the same data, new with the gates; in the port group, a prefetch FIFO's full
-bit stuck at 0 on a push, and the rotator's residue count reset to 4, both also
-survivors of release 1.1. The scores stay over their bars (top 29 of 30 and 20 of
-20, port group 29 of 30 and 19 of 20, middle stage 30 of 30 and 20 of 20).
+Three of sign-off's mutants survive the testbench. With any of them and with
+``scan_en`` low, no input changes any output of the slice in a simulation without
+delays, so no functional test at the pins can catch them. Each stays in
+``signoff/pending`` (keys ``mutant-survivors:LEVEL:NUMBER``) with its cause and the
+check that catches such a change in a netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 40 18
+
+   * - Mutant
+     - Change
+     - Why no output differs
+     - Caught by
+   * - Top, 9 (all modules)
+     - The clock inverted at the CLK pin of one free-address queue entry's gate
+       (bank 30, entry 9)
+     - The entry loads at the falling edge inside the cycle that writes it, with
+       the address that it would take at the next rising edge. A pop of that entry
+       at that edge would need the read pointer equal to the write pointer, which
+       means an empty queue (no pop) or a full one (no push).
+     - Sign-off's ``rtl`` check, which compares each register's clock edge with the
+       RTL's
+   * - Port group, 96 (control logic)
+     - Bit 3 of a prefetch FIFO's count stuck at 0 where the count holds or counts
+       down
+     - A full FIFO that neither pushes nor pops reads a count of 0, and its next pop
+       makes the count 7, which is right again. Before that pop only a push could
+       show it, and the top sends an address only against room it has counted, so
+       none reaches a full FIFO.
+     - Sign-off's ``rtl`` check (the count's next state)
+   * - Port group, 11 (all modules)
+     - The rotator's residue count reset to 4 in place of 0
+     - The count is 4 only after edges at which the same reset clears the beat
+       register, so no beat meets it. It changes only the count and data of a cell
+       that leaves with its valid low, and no output field loads them.
+     - Sign-off's ``rtl`` check (the reset value)
+
+The runs already hold the stimulus that the two port group mutants would need.
+Every run fills the prefetch FIFOs to eight addresses ahead of traffic and holds
+them there, and the reset and random runs send a beat at edge *r* + 3, the first
+that is accepted. The FIFO's own assertion that ``filled`` matches a count above 0
+fails with mutant 96 in every run, but sign-off simulates mutants without
+assertions. Mutant 9 shows in the RTL while ``scan_en`` is high, since every gate
+then opens in every cycle. On the netlists ``scan_en`` shifts the scan chains, so
+no run that must pass on them can judge an output after it without a reset, and
+the reset empties the queue. Sign-off's ``slack`` check need not catch mutant 9. It
+would time the entry as half-cycle paths from and to the queue's registers, which
+can meet 0.45 ns. The testbench therefore stays as it was at release 1.2.
+
+Sign-off's mutant check on the RTL and testbench of release 1.2 gives these
+scores, the same as in run r22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - Top
+     - 29 of 30
+     - 20 of 20
+   * - Port group
+     - 29 of 30
+     - 19 of 20
+   * - Middle stage
+     - 30 of 30
+     - 20 of 20
 
 Sign-off also times every level in both modes at SS and FF. Shift-mode hold at FF
 covers review row 7, and CI's early run at every level fails if ``scan_en``, as an
