@@ -194,6 +194,10 @@ set max_fanout 24
 # bands hold only port buffers, so neither gets a group. No top register is on a path that
 # sets closure; the spare map (spare_map.tcl) makes fast the groups that a chain of spares needs
 # to leave an island of rows or to reach a partition's spare ports.
+# The configuration decoder and port 0's snoop stand at the channel's west end, beside the port
+# 0 pins, and a late setting decoded there is the likeliest fix. Its new registers and their
+# logic need two dozen cells within reach of the snoop registers, more than one group holds, so
+# the channel's first 12 um get four groups more.
 set spare_reach 22
 set spare_halo $partition_halo_x
 set spare_keepouts [list [list 0 0 $die_width $band] [list 0 [expr {$die_height - $band}] $die_width $die_height] \
@@ -201,7 +205,8 @@ set spare_keepouts [list [list 0 0 $die_width $band] [list 0 [expr {$die_height 
 set spare_areas [list \
     [list channel_west $west_x [expr {$south_y + $group_height}] [expr {$west_x + $group_width}] $north_y 40] \
     [list channel_east $east_x [expr {$south_y + $group_height}] [expr {$east_x + $group_width}] $north_y 40] \
-    [list column_south [expr {$west_x + $group_width}] $band $east_x $middle_y 31]]
+    [list column_south [expr {$west_x + $group_width}] $band $east_x $middle_y 31] \
+    [list decoder $west_x [expr {$south_y + $group_height}] [expr {$west_x + 12.0}] $north_y 6]]
 set spare_fast_pattern ""
 set spare_port_inset 4.0
 set spare_port_near 8.0

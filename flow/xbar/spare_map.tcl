@@ -2,17 +2,19 @@
 # Sourced right after the common spare groups are placed, with their points ($points, one
 # {x y area} a group, named spare_NN in that order) and kinds ($spare_kinds) in scope.
 #
-# The top's groups stand in islands of rows that no top row joins: the two halves of the
-# channel, the column's south end with the band under the groups, and the column's north end.
-# A regular-Vt x1 link of a metal-only fix covers 50 um of wire, and the islands stand about
-# 107 um apart, so a fix leaves no island on regular groups. The group of each island that
-# faces another island (the least distance, as the wire runs, to any group of it) and the group
-# outside each partition's spare ports become fast: low Vt at twice the drive, as the
-# partitions' fast groups. The floorplan document derives the set.
+# The top's groups stand in islands that no regular link of a fix joins: the two halves of the
+# channel, the column's south end with the band under the groups, the column's north end, and
+# a group beside an outlying register. A regular-Vt x1 link stands within 50 um of what it
+# drives (twice the reach of a patch), and the islands stand 52 to 172 um apart, so a fix
+# leaves no island on regular groups. The group of each island nearest another island (as the
+# wire runs) and the group outside each partition's spare ports become fast: low Vt at twice
+# the drive, as the partitions' fast groups, whose links may stand 200 um apart. The
+# floorplan document derives the set; the reach analysis times the chains.
+set spare_link_um 50.0
 
-# Island of a group's point (um), by the top's outline
-proc spare_island {x y} {
-    global west_x east_x group_width middle_x middle_y middle_width south_y north_y group_height
+# Region of a group's point (um), by the top's outline, which names its island
+proc spare_region {x y} {
+    global middle_x middle_y middle_width south_y north_y group_height
     set channel_y0 [expr {$south_y + $group_height}]
     if {$y >= $channel_y0 && $y <= $north_y && $x < $middle_x} {
         return channel_west
@@ -26,15 +28,43 @@ proc spare_island {x y} {
     return column_north
 }
 
-set island_of [dict create]
 set group_places [dict create]
 set index 0
 foreach point $points {
-    lassign $point x y area
-    set group [format "spare_%02d" $index]
-    dict set group_places $group [list $x $y $area]
-    dict set island_of $group [spare_island $x $y]
+    dict set group_places [format "spare_%02d" $index] $point
     incr index
+}
+
+# Islands: groups joined by regular links
+set island_of [dict create]
+dict for {group place} $group_places {
+    dict set island_of $group $group
+}
+proc island_root {group} {
+    global island_of
+    while {[dict get $island_of $group] ne $group} {
+        set group [dict get $island_of $group]
+    }
+    return $group
+}
+dict for {group place} $group_places {
+    dict for {other other_place} $group_places {
+        if {[expr {hypot([lindex $place 0] - [lindex $other_place 0], [lindex $place 1] - [lindex $other_place 1])}] <= $spare_link_um} {
+            dict set island_of [island_root $other] [island_root $group]
+        }
+    }
+}
+set island_name [dict create]
+set region_count [dict create]
+foreach group [lsort [dict keys $group_places]] {
+    set root [island_root $group]
+    if {![dict exists $island_name $root]} {
+        lassign [dict get $group_places $group] x y
+        set region [spare_region $x $y]
+        dict incr region_count $region
+        set count [dict get $region_count $region]
+        dict set island_name $root [expr {$count == 1 ? $region : "${region}_$count"}]
+    }
 }
 
 set fast_groups [dict create]
@@ -44,33 +74,30 @@ dict for {group place} $group_places {
         dict set fast_groups $group "partition spare ports"
     }
 }
-# The facing end of each island toward each other island
-set islands [lsort -unique [dict values $island_of]]
-foreach one $islands {
-    foreach other $islands {
-        if {$one eq $other} {
+# Each island's group nearest another island
+foreach root [lsort -unique [lmap group [dict keys $group_places] {island_root $group}]] {
+    set best {}
+    set best_gap inf
+    set best_island {}
+    foreach group [lsort [dict keys $group_places]] {
+        if {[island_root $group] ne $root} {
             continue
         }
-        set best {}
-        set best_gap inf
-        dict for {group place} $group_places {
-            if {[dict get $island_of $group] ne $one} {
+        lassign [dict get $group_places $group] x y
+        dict for {far far_place} $group_places {
+            if {[island_root $far] eq $root} {
                 continue
             }
-            dict for {far far_place} $group_places {
-                if {[dict get $island_of $far] ne $other} {
-                    continue
-                }
-                set gap [expr {abs([lindex $place 0] - [lindex $far_place 0]) + abs([lindex $place 1] - [lindex $far_place 1])}]
-                if {$gap < $best_gap - 1e-6 || ($gap < $best_gap + 1e-6 && $group < $best)} {
-                    set best $group
-                    set best_gap $gap
-                }
+            set gap [expr {abs($x - [lindex $far_place 0]) + abs($y - [lindex $far_place 1])}]
+            if {$gap < $best_gap - 1e-6} {
+                set best $group
+                set best_gap $gap
+                set best_island [dict get $island_name [island_root $far]]
             }
         }
-        if {$best ne {} && ![dict exists $fast_groups $best]} {
-            dict set fast_groups $best [format "faces %s at %.1f um" $other $best_gap]
-        }
+    }
+    if {$best ne {} && ![dict exists $fast_groups $best]} {
+        dict set fast_groups $best [format "nearest %s, %.1f um" $best_island $best_gap]
     }
 }
 
@@ -97,18 +124,18 @@ dict for {group reason} $fast_groups {
 # The list of groups again, with each group's kind and island, and the reason for a fast one
 set report [open $build_dir/reports/spares.rpt w]
 puts $report [format "%-10s %-8s %-8s %9s %9s" group area kind x_um y_um]
-dict for {group place} $group_places {
-    lassign $place x y area
+foreach group [lsort [dict keys $group_places]] {
+    lassign [dict get $group_places $group] x y area
     puts $report [format "%-10s %-8s %-8s %9.2f %9.2f" $group $area \
         [expr {[dict exists $fast_groups $group] ? "fast" : "regular"}] $x $y]
 }
 close $report
 set map [open $build_dir/reports/spare_map.rpt w]
-puts $map [format "%-10s %-13s %-8s %s" group island kind reason]
-dict for {group place} $group_places {
+puts $map [format "%-10s %-15s %-8s %s" group island kind reason]
+foreach group [lsort [dict keys $group_places]] {
     set kind [expr {[dict exists $fast_groups $group] ? "fast" : "regular"}]
     set reason [expr {$kind eq "fast" ? [dict get $fast_groups $group] : ""}]
-    puts $map [format "%-10s %-13s %-8s %s" $group [dict get $island_of $group] $kind $reason]
+    puts $map [format "%-10s %-15s %-8s %s" $group [dict get $island_name [island_root $group]] $kind $reason]
 }
 close $map
 puts "spare map: [dict size $fast_groups] fast groups of [dict size $group_places], $swapped cells swapped"
