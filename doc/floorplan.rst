@@ -543,7 +543,8 @@ partition, outside it at the top), and any register that the grid leaves beyond
 Groups within reach of the paths that set closure are fast, because a fix cannot
 resize a cell or change its threshold. In a group these are the allocator's
 registers, and in the middle stage every register, since the middle switches set
-its closure.
+its closure. No top register sets closure, and the top's fast groups serve chains of
+spares between its islands instead (The top's spare map, below).
 
 .. list-table::
    :header-rows: 1
@@ -560,13 +561,15 @@ its closure.
        one beside the spare ports
      - 9 (all fast)
    * - ``xbar``
-     - each half of the horizontal channel, one row 34.5 um apart; the column's
+     - each half of the horizontal channel, one row 34.5 um apart; the channel's
+       first 12 um at the configuration decoder, 2 x 2 at 6 x 5 um; the column's
        south end, 2 x 5 at 30 x 30.5 um; one outside each partition's spare ports,
        which puts two at the column's north end; one beside each outlying register
-     - 29 (all regular)
+     - 32 (9 fast)
 
-Each level's share, as the spare check reads it on the final layout of run r16
-(standard cells without taps, fill and macros; the top without its partitions):
+Each level's share, as the spare check reads it on the final layouts of run r16 (the
+partitions) and run r24 (the top), in standard cells without taps, fill and macros, and
+at the top without its partitions:
 
 .. list-table::
    :header-rows: 1
@@ -593,17 +596,17 @@ Each level's share, as the spare check reads it on the final layout of run r16
      - 0.61% of 2,710.0 um2
      - 18.71 um
    * - ``xbar``
-     - 29
-     - 406
-     - 1.09% of 37,317
-     - 45.24
-     - 0.90% of 5,043.2 um2
-     - 21.05 um
+     - 32
+     - 448
+     - 1.39% of 32,284
+     - 52.55
+     - 1.12% of 4,693.3 um2
+     - 20.91 um
 
 The plan's first figures were about 30, 10 and 16 groups of about 12 cells. A group
-here holds 14 (two tie cells more), and the top needs 29: a row in each half of the
-channel (10), the column's south end (10), one outside each partition's spare ports
-(5) and four beside outlying registers.
+here holds 14 (two tie cells more). The top has 32 (run r24): a row in each half of the
+channel (10), four more at the configuration decoder, the column's south end (10), one
+outside each partition's spare ports (5) and three beside outlying registers.
 
 The slivers beside the middle stage have no rows, and the edge bands hold only the
 port buffers, so neither holds a group. The middle stage's grid keeps out of the
@@ -612,40 +615,76 @@ rows beside its cut band, where its global route runs over capacity.
 The top's spare map
 ~~~~~~~~~~~~~~~~~~~
 
-The top's groups stand in islands that no top row joins: the two halves of the channel,
-the column's south end with the rows under the south groups, and the column's north end.
-A regular link of a chain of spares stands within 50 um of what it drives (Metal-only
-ECOs, section How a patch is made), and the islands stand 94.7 to 172.1 um apart as the
-wire runs. On regular groups alone no chain leaves an island. On release 1.2's top layout
-no chain leaves the channel's west half, where the configuration decoder stands, and none
-of the partitions' 40 spare pins is reached from it (run r24).
+The top's groups stand in islands that no regular link of a fix joins. A regular link of
+a chain of spares stands within 50 um of what it drives (Metal-only ECOs, section How a
+patch is made), so an island is a set of groups joined by links of 50 um or less. The
+top layout of run r24 has six: the channel's west half with the decoder's groups
+(9 groups), its east half (5), the column's south end with the rows under the south
+groups (15), and three single groups. These are ``spare_25`` and ``spare_27`` at the
+column's north end, 52.2 um apart, and ``spare_31`` beside an outlying register in the
+rows below group 0, 73.7 um from the column's south end. On regular groups alone no chain
+leaves an island. On release 1.2's top layout no chain leaves the channel's west half,
+where the configuration decoder stands, and none of the partitions' 40 spare pins is
+reached from it (run r24).
 
 Release 1.3 therefore makes some of the top's groups fast. A fast link drives up to
 200 um of wire and may stand that far from what it drives. The placement stage makes fast
-the group of each island nearest each other island, as the wire runs, and the group
-outside each partition's spare ports, 7 of the 28:
+each island's group nearest another island, as the wire runs between group points, and
+the group outside each partition's spare ports. That is 9 of the 32 groups, as the
+placement stage's spare map report lists them (run r24):
 
 .. list-table::
    :header-rows: 1
 
-   * - Groups
-     - Place
+   * - Group
+     - Island
      - Reason
-   * - ``spare_04``, ``spare_05``
-     - the channel halves' ends beside the column
-     - nearest the other islands
-   * - ``spare_20``, ``spare_22``, ``spare_24``
+   * - ``spare_04``
+     - the channel's west half
+     - nearest the east half, 94.5 um
+   * - ``spare_05``
+     - the channel's east half
+     - nearest the west half, 94.5 um
+   * - ``spare_24``
      - the column's south end
-     - outside the spare ports of groups 0 and 2 and of the middle stage
-   * - ``spare_21``, ``spare_23``
-     - the column's north end
-     - outside the spare ports of groups 1 and 3
+     - outside group 0's spare ports
+   * - ``spare_25``
+     - alone, at the column's north end
+     - outside group 1's spare ports
+   * - ``spare_26``
+     - the column's south end
+     - outside group 2's spare ports
+   * - ``spare_27``
+     - alone, at the column's north end
+     - outside group 3's spare ports
+   * - ``spare_28``
+     - the column's south end
+     - outside the middle stage's spare ports
+   * - ``spare_29``
+     - the column's south end
+     - nearest ``spare_31``, 74.0 um
+   * - ``spare_31``
+     - alone, below group 0
+     - nearest the column's south end, 74.0 um
+
+``spare_25`` and ``spare_27`` are each other's nearest islands and are fast for their
+ports already. Islands are taken by links, not by rows of cells. By rows the group
+beside the outlying register would count as part of the column's south end, and no fast
+group would let a chain leave it.
+
+The configuration decoder and port 0's snoop registers stand at the channel's west end,
+beside the port 0 pins, and a late setting decoded there is the likeliest fix. The port
+trial's top patch (Metal-only ECOs, section The port trial) needs about 25 gates within
+reach of the snoop registers, and a group holds eleven logic cells. So the channel's first
+12 um get four regular groups more, ``spare_20`` to ``spare_23``, 6 um apart across and
+5 um up. They belong to the channel's west island.
 
 The reach analysis (``make spare-reach``) times at SS the chain of least delay from the
 spare flop nearest the decoder's snoop registers (``spare_00``) to each spare pin, against
 three quarters of the period (681.75 ps), and leaves the last quarter to the partition. On
-the top layout of run r24 every spare pin is reached. Each chain starts with the buffers of
-``spare_00`` to ``spare_03`` and hops from ``spare_04``:
+the top layout of run r24 every spare pin is reached. Each chain takes the buffers of
+``spare_00`` to ``spare_03`` along the channel (345.7 ps at ``spare_04``) and hops from
+the fast ``spare_04`` to a group beside the pins:
 
 .. list-table::
    :header-rows: 1
@@ -654,31 +693,28 @@ the top layout of run r24 every spare pin is reached. Each chain starts with the
      - Last link
      - Arrival at SS (ps)
    * - ``u_group0``
-     - ``spare_20``
-     - 481.3
+     - ``spare_24``
+     - 484.8 to 484.9
    * - ``u_group1``
-     - ``spare_21``
-     - 481.9
+     - ``spare_25``
+     - 485.3 to 485.5
    * - ``u_group2``
      - ``spare_19`` (regular)
-     - 525.0
+     - 528.2 to 528.6
    * - ``u_group3``
-     - ``spare_23``
-     - 531.0
+     - ``spare_27``
+     - 534.4 to 534.6
    * - ``u_middle``
-     - ``spare_24``
-     - 485.6
+     - ``spare_28``
+     - 488.9 to 489.1
 
-The analysis counts as an island the groups that a regular link joins, not a run of rows.
-That splits the north end into ``spare_21`` and ``spare_23``, 52.2 um apart, which the
-map makes fast anyway. It also leaves ``spare_27`` on its own. That group stands beside an
-outlying register in the rows below group 0, 74.3 um from ``spare_25``, and no chain
-leaves it under the map. So the map does not let a chain leave every island, and it is not
-the least set either. Among the map's groups and those that the same rule picks on these
-islands, the least sets have six groups: ``spare_04`` (or ``spare_02``), ``spare_05``,
-``spare_20``, ``spare_21``, ``spare_23`` and ``spare_27``. With ``spare_27`` left out, five
-are enough: ``spare_04``, ``spare_05``, ``spare_21``, ``spare_23`` and one of ``spare_20``,
-``spare_22`` and ``spare_24``. The fast ``spare_04`` reaches every copy's spare pins from
-the channel, so the groups beside the pins need not be fast, and one fast group is enough
-to leave the column's south end. Whether ``spare_27`` is to be fast, or its island counted
-by rows, is still open (run r24).
+A chain also leaves every island for every other within the budget, in 122.8 to
+495.0 ps.
+
+The map follows its rule rather than the least set. Among the map's groups and those
+that the rule picks, the least fast sets have six groups, one for each island:
+``spare_04`` (or ``spare_02``), ``spare_05``, ``spare_24``, ``spare_25``, ``spare_27``
+and ``spare_31``. The map has three more: ``spare_26``, ``spare_28`` and
+``spare_29``. Without them every pin is still reached, group 2's through the regular
+``spare_19`` as before, and every island is still left (run r24). The rule needs only the
+group points at placement, and the reach analysis times the result afterwards.

@@ -528,9 +528,9 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - 0
      - 4,531
    * - r24
-     - f71a088 (run r23's build) and ea1fdc0
+     - f71a088 (run r23's build) and 8d267eb
      - xbar
-     - reach of chains of spares, estimated at SS on the final DEFs (release 1.2's top reaches no spare pin, the top of run r24 every one in 481.2 to 531.0 ps of 681.75, with ``spare_27`` not left)
+     - reach of chains of spares, estimated at SS on the final DEFs (release 1.2's top reaches no spare pin, the top of run r24 every one in 484.8 to 534.6 ps of 681.75 and leaves every island, with 9 fast groups of 32 against a least set of 6)
      - not timed
      - not timed
      - not timed
