@@ -241,6 +241,7 @@ endef
 $(foreach partition,$(PARTITIONS),$(eval $(call backend_rules,$(partition))))
 
 include flow/xbar/backend.mk
+include flow/xbar/spare_reach.mk
 include flow/handoff/handoff.mk
 include flow/eco/eco.mk
 include flow/power/power.mk
@@ -268,7 +269,9 @@ signoff:
 	    check-pins-port_group check-pins-middle_stage check-pins-xbar check-pins-bad \
 	    near-endpoints-port_group near-endpoints-middle_stage near-endpoints-xbar \
 	    eco-trial signoff-trial check-scan-trial flat-timing-trial eco-trial-bad \
-	    eco-trial_flop signoff-trial_flop check-scan-trial_flop flat-timing-trial_flop eco-trial_flop-bad ; do \
+	    eco-trial_flop signoff-trial_flop check-scan-trial_flop flat-timing-trial_flop eco-trial_flop-bad \
+	    spare-reach spare-reach-bad eco-trial_port signoff-trial_port check-scan-trial_port flat-timing-trial_port \
+	    check-xstate-trial_port eco-trial_port-bad eco-status_out ; do \
 	  $(MAKE) $$target SCAN_STAGE=final TARGET_STAGE=final SPARE_STAGE=final || { echo "failed: $$target" ; status=1 ; } ; \
 	done ; \
 	exit $$status

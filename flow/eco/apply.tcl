@@ -8,6 +8,7 @@ set eco_reach $::env(ECO_REACH_UM)
 set eco_hold_margin $::env(ECO_HOLD_MARGIN_PS)
 source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] views.tcl]
 
 read_db $start_dir/5_eco.odb
 set block [ord::get_db_block]
@@ -168,8 +169,8 @@ global_route -end_incremental
 # The router can stop on a pin that it finds no access to (DRT-1231) on a net that was not
 # touched; those nets lose their wires too and the route runs again, twice at most.
 proc route {round} {
-    global reports
-    return [catch {detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+    global reports signal_layers
+    return [catch {detailed_route -bottom_routing_layer M2 -top_routing_layer [lindex [split $signal_layers -] 1] \
         -output_drc $reports/eco_$::env(ECO_NAME)_drc_$round.rpt -verbose 1} message]
 }
 set round 1
@@ -203,6 +204,7 @@ proc write_views {} {
 }
 
 write_views
+set kept [dict create]
 set hold_rounds 0
 set hold_buffers {}
 while {1} {
@@ -211,12 +213,27 @@ while {1} {
     if {$setup_slow < 0} {
         stop "setup misses by [format %.1f $setup_slow] ps after the patch, which no spare can repair here"
     }
+    # An end still met but under the margin keeps its hold where its setup slack at SS has no room
+    # for a spare in front of it: a spare AO22 added 57 ps at SS to a FIFO input of the second
+    # trial, whose hold the rerouted neighbours had taken from 5.1 to 4.9 ps, and broke its setup.
     set misses {}
+    set setup_room 70.0
     set_case_analysis 0 [get_ports scan_en]
     foreach corner {fast slow} {
         foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 50 \
                 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
-            lappend misses [get_full_name [$path_end pin]]
+            set pin_name [get_full_name [$path_end pin]]
+            set hold_slack [expr {[$path_end slack] * 1e12}]
+            set setup_slack [get_property [get_pins $pin_name] slack_max]
+            if {$setup_slack < $setup_room} {
+                if {$hold_slack < 0} {
+                    stop "hold misses by [format %.1f $hold_slack] ps at $pin_name, whose setup slack of\
+                        [format %.1f $setup_slack] ps leaves no room for a spare"
+                }
+                dict set kept $pin_name [list [format %.1f $hold_slack] [format %.1f $setup_slack]]
+                continue
+            }
+            lappend misses $pin_name
         }
     }
     unset_case_analysis [get_ports scan_en]
@@ -313,6 +330,9 @@ puts $summary "slew_misses              before [lindex $electrical_before 0] aft
 puts $summary "capacitance_misses       before [lindex $electrical_before 1] after [lindex $electrical_after 1]"
 puts $summary "nets_touched [dict size $touched]"
 puts $summary "hold_buffers [llength $hold_buffers]"
+dict for {pin_name figures} $kept {
+    puts $summary "hold_kept $pin_name hold [lindex $figures 0] setup [lindex $figures 1]"
+}
 foreach buffer $hold_buffers {
     puts $summary "hold_buffer [join $buffer { }]"
 }

@@ -120,7 +120,7 @@ class Library:
                         cell.kind = "flop" if stripped.startswith("ff") else "latch"
                 elif stripped.startswith("clock_gating_integrated_cell"):
                     cell.kind = "gate"
-                elif stripped.startswith("memory"):
+                elif stripped.startswith("memory") or re.match(r"is_macro_cell\s*:\s*true", stripped):
                     cell.kind = "macro"
                 elif pin is not None:
                     if re.match(r"clock\s*:\s*true", stripped):

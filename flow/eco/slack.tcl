@@ -3,6 +3,7 @@
 set start_dir $::env(START_DIR)
 source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
 source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] views.tcl]
 
 read_db $start_dir/5_eco.odb
 set ::clock_tree_built 1
