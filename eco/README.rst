@@ -549,6 +549,26 @@ already clear. In ``test=random`` it carries port 0's enable bit, which that tes
 always sets, so a seed that draws the case sets the hold and every later read of the
 run returns nothing until a reset. The trial's bench has to expect that.
 
+The trial's bench gives the model a hold decoder of its own beside the
+configuration's, with the framing above, and the edge from which each hold value
+applies. A read requested while the hold applied expects no ``rd_valid``, and the
+bench's check that ``rd_data`` holds while ``rd_valid`` is low covers its data. The
+hold packets go into the existing runs, and ``test=workload`` and ``test=idle`` keep
+their stimulus. ``test=config`` sets and clears the hold while reads go on, through
+configuration packets that must leave it alone, on a disabled port 0, with a hold
+packet that starts inside an open packet and with long data packets that begin with
+the signature at a count under 12. It also sends broken hold packets, configuration
+packets with every free bit set (bits 80 to 127 of the start beat and every bit of the
+later beats, one of them at a count of 12), and data packets on port 0 with every bit
+set, and reads go on after them. ``test=framing`` sends broken hold packets both while
+the hold is set and while it is clear. ``test=reset`` resets the slice three times
+with the hold set and expects it clear afterwards, and both ``test=random`` runs set
+the hold, send a hold packet of a random kind and clear it, four times over. Every
+group reads four banks from the edge of each hold packet's end beat to two edges on,
+so a hold that applies one edge early or late is seen, and a run that sends hold
+packets fails if no read was held. On the released RTL the patched bench fails in
+``test=config``, ``test=framing``, ``test=reset`` and both ``test=random`` runs.
+
 No layout of the trial has been made yet, at either level.
 
 Two test patches go with the trial. ``tests/cases/eco_spare_unregistered.patch`` makes
