@@ -187,9 +187,22 @@ while {[route $round]} {
 # end's old net.
 proc free_repeaters {} {
     set found {}
+    set inverters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(spare_\d+)_(buf|xor|ao)$} [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
-            lappend found $inst
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] ne "NULL"} {
+            continue
+        }
+        if {[regexp {^(spare_\d+)_(buf|xor|ao)$} [$inst getName]]} {
+            lappend found [list $inst]
+        } elseif {[regexp {^(spare_\d+)_inv[01]$} [$inst getName] -> group]} {
+            dict lappend inverters $group $inst
+        }
+    }
+    # A group's two free inverters in a row repeat a signal too
+    dict for {group pair} $inverters {
+        if {[llength $pair] == 2} {
+            lappend found [lsort $pair]
         }
     }
     return $found
@@ -214,9 +227,11 @@ while {1} {
         stop "setup misses by [format %.1f $setup_slow] ps after the patch, which no spare can repair here"
     }
     # An end still met but under the margin keeps its hold where its setup slack at SS has no room
-    # for a spare in front of it: a spare AO22 added 57 ps at SS to a FIFO input of the second
-    # trial, whose hold the rerouted neighbours had taken from 5.1 to 4.9 ps, and broke its setup.
+    # for a spare in front of it: a spare AO22 added 57 ps at SS to an output stage input of the
+    # second trial, whose hold the rerouted neighbours had taken from 5.1 to 4.9 ps, and broke its
+    # setup. An end that misses hold gets the spare, and the setup check after it decides.
     set misses {}
+    set miss_hold [dict create]
     set setup_room 70.0
     set_case_analysis 0 [get_ports scan_en]
     foreach corner {fast slow} {
@@ -225,15 +240,14 @@ while {1} {
             set pin_name [get_full_name [$path_end pin]]
             set hold_slack [expr {[$path_end slack] * 1e12}]
             set setup_slack [get_property [get_pins $pin_name] slack_max]
-            if {$setup_slack < $setup_room} {
-                if {$hold_slack < 0} {
-                    stop "hold misses by [format %.1f $hold_slack] ps at $pin_name, whose setup slack of\
-                        [format %.1f $setup_slack] ps leaves no room for a spare"
-                }
+            if {$setup_slack < $setup_room && $hold_slack >= 0} {
                 dict set kept $pin_name [list [format %.1f $hold_slack] [format %.1f $setup_slack]]
                 continue
             }
             lappend misses $pin_name
+            if {![dict exists $miss_hold $pin_name] || $hold_slack < [dict get $miss_hold $pin_name]} {
+                dict set miss_hold $pin_name $hold_slack
+            }
         }
     }
     unset_case_analysis [get_ports scan_en]
@@ -241,7 +255,7 @@ while {1} {
     if {[llength $misses] == 0} {
         break
     }
-    if {$hold_rounds >= 2} {
+    if {$hold_rounds >= 3} {
         stop "hold still misses at [join $misses {, }] after $hold_rounds rounds of spare buffers"
     }
     incr hold_rounds
@@ -253,30 +267,45 @@ while {1} {
         set location [$iterm getBBox]
         set x [expr {([$location xMin] + [$location xMax]) / 2}]
         set y [expr {([$location yMin] + [$location yMax]) / 2}]
+        # Where setup has little room and hold lacks under 10 ps, the nearest buffer or pair of
+        # a group's inverters, the fastest of the repeaters, goes first: the port trial's register
+        # of spare_in[0] lacked 0.3 ps of hold after two spares, and the nearest third spare, a
+        # buffer 11 um away, cost its setup 63 ps. Elsewhere a pair comes last, since it takes
+        # two cells.
+        set fast_first [expr {[get_property $pin slack_max] < $setup_room && [dict get $miss_hold $pin_name] > -10.0}]
         set best {}
-        set best_distance inf
-        foreach spare [free_repeaters] {
-            set box [$spare getBBox]
+        set best_rank {2 inf}
+        foreach candidate [free_repeaters] {
+            set box [[lindex $candidate 0] getBBox]
             set distance [expr {hypot([$box xMin] - $x, [$box yMin] - $y) / $dbu}]
-            if {$distance < $best_distance} {
-                set best $spare
-                set best_distance $distance
+            set fast [expr {[llength $candidate] == 2 || [string match *_buf [[lindex $candidate 0] getName]]}]
+            set slow [expr {$fast_first ? !$fast : ([llength $candidate] == 2)}]
+            if {$distance <= $eco_reach && ($slow < [lindex $best_rank 0]
+                    || ($slow == [lindex $best_rank 0] && $distance < [lindex $best_rank 1]))} {
+                set best $candidate
+                set best_rank [list $slow $distance]
             }
         }
+        set best_distance [lindex $best_rank 1]
         if {$best eq {} || $best_distance > $eco_reach} {
             stop "no free spare within $eco_reach um of $pin_name repairs its hold"
         }
-        set spare [$best getName]
-        regexp {^(spare_\d+)_(\w+)$} $spare -> group kind
         set old [$iterm getNet]
-        set net [odb::dbNet_create $block eco_hold_[llength $hold_buffers]]
-        reconnect $spare [expr {$kind eq "ao" ? "A1" : "A"}] $old
-        if {$kind eq "ao"} {
-            reconnect $spare A2 [find_net ${group}_high]
+        set spares {}
+        foreach inst $best {
+            set spare [$inst getName]
+            regexp {^(spare_\d+)_(\w+)$} $spare -> group kind
+            set net [odb::dbNet_create $block eco_hold_[llength $hold_buffers]_[llength $spares]]
+            reconnect $spare [expr {$kind eq "ao" ? "A1" : "A"}] $old
+            if {$kind eq "ao"} {
+                reconnect $spare A2 [find_net ${group}_high]
+            }
+            reconnect $spare Y $net
+            set old $net
+            lappend spares $spare
         }
-        reconnect $spare Y $net
         reconnect $inst_name [get_property $pin lib_pin_name] $net
-        lappend hold_buffers [list $spare $pin_name [format %.1f $best_distance]]
+        lappend hold_buffers [list [join $spares +] $pin_name [format %.1f $best_distance]]
     }
     dict for {name touched_net} $touched {
         set wire [$touched_net getWire]

@@ -94,7 +94,7 @@ $(call eco_dir,$(1),$(3))/5_eco.odb: $(call eco_dir,$(1),$(3))/stamps/eco
 	  $$(call run_view,$(call picture_of,$(3)),$(call eco_dir,$(1),$(3))/logs/picture.log) > /dev/null
 	sed -n 's/^spare \([^ ]*\) .*/\1/p; s/^link \([^ ]*\) .*/\1/p; s/^hold_buffer \([^ ]*\) .*/\1/p' \
 	  $(call eco_dir,$(1),$(3))/reports/patch.rpt \
-	  $(call eco_dir,$(1),$(3))/reports/eco_$(1)_summary.rpt > $(call eco_dir,$(1),$(3))/reports/spares_used.txt
+	  $(call eco_dir,$(1),$(3))/reports/eco_$(1)_summary.rpt | tr '+' '\n' > $(call eco_dir,$(1),$(3))/reports/spares_used.txt
 	LEVEL=$(3) BUILD_DIR=$(call eco_dir,$(1),$(3)) STAGE=final USED_CELLS=$(call eco_dir,$(1),$(3))/reports/spares_used.txt \
 	  $$(call run_view,flow/common/spares_picture.tcl,$(call eco_dir,$(1),$(3))/logs/spares_picture.log) > /dev/null
 	cat $(call eco_dir,$(1),$(3))/reports/eco_$(1)_summary.rpt
