@@ -151,12 +151,22 @@ set trim_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_AS
 # the placement offset that each line puts at zero in flat timing gives the shifts below. The first
 # top's south tap at +14.3 ps put the group-2 and group-3 boundaries 23.5 ps apart at SS; the
 # second's at -13.5 ps put groups 0 and 1 22.8 ps apart, against the 20 ps limit.
+# Release 1.3's spare map (fast groups at the column's south end, groups at the decoder) moved
+# the south line: its first top, aimed as release 1.2's, had the south tap at 3.1 and -4.0 ps
+# after placement but at +15.4 and +9.7 ps in flat timing (1.2: +9.1 and +0.9), and the group-2
+# and group-3 boundaries 21.9 and 22.7 ps apart at SS. The south aims at 4.0 and 5.3 ps less,
+# which the lines' slopes turn into release 1.2's flat offsets. That put the south tap at 484.8
+# ps at SS in flat timing (1.2: 486.8), but the channel's tap, with the decoder's four spare flops
+# among its sinks, at 483.1 ps (1.2: 475.3), which left the configuration decoder's port enables
+# 20.4 ps from group 2's at SS, and the north tap (two fast spare flops) at 457.6 ps (1.2:
+# 461.4), 23.1 ps from group 3's link registers. The channel aims 5 ps earlier and the north
+# 3.5 ps later at SS (3 ps at FF).
 set clock_route_shift [dict create \
     middle {slow -3.9 fast -3.3} \
-    south {slow -3.4 fast 2.1} \
-    channel {slow -33.2 fast -20.6} \
+    south {slow 0.6 fast 7.4} \
+    channel {slow -28.2 fast -15.6} \
     east {slow -40.9 fast -26.5} \
-    north {slow -21.1 fast -9.7}]
+    north {slow -24.6 fast -12.7}]
 
 # The top's registers hang on taps, one for each of their places (the column's south end, the
 # channel's west half, its east half, the column's north end); the tree builder makes the leaf
