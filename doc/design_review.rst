@@ -371,3 +371,66 @@ kit's Liberty, not measured ones.
        decoder's enables that drops the reset term (``make equiv-rtl-bad``, run
        r19); the locked testbench's reset run; the four-state check after reset
        (``make check-xstate``)
+
+Review of the plan for release 1.3
+----------------------------------
+
+The plan's section on a fix across the partition boundary was reviewed before release
+1.3 was built, and gave four more faults. Row 26's delay figure is the review's
+estimate from the trials' slew per um, not a measured one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The first draft carried the read hold in bit 80 of the start beat. The snoop
+       registers bits 0 to 79 only, and bit 80's only top net is a stub of about 6 um
+       from its port buffer in the west band to group 0's pin, about 78 um from the
+       nearest top row with spares, so the stage finds no spare to read it.
+     - high
+     - The hold is carried in bit 32 of the start beat, which the snoop registers,
+       under a packet type of its own: the signature with a count under 12.
+     - the top's patch report of the port trial, which names every released net that
+       it reads and the spare that reads it (``make eco-trial_port``, run r26)
+   * - 25
+     - One top register near the decoder cannot reach the four ``spare_in[0]`` pins:
+       the middle stage fills the column, the slivers have no rows, and the channel's
+       rows stand about 57 um from the rows of either column end. With x1 regular
+       spares and 50 um a link no chain crosses, and the stage stops.
+     - high
+     - The top's spare map is redrawn from a reach analysis: the group of each island
+       nearest another island and the group outside each partition's spare ports are
+       fast (low Vt, x2, up to 200 um a link), and four groups more stand at the
+       decoder. The partitions' layouts stay 1.2's.
+     - the reach analysis (``make spare-reach``, run r24); the top's layout and
+       sign-off of release 1.3 (run r25); the chains in the port trial's patch report
+       (run r26)
+   * - 26
+     - The stage puts a new register on the free flop nearest its readers. The
+       group's readers are the eight read-return flops near the bottom edge, so the
+       register of ``spare_in[0]`` would land there, about 195 um from the pin, and
+       ``spare_in[0]`` would cross about four x1 links inside the group (about
+       400 ps at SS) against its quarter of the period (227 ps).
+     - medium
+     - A register whose data is a spare input goes on the spare flop beside that pin,
+       within 15 um, or the stage stops; its output is chained to its readers, which
+       have the whole cycle. Any other read of a spare input stops the stage.
+     - the stage's bad case (``make eco-trial_port-bad``); the port group's port
+       budget check in the port trial's sign-off (run r26)
+   * - 27
+     - A new setting in a free bit of the start beat is set by packets sent today. The
+       interface defines bits 0 to 79 only, and the testbench's configuration packets
+       fill bits 80 to 127 at random, so about half of them would hold every read of
+       the slice, as would software written for release 1.2.
+     - medium
+     - The setting lives under a packet type of its own that no configuration packet
+       of release 1.2 forms.
+     - the port trial's bench patch, which sends packets of the released types with
+       every free bit set and checks that reads go on (``make signoff-trial_port``,
+       run r26)

@@ -410,9 +410,10 @@ clocking and power (section Spare groups) gives their contents and grid.
   of the testbench: it finds the points whose logic changed, maps the difference
   onto the nearest free spares within 25 um, puts a new register on a spare flop,
   routes only the touched nets, repairs hold with spare buffers and stops where it
-  cannot. A fix that uses a spare port is not mapped by the stage and is a manual
-  edit. Every fix gets its own sign-off configuration against the released
-  layout, as the trial ECOs have.
+  cannot. Since release 1.3 one ECO may patch a port group and the top together,
+  through a spare port (see A fix across the partition boundary below). Every fix
+  gets its own sign-off configuration at each level against the released layout,
+  as the trial ECOs have.
 - Since release 1.2 many registers stand behind a clock gate (Specification, Clock
   gates and memories). The stage treats them as equivalence does: a gate's enable
   is a point of its own, and a gated register's data counts only while its gate is
@@ -698,6 +699,51 @@ the register pins, and aims setup repair at 55 ps there (run r22). A port's endp
 port, timed against its budget; a unit of the form ``register NAME`` is a register of
 the level's own module. Slacks come from the flow's timing setup on sign-off's SS
 parasitics and may differ from sign-off's by a few ps.
+
+A fix across the partition boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A setting that the top decodes and the groups obey, or a status that a group makes
+and the top counts, crosses the boundary on a spare port. Both sides change in metal,
+in one stage: the port group's patch first, on its released database, then the
+top's on its own, timed with the patched group's views. The four groups take the
+same patch, so what differs between them comes from the top's side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - What it needs
+   * - Port group
+     - The port's budget: a quarter of the period inside the group (227 ps), as for
+       every released port. A bit that enters at a spare input is registered on the
+       spare flop beside its pin (3.8 um from ``spare_in[0]``, within 15 um or the
+       stage stops) before anything reads it, and the flop's output reaches its
+       readers through a chain of spares, which have the whole cycle. A spare output
+       is driven from the group beside its pin.
+   * - Top
+     - The other three quarters (682 ps) for the top's register, its chain and the
+       wire. The top's register goes on a spare flop beside its data (for a
+       configuration setting, one of the groups at the decoder) and reaches the pins
+       through fast links; each partition's spare ports have a fast group outside
+       them.
+   * - Both
+     - The patched group's timing view, which the stage writes from the patched
+       layout one session a corner, as the released views are written. A spare input
+       that the group registers is then a flop's data pin in the view.
+
+The top's spare groups stand in six islands of rows, counted as the groups that a
+regular link (50 um) joins: the channel's west half with the decoder's four groups,
+its east half, the column's south end, the two groups at the column's north end
+(outside group 1's and group 3's ports, 52 um apart, an island each), and the group
+beside an outlying register under group 0. Release 1.3 makes fast the group of each island nearest another island and
+the group outside each partition's spare ports, 9 of 32 groups. By the reach
+analysis on the top layout of run r24 (``make spare-reach``, an estimate from the
+kit's Liberty and the M4 wire at SS), a chain from the spare flop at the decoder
+reaches every partition's spare pins in 484.8 to 534.6 ps, within the top's 681.75
+ps, and every island reaches every other in 122.8 to 495.0 ps. The port trial
+(``eco/README.rst``, section The port trial) carries a read hold from the decoder to
+the four groups this way.
 
 Not checked, or resting on an estimate
 --------------------------------------

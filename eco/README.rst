@@ -23,8 +23,11 @@ the repository's root:
      - The change to ``tb/`` and ``model/`` that the testbench needs with it
 
 Each ECO named in ``ECO_NAMES`` (``flow/eco/eco.mk``) gets the targets below, on
-the level ``ECO_LEVEL`` (``port_group``). Its sign-off configuration is
-``signoff/LEVEL_NAME.toml``. Two trials stand here, ``trial`` and ``trial_flop``.
+the levels that ``ECO_LEVELS_NAME`` lists, the port group alone where it lists none.
+Its sign-off configuration at each level is ``signoff/LEVEL_NAME.toml``. Three trials
+stand here: ``trial`` and ``trial_flop`` in the port group, and ``trial_port`` across
+the boundary, in the port group and the top (section Fixes across the partition
+boundary).
 
 Running it
 ----------
@@ -35,17 +38,29 @@ Running it
    * - Target
      - What it does
    * - ``make eco-NAME``
-     - Builds the released database if needed, then the patched database, DEF,
-       netlist, parasitics, GDS and picture in ``build/port_group_NAME/``
+     - Builds the released databases if needed, then at each level the patched
+       database, DEF, netlist, parasitics, GDS and picture in ``build/LEVEL_NAME/``
+       (``make eco-NAME-LEVEL`` for one level)
    * - ``make signoff-NAME``
-     - Runs sign-off on the patched layout into ``build/signoff/port_group_NAME``
+     - Runs sign-off on each patched layout into ``build/signoff/LEVEL_NAME``
    * - ``make check-scan-NAME``
-     - Shifts a pattern through every scan chain of the patched netlist
+     - Shifts a pattern through every scan chain of the patched netlists, and at the
+       top through the whole slice
    * - ``make flat-timing-NAME``
-     - Flat timing across both levels with the patched group in all four copies
+     - Flat timing across both levels with the patched group in all four copies and,
+       where the ECO patches it, the patched top
+   * - ``make check-xstate-trial_port``
+     - The four-state check after reset on the slice patched at both levels
    * - ``make eco-trial-bad``, ``make eco-trial_flop-bad``
      - Run the stage on a patch that the spare gates, or the spare flops, cannot
        carry and expect it to stop
+   * - ``make eco-trial_port-bad``
+     - Runs the stage on a patch that reads a spare input with no register beside its
+       pin and expects it to stop
+   * - ``make eco-status_out``
+     - Runs the stage at both levels on a test patch that takes a port group's status
+       through a spare output into a new top register, and runs sign-off's equivalence
+       check on both patched layouts
    * - ``make eco-gated``
      - Runs the stage on a test patch that changes the load condition of clock-gated
        FIFO entries, into ``build/port_group_gated/``
@@ -89,9 +104,18 @@ OAI22, XOR2, AO22) with the fewest cells. De Morgan's forms are tried as well, a
 NAND or NOR with a tied input serves as an inverter. Each cell goes to the nearest
 free spare of its kind within 25 um of the point, the reach that the placement
 stage gives every register and SRAM pin (22 um to a group, 3 um for legalization).
-If a kind runs out within reach, the cone is mapped again without it. Unused inputs
-stay on their group's ties, or move to the group's other tie where the mapping needs
-a constant.
+A term that the cone holds twice is built once. If a kind runs out within reach, it
+costs twice as much in the next mapping, and where that still leaves a kind short,
+the mapping gives way node by node to the next best choice whose kind has a free
+cell. A kind is left out only after three such rounds. Unused inputs stay on their
+group's ties, or move to the group's other tie where the mapping needs a constant.
+
+Before mapping, a term shared by several products of a sum is taken out once
+(``a.b.x + a.b.y`` becomes ``a.b.(x + y)``), and so is one shared by the sums of a
+product. Each product or sum of up to ten terms is then searched for the largest part
+that a released net already computes, every subset from the largest down. The port
+trial's top patch needed both: its hold-open register compared two products of ten
+terms that differ in one, and the released decoder computes parts of them.
 
 A released net that a patch reads can sit far from the point, or drive a path with
 little slack. The bank enables of the trial are both, since their flops drive 1.2 to
@@ -113,7 +137,9 @@ counts two, and low Vt doubles it), and each unit may drive 50 um of wire, taken
 the half-perimeter of the box around the driver and the points that read the leaf.
 At SS the trials' regular-Vt x1 spares gave 3.5 to 4.4 ps of slew per um, and one
 repeater of the first trial reached 0.3188 ns on 82 um before this rule, against
-the limit of 0.32 ns. Low-Vt x2 spares gave 1.0 to 1.4 ps per um.
+the limit of 0.32 ns. Low-Vt x2 spares gave 1.0 to 1.4 ps per um. No cell drives
+more than 200 um (``ECO_FAST_LINK_UM``), the wire of a low-Vt x2 cell, so the fast
+groups' BUFx4, which counts eight units, is held to it too.
 
 A leaf read straight lengthens its released net too, since the spare of its patch may
 stand up to 25 um from the point, and the driver already carries its released loads.
@@ -134,8 +160,8 @@ Where no single spare beside the driver can drive the wire, the leaf goes throug
 chain of spares, as the far readers of a new register do (see New registers). The
 first link is one of the cells that a single repeater could have been, within 25 um
 of the driver, and the later links repeat without inverting (a buffer, or a tied XOR
-or AO22). Each link stands within 50 um of the next link and of the points that it
-serves, and drives no more wire than its drive covers, the box around it, the next
+or AO22). Each link stands within its hop (50 um, or up to 200 um for a fast link)
+of the next link and of the points that it serves, and drives no more wire than its drive covers, the box around it, the next
 link and its points. Of the chains that keep both rules, the one of least wire is
 taken (its links and each link's distances to its points), and each point reads the
 link that serves it. Where no chain exists the stage stops as before (``no free spare
@@ -159,8 +185,20 @@ whose pins changed, and routes those nets again with the incremental global rout
 and the detailed router. No filler is removed, since no cell moves. The timing is
 then read on the new extraction at SS and FF. An end that misses hold by less than
 5 ps, the margin of the released ECO stage, gets the nearest free spare buffer (or
-a tied XOR or AO22) in front of it, and the touched nets are routed again. The step
-stops if setup misses, since no spare can mend that in place, if any pin is over
+a tied XOR or AO22) in front of it, and the touched nets are routed again. An end
+whose hold is still met but under the margin, and whose setup slack at SS is under
+70 ps, keeps its hold: a spare in front of it adds 55 to 60 ps at SS. The summary
+lists each such end (``hold_kept``). In the second trial on release 1.2's database,
+the rerouted neighbours took two output stage inputs from 5.1 to 4.9 and 5.0 ps of
+hold, and a spare AO22 in front of one broke its setup by 35.5 ps. An end that
+misses hold gets its spare in any case, and the setup check after it decides. A
+group's two free inverters in a row also repeat a signal. An end may take up to three
+repeaters in turn, and one whose setup slack is under 70 ps and which lacks under 10
+ps of hold takes the nearest buffer or inverter pair, the fastest repeaters, before
+any XOR or AO22; elsewhere a pair comes last, since it takes two cells. The port
+trial's register of ``spare_in[0]``, whose clock runs 21 ps after the group's mean at
+FF, lacked 0.3 ps of hold after two spares, and the nearest third spare, a buffer
+11 um away, cost its setup 63 ps. The step stops if setup misses, since no spare can mend that in place, if any pin is over
 the slew or capacitance limit that was not in the release, and if any cell was
 added, removed, moved or resized.
 
@@ -183,7 +221,8 @@ clock gate, and have no set or reset pin. A synchronous reset or a load enable i
 logic in front of ``D`` and is patched with the rest. A new register behind a clock
 gate stops the stage, since no spare flop stands behind a gate.
 
-Each new register takes the free spare flop with the least summed distance to the
+Each new register whose data does not read a spare input (see Fixes across the
+partition boundary) takes the free spare flop with the least summed distance to the
 points that read it (changed points, or new registers already placed), at most 50 um
 from each of them. That is twice the reach of a patch, since every reader has a group
 within 25 um, and the flop's output is read from where it stands like any released
@@ -199,17 +238,25 @@ the flop is passed over and the whole patch is mapped again without it, and the
 patch report names it.
 
 Where no free flop stands within 50 um of every point that reads a new register, the
-register goes on the flop that reaches the most of them within 50 um, and of those on
-the one with the least summed distance to them. The points beyond it read the
-register through a chain of spare buffers. Each link stands within 50 um of what it
-drives, as a flop does of its readers, and drives no more wire than its drive
-covers: the flop drives its near points and the first buffer, each buffer the next
-one, and the last buffer the far points. Of the chains that keep both rules, the one
-of least wire is taken (its links and the last buffer's distances to the far points),
-and the flops are tried in that order until one has a chain. The patches of the far
-points read the last buffer in place of the flop. Where no flop has a chain, the stage
-stops as before (``no free spare flop within 50 um of every point that reads new
-register``). Only spare buffers serve as links, which leaves the gates to the
+register goes on the flop of least estimated wire: the box around the flop and its
+readers, which one chain spans, and the flop's distance to each source of its data.
+A source is a released register, port or macro pin that the data cone reads, and
+it is near wherever a released net that carries its value runs (its output, or a
+buffer behind it), since every term read far away needs a repeater or a chain of
+its own. So a register whose readers are far from where its data is made sits beside
+its data. A reader whose released slack is under 60 ps (an SRAM pin, say) is served
+by the flop itself, where a flop stands within reach of it. The readers beyond the
+flop read the register through a chain of spare buffers. The flop serves the readers
+within its reach and drives the first buffer, and each buffer drives the next one
+and serves the readers within its own reach. Each link stands within its hop of what
+it drives and drives no more wire than its drive covers: a regular link stands within
+50 um, and a fast one (low Vt) up to 200 um, which is also the most wire that any link
+drives. Of the chains that keep these rules, the one of least wire is taken, each
+link counted as 50 um of wire more, since a link adds a cell's delay (55 to 60 ps for
+a regular buffer at SS) that the wire alone does not count. The flops are tried in
+that order until one has a chain. The patch of each reader reads the link that serves
+it. Where no flop has a chain, the stage stops as before (``no free spare flop within
+50 um of every point that reads new register``). Only spare buffers serve as links, which leaves the gates to the
 patches, and the layout step checks hold, slew and load on the chain as on any
 touched net. The register is never duplicated, since equivalence pairs registers one
 to one.
@@ -441,10 +488,70 @@ been run on this layout, nor the same for the first trial.
 
 The figures of both trials' runs are in the runs records.
 
-On the database rebuilt last, ``make eco-gated`` stops with a setup miss of 33.9 ps
-after its patch, which no spare can repair. Its patch is the same with and without
-the check of straight reads, so the miss is not of that check's making. It has not
-been traced yet, and the gated test stands unmet on that database.
+On release 1.2's rebuilt database ``make eco-gated`` used to stop with a setup miss
+of 33.9 ps after its patch. The patch itself cost no slack: its rerouted neighbours
+took the hold of an output stage input (``u_output_stage.cell_data[199]``) from 5.1
+to 4.9 ps at FF, under the margin, and the spare hold repair put a spare in front of
+it, which broke its setup. With the hold repair's rule on ends whose setup leaves no
+room (section The layout step), the stage keeps that end at 4.9 ps, maps the patch as
+eight changed gate enables on 10 spares and passes (setup 7.3 ps at SS, hold 4.9 ps
+at FF, 33 nets routed again).
+
+Fixes across the partition boundary
+-----------------------------------
+
+A late fix that needs one more bit between the top and a port group (a setting that
+the groups must obey, a status that the top must count) changes both levels. Such an
+ECO lists both in ``ECO_LEVELS_NAME``, and its patches may touch the RTL of either.
+The stage runs the port group first, on its released database, as for any partition
+fix. It then writes the patched group's views from the patched layout, one session a
+corner, as the released views are written, and patches the top on its released
+database. The top's timing reads those views, in which a spare input that the patch
+registers is now a register's data pin. The top's GDS takes the patched group's GDS
+in all four copies. The four groups stay copies of one block, so a group's patch is
+the same in all four, and what differs between groups comes from the top's side.
+
+At the top the partitions are macros, read by their released Liberty views for their
+pins and by their LEFs for the places of those pins. Each input pin of a partition
+copy is a compare point like an output port, so a spare input that the top now
+drives is a changed point, and the stage patches it from the top's spares outside the
+pin. A partition's output pin is a released net like any other, so a spare output
+that the group now drives is read at the top where its wire runs. The stage splits
+nothing by hand: each level's netlist is compared with its own release, and a level
+whose netlist does not change has no changed point.
+
+A new bit that enters a group is registered beside its pin before anything reads it,
+as every released port is. A new register whose data reads a spare input goes on the
+free spare flop nearest that input's pin, which must stand within 15 um of it
+(``ECO_PORT_REGISTER_UM``), and the stage stops otherwise. The placement stage puts a
+group 4 um inside each partition's spare pins, so its flop stands a few um from them
+(3.8 um from ``spare_in[0]`` in the port group of release 1.2). Its output reaches the readers through a chain
+of spares, and the readers have the whole cycle. Any other changed point whose cone
+reads a spare input stops the stage (``spare input spare_in[0] is read at ... with no
+register beside its pin``). The path from the top's register then ends at a group
+register beside the pin, and the boundary keeps the budgets of release 1.1: a quarter
+of the period inside the group and three quarters for the top's wire and register.
+``make eco-trial_port-bad`` applies ``tests/cases/eco_spare_unregistered.patch``,
+which reads ``spare_in[0]`` straight at the read-return registers, and expects the
+stage to stop.
+
+A new register of the top goes on one of the top's spare flops, and its far readers
+are reached through chains. The top's groups stand in islands of rows that regular
+links do not join, and the spare map of release 1.3 makes fast the group of each
+island nearest another island and the group outside each partition's spare ports, so
+that a chain can leave every island and reach every spare port within a cycle
+(Floorplan, clocking and power, section The top's spare map). A setting decoded at
+the configuration decoder, the likeliest fix, finds four more groups beside the
+snoop registers for its registers and logic.
+
+Each level is signed off under the ECO's own configurations with the same limits,
+frozen against that level's released DEF: ``signoff/port_group_NAME.toml`` and
+``signoff/xbar_NAME.toml``. The top's ``levels`` check reads the patched group's run,
+and flat timing runs across both levels with the patched group in all four copies
+and the patched top, at SS and FF in both modes, with the new register pair across
+the boundary in its boundary figure. Scan shifts through every chain of both patched
+levels and of the whole slice, and the four-state check runs after reset on the
+patched slice's RTL and netlists.
 
 The port trial
 --------------
