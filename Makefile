@@ -271,7 +271,7 @@ signoff:
 	    eco-trial signoff-trial check-scan-trial flat-timing-trial eco-trial-bad \
 	    eco-trial_flop signoff-trial_flop check-scan-trial_flop flat-timing-trial_flop eco-trial_flop-bad \
 	    spare-reach spare-reach-bad eco-trial_port signoff-trial_port check-scan-trial_port flat-timing-trial_port \
-	    check-xstate-trial_port eco-trial_port-bad eco-status_out ; do \
+	    check-xstate-trial_port eco-trial_port-bad eco-status_out eco-status_out-bad ; do \
 	  $(MAKE) $$target SCAN_STAGE=final TARGET_STAGE=final SPARE_STAGE=final || { echo "failed: $$target" ; status=1 ; } ; \
 	done ; \
 	exit $$status

@@ -61,6 +61,10 @@ Running it
      - Runs the stage at both levels on a test patch that takes a port group's status
        through a spare output into a new top register, and runs sign-off's equivalence
        check on both patched layouts
+   * - ``make eco-status_out-bad``
+     - Runs the stage on the status patch's first form, which reads the far status
+       register straight at the spare output, and expects the layout step to stop on
+       setup
    * - ``make eco-gated``
      - Runs the stage on a test patch that changes the load condition of clock-gated
        FIFO entries, into ``build/port_group_gated/``
@@ -92,7 +96,18 @@ For each changed point the new netlist's cone is walked back from the point, and
 stops wherever a net of the released netlist carries the same value or its
 complement. Of several such nets the one nearest the point is read, for each point on
 its own. Where both cones have 16 inputs or fewer, that match is proved by a
-truth table. Otherwise it rests on the random patterns, and the report notes it.
+truth table. Otherwise both cones go to an SMT solver (Z3, ``z3 -smt2``) as Boolean
+terms over the same inputs, registers and SRAM outputs, and the match stands only
+where the solver finds no input on which they differ. A match that the solver leaves
+undecided (no answer in 60 s, or no solver) is not taken, and the report notes it.
+A new net that is constant on every random pattern but not proved constant (a
+comparison with the 32-bit signature, which no random pattern meets) is compared by
+the solver with the 40 released nets nearest its point that are constant on every
+pattern too. Until release 1.3 a match with a wide cone rested on the random patterns
+alone. The port trial's first top patch, made so, failed sign-off's simulation and
+equivalence checks; the two matches it took by patterns are proved equal by the solver,
+so they were not the fault, which is not yet found (run r26). With the stricter proof
+the stage stops on that patch for lack of spares by the decoder.
 Terms that the released netlist already computes are replaced by its net too: a
 whole AND or OR, all of its terms but one (a released enable with a new qualifier), or
 a pair. So only the part of each cone that differs is built. A point that ends on an
@@ -307,9 +322,9 @@ is what equivalence compares, and costs one patch at the gate instead of a mux a
 each of its registers. The enable cannot change where the gate also clocks a
 register that the patch leaves alone, and the hold then stays on ``D``. The condition
 ``c`` is looked for among the nets within six cells of each changed ``D`` in the new
-netlist. It must hold on the random patterns, and on a truth table of each register's
-cones where they have 16 inputs or fewer. The patch report notes each gate so
-treated.
+netlist. It must hold on the random patterns, and be proved for each register, by a
+truth table of its cones where they have 16 inputs or fewer and by the SMT solver
+otherwise. The patch report notes each gate so treated.
 
 ``make eco-gated`` applies ``tests/cases/eco_gated_hold.patch``, with which entry 0 of
 each FIFO keeps its address through a reset cycle. It is written as a hold in the
@@ -688,14 +703,22 @@ period for itself.
 
 ``tests/cases/eco_status_out.patch`` tests the other direction. Each group drives
 ``spare_out[0]`` with the filled flag of bank 0's prefetch FIFO
-(``local_bank[0].u_fifo.filled``, high while the FIFO holds an address, 0 in reset).
-That flag is already a register, so the output port stays registered inside the group
-and the group gains no logic. A bank whose FIFO runs empty can take no write, which
-makes the flag a status that the top may well want to watch. The top registers group
-0's flag in a new register and drives it to the middle stage's ``spare_in[1]``, so a
-new register of the top feeds a partition input pin. The new register has no reset,
-since the group's register behind it is reset. The patch is never laid out for
-release. It only has to synthesize, map and be proven equivalent at both levels.
+(``local_bank[0].u_fifo.filled``, high while the FIFO holds an address, 0 in reset),
+registered in a new register ``fifo_filled_q`` beside the pin, as every output port is.
+A bank whose FIFO runs empty can take no write, which makes the flag a status that the
+top may well want to watch. The top registers group 0's flag in a new register and
+drives it to the middle stage's ``spare_in[1]``, so a new register of the top feeds a
+partition input pin. Neither new register has a reset, since the group's register
+behind them is reset. The stage lays the patch out at both levels, and sign-off's
+equivalence check runs on both patched layouts. It is never released.
+
+The first form of this patch drove the pin from the filled flag straight, on the
+reasoning that the flag is already a register. But the flag stands in bank 0's FIFO,
+about 150 um from the pin, and a group keeps only a quarter of the period for a path to
+an output port. The stage's layout step stopped on it: setup missed by 30.3 ps after the
+patch, which no spare could repair (run r26). That form is kept as
+``tests/cases/eco_status_out_unregistered.patch``, and ``make eco-status_out-bad``
+expects the stage to stop on it.
 
 .. list-table::
    :header-rows: 1
@@ -705,9 +728,13 @@ release. It only has to synthesize, map and be proven equivalent at both levels.
      - Released function
      - Test function
    * - Port group
+     - ``fifo_filled_q`` (new)
+     - none
+     - ``local_bank[0].u_fifo.filled``
+   * - Port group
      - ``spare_out[0]`` (output port)
      - 0
-     - ``local_bank[0].u_fifo.filled``
+     - ``fifo_filled_q``
    * - Top
      - ``group0_fifo_filled`` (new)
      - none

@@ -226,7 +226,11 @@ eco-gated-bad: $(ECO_START)/5_eco.odb
 	@echo "eco-gated-bad: the stage stopped on the moved clock, as it should"
 
 # The other direction: a port group's status through a spare output into a new top register,
-# mapped and laid out at both levels and proved equal to its RTL by sign-off's equivalence check
+# mapped and laid out at both levels and proved equal to its RTL by sign-off's equivalence check.
+# The status is registered beside the spare output, as every output port is, and the top's
+# register takes it with the top's three quarters of the period. Its first form read the far
+# status register straight at the pin, which missed setup by 30.3 ps inside the group's quarter:
+# that form is the stage's bad case (eco-status_out-bad).
 ECO_LEVELS_status_out := port_group xbar
 $(foreach level,$(ECO_LEVELS_status_out),$(eval $(call eco_stage,status_out,tests/cases/eco_status_out.patch,$(level))))
 $(eval $(call eco_view_rules,status_out,port_group))
@@ -236,3 +240,14 @@ eco-status_out: $(BUILD)/port_group_status_out/5_eco.odb $(BUILD)/xbar_status_ou
 	  signoff run signoff/$${level}_status_out.toml --only equivalence -j $(SIGNOFF_THREADS) \
 	    --out $(BUILD)/signoff/$${level}_status_out || status=1 ; \
 	done ; exit $$status
+
+# A status read at the spare output straight from a far register, with no register beside the
+# pin: the layout step must stop on the group's setup
+$(eval $(call eco_stage,status_out_unregistered,tests/cases/eco_status_out_unregistered.patch,$(ECO_LEVEL)))
+.PHONY: eco-status_out-bad
+eco-status_out-bad: $(ECO_START)/5_eco.odb
+	rm -f $(BUILD)/$(ECO_LEVEL)_status_out_unregistered/5_eco.odb
+	! $(MAKE) --no-print-directory $(BUILD)/$(ECO_LEVEL)_status_out_unregistered/5_eco.odb \
+	  > $(BUILD)/$(ECO_LEVEL)_status_out_bad.log 2>&1
+	grep 'eco stopped: setup misses' $(BUILD)/$(ECO_LEVEL)_status_out_unregistered/logs/eco.log
+	@echo "eco-status_out-bad: the stage stopped on the status read straight at the spare output, as it should"

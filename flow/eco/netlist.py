@@ -540,3 +540,132 @@ def exhaustive_patterns(variables):
             value |= unit << start
         patterns[key] = value & ((1 << width) - 1)
     return patterns, width
+
+
+# Proofs past the truth table's reach
+# A cone with more free variables than a truth table takes goes to an SMT solver as Boolean
+# terms over the same free variables that the evaluator names. Random patterns cannot stand in:
+# a cone that compares 32 bits with a constant (a packet's signature) is low in every pattern,
+# so two nets that differ only where it is high look equal.
+SMT_SOLVER = ["z3", "-smt2", "-in"]
+SMT_TIMEOUT_S = 60
+
+
+def smt_node(node, bindings):
+    kind = node[0]
+    if kind == "const":
+        return "true" if node[1] else "false"
+    if kind == "var":
+        return bindings[node[1]]
+    if kind == "not":
+        return "(not %s)" % smt_node(node[1], bindings)
+    parts = [smt_node(part, bindings) for part in node[1]]
+    if len(parts) == 1:
+        return parts[0]
+    if kind == "and":
+        return "(and %s)" % " ".join(parts)
+    if kind == "or":
+        return "(or %s)" % " ".join(parts)
+    if kind == "xor":
+        term = parts[0]
+        for part in parts[1:]:
+            term = "(xor %s %s)" % (term, part)
+        return term
+    raise ValueError(kind)
+
+
+class SmtProblem:
+    """Cones of one or more evaluators as SMT-LIB Boolean terms over shared free variables."""
+
+    def __init__(self):
+        self.lines = ["(set-logic QF_UF)"]
+        self.variables = {}
+        self.terms = {}
+
+    def variable(self, key):
+        name = self.variables.get(key)
+        if name is None:
+            name = "v%d" % len(self.variables)
+            self.variables[key] = name
+            self.lines.append("(declare-const %s Bool)" % name)
+        return name
+
+    def term(self, evaluator, net):
+        # The name of a defined term for the net, defining its cone first
+        memo = self.terms.setdefault(id(evaluator), {})
+        netlist = evaluator.netlist
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key = evaluator.source_key(current)
+            if key is not None:
+                stack.pop()
+                if key[0] == "const":
+                    memo[current] = "true" if key[1] else "false"
+                elif key[0] == "in":
+                    if key[1] in evaluator.held:
+                        memo[current] = "true" if evaluator.held[key[1]] else "false"
+                    else:
+                        memo[current] = self.variable(key)
+                elif key[0] == "reg":
+                    stored = self.variable(("reg", key[1]))
+                    memo[current] = "(not %s)" % stored if key[2] else stored
+                elif key[0] == "undriven":
+                    memo[current] = "false"
+                else:
+                    memo[current] = self.variable(key)
+                continue
+            if current in netlist.assigns:
+                source = netlist.assigns[current]
+                if source in memo:
+                    memo[current] = memo[source]
+                    stack.pop()
+                else:
+                    stack.append(source)
+                continue
+            instance, pin = netlist.driver[current]
+            cell = netlist.cell(instance)
+            missing = [instance.pins[name] for name in cell.inputs
+                       if name in instance.pins and instance.pins[name] not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            function = cell.outputs.get(pin)
+            if function is None:
+                raise ValueError("cell %s has no function on %s" % (cell.name, pin))
+            bindings = {name: memo[instance.pins[name]] if name in instance.pins else "false"
+                        for name in cell.inputs}
+            name = "t%d_%d" % (len(self.terms) - 1, len(memo))
+            self.lines.append("(define-fun %s () Bool %s)" % (name, smt_node(function, bindings)))
+            memo[current] = name
+        return memo[net]
+
+    def unsatisfiable(self, assertion):
+        """True when no assignment meets the assertion, False when one does, None when the
+        solver gives no answer (missing, timed out or unknown)."""
+        import subprocess
+        text = "\n".join(self.lines + ["(assert %s)" % assertion, "(check-sat)", ""])
+        try:
+            result = subprocess.run(SMT_SOLVER + ["-T:%d" % SMT_TIMEOUT_S], input=text, capture_output=True,
+                                    text=True, timeout=SMT_TIMEOUT_S + 30)
+        except (OSError, subprocess.TimeoutExpired):
+            return None
+        answer = result.stdout.strip().splitlines()[:1]
+        if answer == ["unsat"]:
+            return True
+        if answer == ["sat"]:
+            return False
+        return None
+
+
+def smt_equal(first, first_net, second, second_net, inverted=False):
+    problem = SmtProblem()
+    one = problem.term(first, first_net)
+    two = problem.term(second, second_net)
+    if inverted:
+        two = "(not %s)" % two
+    return problem.unsatisfiable("(distinct %s %s)" % (one, two))

@@ -15,13 +15,23 @@ lef_files = [os.path.join(platform_dir, "lef", name) for name in (
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram_256x128.lef")]
+# A partition is named by the one LEF in its views folder, not by the folder: a patched port
+# group's views stand in port_group_NAME/views and still describe the master port_group. The
+# GDS files pair with the views folders in order; a trailing folder may have no GDS yet.
 partitions = {}
-for view_dir in views.split(","):
-    name = os.path.basename(os.path.dirname(os.path.abspath(view_dir)))
-    lef_files.append(os.path.join(view_dir, f"{name}.lef"))
-    partitions[name] = None
-for path in [p for p in partition_gds.split(",") if p]:
-    partitions[os.path.basename(os.path.dirname(os.path.abspath(path)))] = path
+view_dirs = views.split(",")
+gds_paths = [p for p in partition_gds.split(",") if p]
+if len(gds_paths) > len(view_dirs):
+    print(f"error: {len(gds_paths)} partition GDS files for {len(view_dirs)} views folders")
+    sys.exit(1)
+for index, view_dir in enumerate(view_dirs):
+    lefs = sorted(entry for entry in os.listdir(view_dir) if entry.endswith(".lef"))
+    if len(lefs) != 1:
+        print(f"error: {view_dir} holds {len(lefs)} LEF files, not one")
+        sys.exit(1)
+    name = lefs[0][:-len(".lef")]
+    lef_files.append(os.path.join(view_dir, lefs[0]))
+    partitions[name] = gds_paths[index] if index < len(gds_paths) else None
 cell_gds_files = [os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("R", "L", "SL")]
 
 technology = pya.Technology()
