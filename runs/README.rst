@@ -552,6 +552,10 @@ unit, r20 the layouts and sign-off of release 1.2 in the working checkout, r21 t
 release run of an earlier commit of release 1.2, r22 the top's round on the setup
 ends under 50 ps, its threshold recovery and the surviving mutants, r23 the release run
 of release 1.2 at commit f71a088, r24 the reach of chains of spares across the top's
-islands of spare groups, on release 1.2's top and with release 1.3's spare map.
+islands of spare groups, on release 1.2's top and with release 1.3's spare map, r25 the
+top of release 1.3 with its spare map and clock taps aimed again, on the partitions of
+release 1.2 rebuilt byte for byte, and r26 the cross-level ECO stage on the port trial
+(the port group's side passing sign-off, the top's side failing it, and the stage made
+stricter).
 Pictures
 stand in ``img/``; each names its run.

@@ -69,21 +69,38 @@ port_group_trial_flop,setup_slack_ns,0.006552
 port_group_trial_flop,synth_cells,21584
 port_group_trial_flop,timed_endpoints,29454
 port_group_trial_flop,wire_length_um,405941
+port_group_trial_port,bench_read_latency_cycles,4
+port_group_trial_port,bench_workload_window_end_ns,2758.4
+port_group_trial_port,bench_workload_window_start_ns,69.5
+port_group_trial_port,bench_write_cells_per_cycle,16
+port_group_trial_port,bench_write_latency_cycles,10
+port_group_trial_port,cell_area_um2,4496.11
+port_group_trial_port,core_area_um2,32245.6
+port_group_trial_port,die_area_um2,32245.6
+port_group_trial_port,excepted_endpoints,0
+port_group_trial_port,exceptions,2
+port_group_trial_port,hold_slack_ns,0.005649
+port_group_trial_port,period_ns,0.909
+port_group_trial_port,power_mw,86.0895
+port_group_trial_port,setup_slack_ns,0.006292
+port_group_trial_port,synth_cells,21683
+port_group_trial_port,timed_endpoints,29440
+port_group_trial_port,wire_length_um,403740
 xbar,bench_read_latency_cycles,4
 xbar,bench_workload_window_end_ns,2758.4
 xbar,bench_workload_window_start_ns,69.5
 xbar,bench_write_cells_per_cycle,16
 xbar,bench_write_latency_cycles,10
-xbar,cell_area_um2,4530.75
-xbar,cells_power_mw,18.5578
+xbar,cell_area_um2,4612.72
+xbar,cells_power_mw,18.5368
 xbar,core_area_um2,174014
 xbar,die_area_um2,174049
 xbar,excepted_endpoints,10
 xbar,exceptions,3
-xbar,hold_slack_ns,0.011551
+xbar,hold_slack_ns,0.012677
 xbar,period_ns,0.909
-xbar,power_mw,385.804
-xbar,setup_slack_ns,0.056688
+xbar,power_mw,362.855
+xbar,setup_slack_ns,0.053425
 xbar,synth_cells,17849
-xbar,timed_endpoints,49636
-xbar,wire_length_um,422500
+xbar,timed_endpoints,49644
+xbar,wire_length_um,423619

@@ -16,6 +16,30 @@ column between its two slivers, and the queue logic at the column's south end.*
 
 ## Status
 
+**Release 1.3, in progress.** Release 1.3 is a base-layer release of the top's spares
+alone: a spare map that lets a fix carry a bit from the configuration decoder to every
+partition's spare ports, and an ECO stage that patches a port group and the top
+together. Its state on the working checkout (runs r25 and r26); no release run of 1.3
+has been made yet, so release 1.2 below is the current release:
+
+- The top of 1.3 (run r25, `runs/r25_top_release_1_3.rst`) passes every check of its
+  own in sign-off (28 checks; `levels` OPEN on the port group's power goal, as in 1.2):
+  setup +53.4 ps, hold +12.7 ps, cells' power 18.54 mW against its goal of 18.8 mW,
+  IR drop 1.03%. Flat timing passes at SS and FF in both modes, with the boundary
+  figure at 17.4 ps (SS) and 13.6 ps (FF) against 20 ps. The spare check (20.91 um
+  against 25 um), the pins check against 1.0, scan shift, the targets and the reach
+  of chains of spares (every spare pin reached in 484.8 to 534.6 ps of 681.75 ps)
+  pass. The partitions were rebuilt from unchanged sources and their GDS are run
+  r23's, byte for byte.
+- The port trial's port group (`eco/trial_port`) gives **SIGNOFF PASS** with
+  `frozen` (run r26).
+- The port trial's top does **not** pass: its first patch failed sign-off's
+  simulation and equivalence checks (the read hold never reached the groups), and
+  the top's GDS merge misplaced a patched group's copies. The merge is mended; the
+  ECO stage now proves every match it reads by truth table or by an SMT solver, and
+  with that it stops on the top's patch for lack of spares by the decoder. The fault
+  of the first patch is not yet found (run r26).
+
 Release 1.2 lowers the power of release 1.1 at the same function, pins, outline, pin edges, clock plan, spares and ECO stage. Storage that
 loads under a condition of its own has a clock gate written in the RTL for each
 group of at least 8 flops: each prefetch FIFO entry of a group (64 gates of 8
@@ -155,8 +179,15 @@ not covered, or rests on a weaker check, is written down here:
   buffers and delay cells outside the clock tree draw 7.93 mW, of which 1.73 mW is
   their own internal power and the rest the nets they drive, so smaller sizes
   could not close the power target's gap of 2.7 mW a group.
-- A fix that uses a spare port is a manual edit in both the partition and the top,
-  with no script and no trial behind it.
+- A fix that uses a spare port now has a scripted stage over both levels
+  (`make eco-trial_port`, ECO guide), but its trial is open: the port group's side
+  passes sign-off, and the top's side has no correct patch yet (run r26). Until it
+  has one, a fix across the boundary should expect to be checked by hand at the top.
+- The ECO stage's stricter proof (release 1.3) has not yet been run through every
+  earlier trial and test patch (`trial`, `trial_flop`, `gated`, `status_out`); run
+  r26 lists what ran.
+- Release 1.3's release run (`make signoff` and `make handoff` from a clean
+  checkout, and `signoff run --release` at every level and trial) has not been made.
 - A fix on an endpoint with little setup slack may need base layers. The endpoint
   report (`make near-endpoints-LEVEL`) reads slack with the flow's timing setup on
   sign-off's parasitics, a few ps off sign-off's own figure.
