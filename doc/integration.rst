@@ -102,7 +102,9 @@ on it for the following.
 - Its turnaround, from the edge that samples a credit at the slice's pins to the
   edge that samples the next address, is at most 13 cycles. The top's queue of 16
   then sustains one write per bank in every cycle, because 13 cycles of turnaround
-  and 3 edges in the top make 16.
+  and 3 edges in the top make 16. The turnaround may change from cycle to cycle:
+  the top pops no address after a reset until a bank's 16 first credits have left,
+  so no credit is ever owed behind a pop.
 - It reads only addresses that have been reported with drop clear. A read before
   the report returns undefined data.
 - On a report with drop set it discards the packet. The dropped cell used no
@@ -114,7 +116,9 @@ on it for the following.
 - While ``rst_n`` is low it clears its credits. After a reset it takes back every
   address that it sent and that was not reported with drop clear by edge *f* + 3
   (*f* is the first edge that samples ``rst_n`` low), and sends new addresses only
-  against the 16 credits per bank that follow.
+  against the 16 credits per bank that follow. The top pops the first of these
+  addresses at edge *r* + 19, so no cell is written before edge *r* + 23, and
+  cells that reach allocation earlier are reported with drop.
 - A reset discards every open packet, and no last cell is reported for it. The
   queue manager must therefore also discard every packet whose last cell was not
   reported by edge *f* + 3, and free the addresses of its written cells.
@@ -168,8 +172,9 @@ and one cycle low is enough. It passes three registers inside the slice before i
 acts, at every level at the same edge. The slice has one clock domain, so a reset
 always resets all of it. Reset discards every cell in flight, every free address,
 every open packet and every pending read, keeps the memory contents and sets every
-enable. The edges at which inputs are ignored and accepted again, and at which the
-first credits appear, are in Interface (section Reset). The queue manager's part is
+enable. The edges at which inputs are ignored and accepted again, at which the
+first credits appear and before which nothing is written, are in Interface
+(section Reset). The queue manager's part is
 listed above, and the MACs and the egress side need do nothing.
 
 Scan

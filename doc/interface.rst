@@ -296,13 +296,16 @@ The top holds a queue of 16 addresses for each bank. The queue manager sends an
 address (``qm_free_valid``, ``qm_free_addr``) only against a credit, and the slice
 returns one credit (``qm_free_credit`` high for one cycle) for each slot that
 empties. After reset the slice returns 16 credits for each bank, one per cycle,
-starting at the fourth edge after reset ends. An address sampled while its queue
-is full is discarded; the queue manager must never send one without a credit.
+starting at the fourth edge after reset ends, and pops no address from a bank's
+queue before the last of them has left. An address sampled while its queue is
+full is discarded; the queue manager must never send one without a credit.
 
 An address sampled at edge *q* can be popped from the top's queue at edge *q* +
-2, and the credit for its slot is sampled at the pins at edge *q* + 3 at the
-earliest. It reaches the group's prefetch FIFO at edge *q* + 4 and can be used by
-a write at edge *q* + 6.
+2, but not before edge *r* + 19 (edge *r* as in the reset table), and the credit
+for its slot is sampled at the pins at the edge after the pop. The address
+reaches the group's prefetch FIFO two edges after the pop and can be used by a
+write four edges after it: at edge *q* + 6 at the earliest, and not before edge
+*r* + 23.
 
 Each group holds a prefetch FIFO of 8 addresses for each bank, and the top sends
 an address to it only while the group has room. Counted register by register, the
@@ -316,6 +319,8 @@ write, and the pop that returns the credit) and the queue manager's turnaround o
 *T* edges, from the edge that samples a credit to the edge that samples the next
 address for that slot. Sixteen addresses sustain a write to one bank at every edge
 when *T* + 3 <= 16, so the queue manager's turnaround must be at most 13 edges.
+Since no credit is still owed when the first address is popped, this holds from
+reset on, whatever turnaround the queue manager has had before.
 
 Configuration
 -------------
@@ -377,6 +382,9 @@ Let edge *r* be the first edge that samples ``rst_n`` high after it was low.
    * - First credits
      - ``qm_free_credit`` of every bank is high when sampled at edges *r* + 4 to
        *r* + 19
+   * - First pops
+     - No address is popped from a bank's queue before edge *r* + 19, so no write
+       finds an address before edge *r* + 23
    * - Discarded
      - Every cell in flight, every free address in the top's queues and the
        prefetch FIFOs, every open packet and every pending read

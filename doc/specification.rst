@@ -200,9 +200,10 @@ The top holds, besides the partitions:
 - the reset pipeline: two registers in the top, then one register in each
   partition and one for the top's own logic, so that every level leaves reset
   at the same edge;
-- 32 free-address queues of 16 entries, each with the count of credits owed to the
-  queue manager (16 after reset) and the count of free slots in its group's
-  prefetch FIFO (8 after reset);
+- 32 free-address queues of 16 entries, each with the count of first credits
+  still to return to the queue manager (16 after reset; the queue pops nothing
+  until it is 0, and then returns each later credit at the edge after its pop)
+  and the count of free slots in its group's prefetch FIFO (8 after reset);
 - the write-report lanes: the 16 reports of the groups are registered, steered to
   the lane of their source port, given the bank number *g* x ``BANKS`` + *l*, and
   registered again at the pins;

@@ -2,7 +2,9 @@
 // registered at the pins and written into a 16-entry queue, which sends them on
 // to the group's prefetch FIFO one per cycle while that FIFO has room. We count
 // the FIFO's free slots against the group's credits, and return one credit to the
-// queue manager for each slot that empties, 16 of them after reset.
+// queue manager for each slot that empties, 16 of them after reset. The queue pops
+// nothing until those 16 have left, so that from then on each slot's credit leaves
+// at the edge after its pop and the queue manager's loop is T + 3 edges.
 module free_queue (
     input  wire       clk,
     input  wire       reset,
@@ -69,7 +71,8 @@ module free_queue (
     reg [3:0] group_slots;
 
     wire room = group_slots != 4'd0 || group_credit;
-    wire pop = !empty && room;
+    reg  first_credits_out;
+    wire pop = !empty && room && first_credits_out;
 
     always @(posedge clk) begin
         if (reset)
@@ -110,17 +113,20 @@ module free_queue (
             free_addr <= entry[read_pointer[3:0]];
     end
 
-    // Credits owed to the queue manager
-    reg  [4:0] owed;
-    wire [4:0] owed_plus = owed + {4'd0, pop};
+    // Credits to the queue manager
+    // After reset the 16 first credits leave one per cycle. No pop can come before the last of
+    // them, and each later credit leaves at the edge after its pop, so nothing is ever owed.
+    reg [4:0] first_credits;
 
     always @(posedge clk) begin
         if (reset) begin
-            owed <= 5'd16;
+            first_credits <= 5'd16;
+            first_credits_out <= 1'b0;
             qm_credit <= 1'b0;
         end else begin
-            owed <= owed_plus - {4'd0, owed_plus != 5'd0};
-            qm_credit <= owed_plus != 5'd0;
+            first_credits <= first_credits - {4'd0, first_credits != 5'd0};
+            first_credits_out <= first_credits_out || first_credits == 5'd1;
+            qm_credit <= first_credits != 5'd0 || pop;
         end
     end
 
