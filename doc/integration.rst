@@ -108,9 +108,10 @@ on it for the following.
 - It reads only addresses that have been reported with drop clear. A read before
   the report returns undefined data.
 - On a report with drop set it discards the packet. The dropped cell used no
-  address, and its bank and address fields are 0. Earlier cells of the same packet
-  that were reported with drop clear were written, and the queue manager must free
-  their addresses.
+  address, and its bank and address fields are 0. A drop can fall on any cell of
+  a packet, and the packet's other cells are still written and reported. The queue
+  manager must free every cell of the packet that was reported with drop clear,
+  once the packet's last cell has been reported.
 - It may send an address again once its cell has been read or discarded. The new
   write overwrites the old cell.
 - While ``rst_n`` is low it clears its credits. After a reset it takes back every

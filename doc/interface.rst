@@ -274,9 +274,11 @@ Write reports
 Every cell, written or dropped, is reported once, on the lane of its source port,
 in the order in which the port produced them. ``qm_wr_bank`` is *g* x ``BANKS`` +
 *l*. A report with drop set used no address: its bank and address fields are 0,
-and the queue manager discards the packet. A packet whose last cell carries drop
-may have had earlier cells written with drop clear; their addresses must be freed
-by the queue manager.
+and the queue manager discards the packet. A drop can fall on any cell of a
+packet, since allocation drops cells one at a time, and the packet's other cells
+are still written and reported. The queue manager frees every cell of a discarded
+packet that was reported with drop clear, once the packet's last cell has been
+reported.
 
 Bank reads
 ----------
@@ -340,16 +342,21 @@ configuration packet has a start beat with ``ing_count`` of 12 to 16 and
      - Bank enables, bit *b* for bank *b*
 
 The settings take effect when the packet ends at the pins with correct framing: an
-end beat, with no start and no bad count between the start beat and the end beat.
-A packet that breaks the framing has no effect. A start beat that also carries end
-takes effect at once. If the end beat is sampled at edge *e*:
+end beat with a count of 0 to 16, with no start and no bad count between the start
+beat and the end beat. A packet that breaks the framing has no effect. A start beat
+that also carries end takes effect at once. The decoder takes every start beat
+with the signature as the start of a configuration packet, whatever the packet
+state of port 0, so a second such start inside an open configuration packet breaks
+the first and opens the second. A configuration packet that the data path drops
+still takes effect when its own framing is correct. If the end beat is sampled at edge *e*:
 
 - the new port enables apply to beats sampled from edge *e* + 3 on;
 - the new bank enables apply to allocations from edge *e* + 3 on, which are the
   cells of beats sampled from edge *e* - 3 on (*e* - 4 for cells from the skid).
 
 A disable takes effect at once: an open packet on a port that is disabled is closed
-as in the framing table. An enable takes effect at the next start beat. A
+as in the framing table. An open packet on an idle port gives its drop cell as a
+beat sampled at edge *e* + 3 would. An enable takes effect at the next start beat. A
 configuration packet is also written to the buffer like any other packet of port
 0, when port 0 is enabled. A configuration packet that disables port 0 ends before
 the disable applies, so it is written whole. A configuration packet on a disabled
@@ -383,8 +390,11 @@ Let edge *r* be the first edge that samples ``rst_n`` high after it was low.
      - ``qm_free_credit`` of every bank is high when sampled at edges *r* + 4 to
        *r* + 19
    * - First pops
-     - No address is popped from a bank's queue before edge *r* + 19, so no write
-       finds an address before edge *r* + 23
+     - No address is popped from a bank's queue before edge *r* + 19
+   * - First writes
+     - No write finds an address before edge *r* + 23, so a cell due to be
+       written before it (from a beat sampled at edge *r* + 15 or earlier) is
+       reported with drop
    * - Discarded
      - Every cell in flight, every free address in the top's queues and the
        prefetch FIFOs, every open packet and every pending read

@@ -447,7 +447,7 @@ budget, and the group sees the sum outside. The group keeps the rest, which the
 ingress clock gates need: their enable comes straight from ``ing_valid`` and their
 clock arrives ahead of the registers they feed. ``scan_en`` and ``scan_out`` of
 both partitions also meet top pins and keep the 681.75 ps. ``scan_in`` of a
-partition comes from a top scan flop and counts as a path between levels.
+partition comes straight from a top ``scan_in`` port, as section Scan describes.
 
 .. list-table::
    :header-rows: 1
