@@ -49,7 +49,8 @@
       "+test=framing",
       "+test=config",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=turnaround"
     ]
   },
   "spec": "doc/specification.rst",

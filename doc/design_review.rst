@@ -434,3 +434,32 @@ estimate from the trials' slew per um, not a measured one.
      - the port trial's bench patch, which sends packets of the released types with
        every free bit set and checks that reads go on (``make signoff-trial_port``,
        run r26)
+
+Credits after a reset
+---------------------
+
+A run that a queue manager can legally make, with a short turnaround after a reset
+and the longest one later, dropped every cell of the slice for 12 edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - Each free-address queue counted the credits it still owed, 16 after reset,
+       and paid them at one per cycle. Pops started while 12 of the first 16 were
+       owed, and with a pop at every cycle the count never fell, so each slot's
+       credit left 12 edges late and the loop was *T* + 15 edges. With a turnaround
+       of 1 and then 13, every queue ran dry and the groups had no writable bank.
+     - high
+     - The queue pops nothing until its 16 first credits have left (first pop at
+       edge *r* + 19, first write at *r* + 23), and each later credit leaves at the
+       edge after its pop. Interface and the integration notes give the new edges.
+     - the testbench's ``test=turnaround`` (fails with the owed count, passes with
+       the mend); the proof against release 1.1 with the mend applied to its RTL
+       (``make equiv-rtl-xbar``)

@@ -12,7 +12,7 @@ levels, the floorplan and the reach of the spare groups.
 
 The reference model and the SRAM's simulation model
 (``tb/models/fakeram_256x128.v``, in which a write replaces the word and a read
-returns the word held before the edge), the testbench with its nine runs and
+returns the word held before the edge), the testbench with its ten runs and
 every script on this page exist. Their results stand in the runs records and the
 README, each with the run that made it.
 
@@ -29,15 +29,13 @@ packets on port 0 and applies the reset rules. From these it predicts each write
 report (lane, edge, first, last, count and drop, and for a written cell its bank
 and address), each credit and each read's data.
 
-Interface gives some edges of the free-address path only as the earliest possible
-(an address sampled at edge *q* is usable from edge *q* + 6, and the slot's credit
-comes at edge *q* + 3 at the earliest). The model therefore knows, for each bank
-and write edge, that its prefetch FIFO surely holds an address, surely does not,
-or may. Where every bank of a group is known, it checks the group's allocation
-exactly. Otherwise it checks that no cell skipped or was dropped past a bank that
-surely had an address, and that no cell went to a bank that surely had none. The
-model counts the group cycles that it checked exactly, so every run shows how much
-of its allocation was checked in full.
+Interface gives every edge of the free-address path. An address sampled at edge
+*q* is popped at edge *q* + 2 or later, when its group's prefetch FIFO has room,
+and never before edge *r* + 19, the edge that samples the last of the 16 first
+credits. Its slot's credit is sampled at the edge after the pop, and a write can
+use the address four edges after the pop. The model therefore predicts every
+credit and every group's allocation exactly, and a run reports any difference as
+an error.
 
 Cells of a port stay in order because every path through the slice has the same
 latency and every switch steps on the same phase. This is the property that the
@@ -157,6 +155,17 @@ The rows named in the last column are those of Design review.
        turnarounds up to 13 cycles and occasional configuration packets, from a
        fixed seed. Everything is checked against the model.
      - 11
+   * - ``test=turnaround``
+     - ``rst_n`` is low at the first three edges (*r* = 4). From edge *r* + 3 every
+       port sends 16-byte beats in every cycle, in packets of 160 to 400 bytes, and
+       the egress side reads banks 0 to 3 of every group, so that banks 4 to 7 each
+       take a write at every edge. The queue manager answers each credit sampled
+       before edge 157 at the next edge and each later one after 13 cycles. Cells
+       due to be written before edge *r* + 23 are dropped, and a drop of any later
+       cell at the pins fails the run. The length is limited by the 256 addresses of a bank,
+       because the written banks are read only after the traffic. A queue that
+       pops before its 16 first credits have left fails this run.
+     - 28
 
 A free address at edge *r* + 3 is not tested. It would have to be sent without a
 credit, which Interface forbids, and it would upset the queue manager's count.
@@ -312,8 +321,10 @@ Own scripts
        (``make check-pins-bad``).
      - 19
    * - Proof against release 1.1 (``make equiv-rtl-LEVEL``)
-     - This checkout's RTL against release 1.1's, taken from 1.1's commit, at every
-       level (the partitions black boxes at the top). Every register is paired
+     - This checkout's RTL against release 1.1's, taken from 1.1's commit with the
+       free-address queues' first-credit mend applied
+       (``tests/release_equiv/first_credits.patch``), at every level (the
+       partitions black boxes at the top). Every register is paired
        with 1.1's by name and must have the same next state, and every output
        must be equal, with ``scan_en`` held low and each clock gate taken as the
        enable of its flops. The candidate is the RTL as the synthesis front end's

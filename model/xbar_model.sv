@@ -229,7 +229,7 @@ package xbar_model_pkg;
     int consumed;
     int popped;
     int room;
-    int owed;
+    int first_credits;
     int room_return[$];
     int pop_edge[$];
 
@@ -243,7 +243,7 @@ package xbar_model_pkg;
       consumed = 0;
       popped = 0;
       room = PREFETCH_DEPTH;
-      owed = QUEUE_DEPTH;
+      first_credits = QUEUE_DEPTH;
       room_return.delete();
       pop_edge.delete();
     endfunction
@@ -251,20 +251,24 @@ package xbar_model_pkg;
     // The credit register loaded at edge x, seen at the pins at x + 1
     function bit credit_step(int x);
       bit pop;
-      bit credit;
       while (room_return.size() > 0 && room_return[0] <= x) begin
         void'(room_return.pop_front());
         room++;
       end
+
+      // No pop before edge r + 19, which samples the last first credit
+      if (first_credits > 0) begin
+        first_credits--;
+        return 1;
+      end
+
       pop = popped < given_edge.size() && given_edge[popped] + POP_DELAY <= x && room > 0;
       if (pop) begin
         popped++;
         room--;
         pop_edge.push_back(x);
       end
-      credit = owed + int'(pop) > 0;
-      owed = owed + int'(pop) - int'(credit);
-      return credit;
+      return pop;
     endfunction
 
     // The next address is in the prefetch FIFO in time for a write at edge w
