@@ -126,12 +126,14 @@ $(eval $(call release_equiv_rules,equiv-release-bad-port_group,port_group,equiv_
 
 # Release 1.2's RTL against release 1.1's at every register and port
 # $(call rtl_equiv_rules,TARGET,LEVEL,FOLDER,EXIT,PATCH)
-# References are written from 1.1's RTL, taken from its commit, and from a copy of this
+# References are written from 1.1's RTL, taken from its commit with the free-address queues'
+# first-credit mend applied (the one change of function since), and from a copy of this
 # checkout's RTL (with PATCH applied, for a bad case). eqcheck takes no reference as the
 # candidate (candidate-unparsable: parameters on an instance), so the candidate is the copy's
 # RTL as generic gates, before any gate-level optimization or mapping. The proof of these gates
 # must pass against the copy's own reference and end in EXIT against 1.1's.
 RELEASE_1_1 := e5cc6a2
+RELEASE_1_1_MEND := tests/release_equiv/first_credits.patch
 EQUIV_RTL_JOB := tools/equiv_rtl_job.yaml.in
 equiv_rtl_boxes = $(if $(filter xbar,$(1)),--blackbox port_group --blackbox middle_stage)
 equiv_rtl_files = $$$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/xbar.json"))["files"]))')
@@ -152,6 +154,7 @@ $(1):
 	rm -rf $(BUILD)/$(2)/$(3)
 	mkdir -p $(BUILD)/$(2)/$(3)/in $(BUILD)/$(2)/$(3)/release_1_1 $(BUILD)/$(2)/$(3)/release_1_2
 	git archive $(RELEASE_1_1) rtl designs | tar -x -C $(BUILD)/$(2)/$(3)/release_1_1
+	patch -s -p1 -d $(BUILD)/$(2)/$(3)/release_1_1 < $(RELEASE_1_1_MEND)
 	cp -r rtl designs $(BUILD)/$(2)/$(3)/release_1_2
 	$(if $(5),patch -s -p1 -d $(BUILD)/$(2)/$(3)/release_1_2 < $(5))
 	for release in 1_1 1_2 ; do \
