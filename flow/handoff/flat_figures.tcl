@@ -40,6 +40,7 @@ if {$mode eq "func"} {
     set ::SCAN_ENABLE 0
 }
 read_sdc constraints/xbar_$mode.sdc
+source tests/flat_timing/sram_derate.tcl
 set_propagated_clock [all_clocks]
 read_parasitics
 

@@ -68,7 +68,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty_rule,$(corner)
 # read-back compares against
 define handoff_flat_rule
 $(HANDOFF_DIR)/flat/$(1)_$(2).txt: $(HANDOFF_LAYOUT) flow/handoff/flat_figures.tcl flow/handoff/ports.tcl \
-    constraints/xbar_$(1).sdc constraints/common.tcl
+    constraints/xbar_$(1).sdc constraints/common.tcl tests/flat_timing/sram_derate.tcl
 	@mkdir -p $$(@D)
 	NETLISTS="$(flat_netlists)" SPEFS="$(call flat_parasitics,$(2))" CORNER=$(2) MODE=$(1) FIGURES=$$@ \
 	  $$(call run_pnr,flow/handoff/flat_figures.tcl,$(HANDOFF_DIR)/flat/$(1)_$(2).log) > /dev/null

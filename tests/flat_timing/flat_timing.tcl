@@ -159,6 +159,9 @@ if {$mode eq "func"} {
 if {[catch {read_sdc constraints/xbar_$mode.sdc} message]} {
     fail "constraints: constraints/xbar_$mode.sdc: $message"
 }
+if {[catch {source [file join [file dirname [info script]] sram_derate.tcl]} message]} {
+    fail $message
+}
 set_propagated_clock [all_clocks]
 read_parasitics
 

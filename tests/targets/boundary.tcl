@@ -40,6 +40,7 @@ foreach entry $::env(SPEFS) {
 }
 set ::SCAN_ENABLE 0
 read_sdc constraints/xbar_func.sdc
+source tests/flat_timing/sram_derate.tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CASE)] && $::env(CASE) ne ""} {
     puts "case: $::env(CASE)"
