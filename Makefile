@@ -266,7 +266,7 @@ signoff:
 	    check-targets-port_group check-targets-middle_stage check-targets-xbar flat-timing \
 	    equiv-rtl-port_group equiv-rtl-middle_stage equiv-rtl-xbar equiv-rtl-bad equiv-rtl-gate-reset \
 	    check-spares-port_group check-spares-middle_stage check-spares-xbar \
-	    check-pins-port_group check-pins-middle_stage check-pins-xbar check-pins-bad \
+	    check-pins-port_group check-pins-middle_stage check-pins-xbar check-pins-bad check-feed-points check-feed-points-bad \
 	    near-endpoints-port_group near-endpoints-middle_stage near-endpoints-xbar \
 	    eco-trial signoff-trial check-scan-trial flat-timing-trial eco-trial-bad \
 	    eco-trial_flop signoff-trial_flop check-scan-trial_flop flat-timing-trial_flop eco-trial_flop-bad \

@@ -1,4 +1,4 @@
-include = "signoff/xbar.limits.toml"
+include = ["signoff/xbar.limits.toml", "signoff/xbar_feed_points.toml"]
 design = "designs/xbar.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Top level on the testbench's idle run: the level's configuration, with power on that run
-include = "signoff/xbar.limits.toml"
+include = ["signoff/xbar.limits.toml", "signoff/xbar_feed_points.toml"]
 design = "designs/xbar.json"
 
 [files]

@@ -1,7 +1,7 @@
 # The status test's top: group 0's spare output 0 registered on a spare flop and driven to the
 # middle stage's spare input 1, with the status test's port group in all four copies. Only its
 # equivalence is run.
-include = "signoff/xbar.limits.toml"
+include = ["signoff/xbar.limits.toml", "signoff/xbar_feed_points.toml"]
 design = "build/xbar_status_out/xbar_status_out.json"
 
 [files]

@@ -1,6 +1,6 @@
 # The port trial's top: the released top patched with spare cells, driving every port group's
 # spare input 0, with the port trial's port group in all four copies
-include = "signoff/xbar.limits.toml"
+include = ["signoff/xbar.limits.toml", "signoff/xbar_feed_points.toml"]
 design = "build/xbar_trial_port/xbar_trial_port.json"
 
 [files]

@@ -111,3 +111,19 @@ flat-timing-bad:
 	  $(call run_pnr,tests/flat_timing/flat_timing.tcl,$(FLAT_DIR)/bad/func_slow.log) > /dev/null 2>&1
 	@grep -q '^FAIL: parasitics' $(FLAT_DIR)/bad/func_slow.log
 	@echo "flat-timing-bad: the run failed on the middle stage read with a group's parasitics, as it should"
+
+# Feed points
+# The top's sign-off feeds its grid at the bump sites that the grid script writes, from the copy
+# in signoff/, which must equal what the floorplan wrote. The bad case moves one feed point.
+.PHONY: check-feed-points check-feed-points-bad
+FEED_POINTS := signoff/xbar_feed_points.toml
+
+check-feed-points: $(XBAR_DIR)/1_floorplan.odb
+	cmp $(XBAR_DIR)/reports/power_sources.toml $(FEED_POINTS)
+	@echo "check-feed-points: $(FEED_POINTS) holds the feed points of the floorplan"
+
+check-feed-points-bad: $(XBAR_DIR)/1_floorplan.odb
+	@mkdir -p $(XBAR_DIR)/reports/bad
+	sed '0,/"M9", \([0-9.]*\), /s//"M9", 1\1, /' $(XBAR_DIR)/reports/power_sources.toml > $(XBAR_DIR)/reports/bad/power_sources.toml
+	! cmp -s $(XBAR_DIR)/reports/bad/power_sources.toml $(FEED_POINTS)
+	@echo "check-feed-points-bad: the check failed on a moved feed point, as it should"

@@ -80,7 +80,9 @@ foreach {net_name shift} [list VDD 0 VSS [expr {$bump_pitch / 2}]] {
     }
 }
 set sources [open $build_dir/reports/power_sources.toml w]
-puts $sources "# Feed points of the top's grid, written by flow/xbar/pdn.tcl: layer, x and y in um on the net's M9 straps"
+puts $sources "# Feed points of the top's grid for sign-off's IR drop, written by flow/xbar/pdn.tcl (layer, and x"
+puts $sources "# and y in um on the net's M9 straps). signoff/xbar_feed_points.toml is this file as committed."
+puts $sources "\[power\]"
 foreach net_name {VDD VSS} {
     set points [lmap point [dict get $feed_points $net_name] {format {["%s", %.3f, %.3f]} {*}$point}]
     puts $sources "sources.$net_name = \[[join $points {, }]\]"
