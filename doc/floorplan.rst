@@ -342,7 +342,11 @@ Power
 
 Each partition carries its own grid, from the row rails up to M6, and routes its
 signals up to M6. The top routes signals up to M7, and its grid on M8 and M9 is fed
-from bump sites on a regular grid over the slice. The M8 straps reach the
+from bump sites on a regular grid over the slice, a bump of each rail every 54 um.
+The M9 straps, 1.6 um wide every 10.8 um for each rail, are the slice's supply pins
+and keep release 1.0's shapes. No signal uses M8, so its straps are 2.0 um wide, the
+layer's widest, every 7.2 um for each rail, and carry the current from the straps
+under each bump to those between bumps. The M8 straps reach the
 partitions' M6 through vias stacked across M7, and the top's M7 signals keep clear
 of those via sites.
 

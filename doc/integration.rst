@@ -189,11 +189,14 @@ above.
 Power
 -----
 
-The slice's grid ends at its M9 straps, which must be fed from the chip's bump
-sites over the slice. The slice holds its static IR drop within 3% of the supply on
-each rail, from those straps down, which is shared out as 2% for its top level and
-1% for each partition. The drop in the chip's grid above the straps is outside that
-share. Each SRAM counts 4 mW (an estimate, as its model is typical only), 128 mW
+The slice's grid ends at its M9 straps, which must be fed from the chip's bumps
+over the slice: one bump of each rail every 54 um in both directions, centred on
+the die, with the VSS bumps midway between the VDD bumps. Sign-off feeds each rail
+at those sites (``signoff/xbar_feed_points.toml``, three points on the M9 strap
+under each bump). The slice holds its static IR drop within 3% of the supply on
+each rail, from the bump sites down, which is shared out as 2% for its top level
+and 1% for each partition. The drop in the bumps and in the chip's grid above them
+is outside that share. Each SRAM counts 4 mW (an estimate, as its model is typical only), 128 mW
 for the 32. The power of the logic comes from sign-off's run of the workload on the
 final netlist of each level.
 

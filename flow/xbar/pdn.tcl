@@ -21,9 +21,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $grid_strap
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing [expr {$upper_strap_pitch / 2 - $m7_strap_width}] \
     -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
-add_pdn_stripe -grid top -layer M8 -width $upper_strap_width -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] \
-    -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
-add_pdn_stripe -grid top -layer M9 -width $upper_strap_width -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] \
+add_pdn_stripe -grid top -layer M8 -width $upper_strap_width -spacing [expr {$bump_strap_pitch / 2 - $upper_strap_width}] \
+    -pitch $bump_strap_pitch -offset [expr {$bump_strap_pitch / 4}]
+add_pdn_stripe -grid top -layer M9 -width $pin_strap_width -spacing [expr {$upper_strap_pitch / 2 - $pin_strap_width}] \
     -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

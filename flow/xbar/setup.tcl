@@ -67,10 +67,16 @@ set grid_strap_pitch 5.4
 set m5_strap_offset 2.7
 set m6_strap_offset 0.513
 set m7_strap_width 0.544
-set upper_strap_width 1.6
 set upper_strap_pitch 10.8
 
-# Feed points: a bump of each rail every 54 um (five M9 pitches), VSS bumps midway between VDD
+# The M9 straps are the slice's supply pins and keep release 1.0's shapes. M8 carries no signal, so
+# its straps are as wide as the layer allows and closer: fed only at the bump sites, M8 as M9 (1.6
+# um every 10.8 um) left the top 2.2% of drop against its 2% share.
+set pin_strap_width 1.6
+set upper_strap_width 2.0
+set bump_strap_pitch 7.2
+
+# Feed points: a bump of each rail every 54 um, VSS bumps midway between VDD
 # bumps in both directions; each bump feeds its own M9 strap at three points under a 16 um pad.
 set bump_pitch 54.0
 set bump_pad 16.0
