@@ -282,11 +282,18 @@ Own scripts
      - 4
    * - Flat timing
      - Links every level's final netlist and parasitics into one design and times
-       it at SS and FF. Checks insertion of at most 600 ps to every flop and SRAM
+       it at SS and FF under the top's constraints, with the SRAMs' 10% derate of
+       the partitions' constraints added. Checks insertion of at most 600 ps to every flop and SRAM
        clock pin, skew of at most 100 ps, boundary registers within 20 ps, and the
        port paths with delays counted from the mean clock arrival. Reports each
        level's mean latency for the hand-off.
      - 9, 12, 13
+   * - Feed points (``make check-feed-points``)
+     - The top's sign-off feeds each rail at the bump sites that the grid script
+       writes, from the committed copy ``signoff/xbar_feed_points.toml``, which must
+       equal the floorplan's file. It must be seen to fail once on a copy with one
+       point moved (``make check-feed-points-bad``).
+     - none
    * - Floorplan check (``tests/floorplan_check``, CI)
      - Holds the placed design and the flow's settings to the floorplan:
        utilization, keep-outs, pin edges and the queue-manager span, macro

@@ -537,6 +537,16 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - not read
      - not read
      - not recorded
+   * - r27
+     - ed5a1e8
+     - xbar
+     - the first-credit mend, the top laid out again with wider M8 straps; sign-off SIGNOFF OPEN through levels (IR drop from the bump sites 1.86%), flat timing PASS with the SRAMs derated 10%
+     - +56.9
+     - 0
+     - +10.6
+     - none
+     - 0
+     - 4,538
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
@@ -554,8 +564,9 @@ ends under 50 ps, its threshold recovery and the surviving mutants, r23 the rele
 of release 1.2 at commit f71a088, r24 the reach of chains of spares across the top's
 islands of spare groups, on release 1.2's top and with release 1.3's spare map, r25 the
 top of release 1.3 with its spare map and clock taps aimed again, on the partitions of
-release 1.2 rebuilt byte for byte, and r26 the cross-level ECO stage on the port trial
+release 1.2 rebuilt byte for byte, r26 the cross-level ECO stage on the port trial
 (the port group's side passing sign-off, the top's side failing it, and the stage made
-stricter).
+stricter), and r27 the free-address queues' first-credit mend with the top laid out
+again, its IR drop from the bump sites and the SRAM derate in flat timing.
 Pictures
 stand in ``img/``; each names its run.

@@ -91,16 +91,16 @@ xbar,bench_workload_window_end_ns,2758.4
 xbar,bench_workload_window_start_ns,69.5
 xbar,bench_write_cells_per_cycle,16
 xbar,bench_write_latency_cycles,10
-xbar,cell_area_um2,4612.72
-xbar,cells_power_mw,18.5368
+xbar,cell_area_um2,4537.79
+xbar,cells_power_mw,18.7039
 xbar,core_area_um2,174014
 xbar,die_area_um2,174049
 xbar,excepted_endpoints,10
 xbar,exceptions,3
-xbar,hold_slack_ns,0.012677
+xbar,hold_slack_ns,0.010592
 xbar,period_ns,0.909
-xbar,power_mw,362.855
-xbar,setup_slack_ns,0.053425
-xbar,synth_cells,17849
-xbar,timed_endpoints,49644
-xbar,wire_length_um,423619
+xbar,power_mw,385.948
+xbar,setup_slack_ns,0.056893
+xbar,synth_cells,17718
+xbar,timed_endpoints,49774
+xbar,wire_length_um,421560

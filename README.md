@@ -16,29 +16,50 @@ column between its two slivers, and the queue logic at the column's south end.*
 
 ## Status
 
-**Release 1.3, in progress.** Release 1.3 is a base-layer release of the top's spares
-alone: a spare map that lets a fix carry a bit from the configuration decoder to every
-partition's spare ports, and an ECO stage that patches a port group and the top
-together. Its state on the working checkout (runs r25 and r26); no release run of 1.3
-has been made yet, so release 1.2 below is the current release:
+**Working checkout: release 1.3 in progress, with the first-credit mend.** Release 1.3
+is a base-layer release of the top's spares alone: a spare map that lets a fix carry a
+bit from the configuration decoder to every partition's spare ports, and an ECO stage
+that patches a port group and the top together. No release run of 1.3 has been made
+yet, so release 1.2 below is the current release.
 
-- The top of 1.3 (run r25, `runs/r25_top_release_1_3.rst`) passes every check of its
-  own in sign-off (28 checks; `levels` OPEN on the port group's power goal, as in 1.2):
-  setup +53.4 ps, hold +12.7 ps, cells' power 18.54 mW against its goal of 18.8 mW,
-  IR drop 1.03%. Flat timing passes at SS and FF in both modes, with the boundary
-  figure at 17.4 ps (SS) and 13.6 ps (FF) against 20 ps. The spare check (20.91 um
-  against 25 um), the pins check against 1.0, scan shift, the targets and the reach
-  of chains of spares (every spare pin reached in 484.8 to 534.6 ps of 681.75 ps)
-  pass. The partitions were rebuilt from unchanged sources and their GDS are run
-  r23's, byte for byte.
-- The port trial's port group (`eco/trial_port`) gives **SIGNOFF PASS** with
-  `frozen` (run r26).
-- The port trial's top does **not** pass: its first patch failed sign-off's
-  simulation and equivalence checks (the read hold never reached the groups), and
-  the top's GDS merge misplaced a patched group's copies. The merge is mended; the
-  ECO stage now proves every match it reads by truth table or by an SMT solver, and
-  with that it stops on the top's patch for lack of spares by the decoder. The fault
-  of the first patch is not yet found (run r26).
+Every release up to 1.2 drops cells when the queue manager's turnaround grows after a
+reset. Each free-address queue counted the credits it still owed (16 after reset) and
+paid one per cycle, while pops could start as soon as the first addresses came back.
+With a turnaround of 1 cycle after reset, 12 credits stayed owed for as long as the
+queue was popped at every cycle, so each slot's credit left 12 edges late, and a later
+turnaround of 13 left every group without a writable bank for 12 edges (192 cells in
+the testbench's `test=turnaround`). The working checkout's top pops nothing until a
+bank's 16 first credits have left: the first pop is at edge *r* + 19 and no cell is
+written before edge *r* + 23 (edge *r* + 11 before), as Interface (section Reset) and the
+integration notes now state. A queue manager on release 1.2 or earlier avoids the fault
+by sending no address that the slice samples before edge *r* + 17 after each reset.
+
+The top with the mend (run r27, `runs/r27_first_credits.rst`), on the partitions of
+release 1.2 rebuilt byte for byte:
+
+- The top's sign-off: SIGNOFF OPEN, with every check of its own passed (28)
+  and `levels` open through the port group's power goal, as in release 1.2: setup
+  +56.9 ps, hold +10.6 ps, cells' power 18.70 mW against its goal of 18.8 mW.
+- The top's IR drop is now measured from the bump sites, where the chip feeds the
+  slice, and no longer along every M9 strap. To hold it to its 2% share, the M8
+  straps, which carry no signal, are 2.0 um wide every 7.2 um for each rail (1.6 um
+  every 10.8 um before): 1.86% (VDD) and 1.85% (VSS), 2.52% summed with a partition
+  against 3%. With the earlier straps it was 2.24% (run r27a). The M9 straps keep release 1.0's
+  shapes, but the supply pins' M8 ends moved with the straps, so `make
+  check-pins-xbar` fails on VDD and VSS (open items).
+- Flat timing derates the SRAMs by 10%, as the partitions' constraints do, and
+  passes at SS and FF in both modes: setup +31.1 ps at SS, hold +6.7 ps at FF,
+  insertion 526.5 ps, skew 68.8 ps, boundary 17.2 ps (SS) and 16.3 ps (FF) against
+  20 ps.
+- Scan shift, the four-state check, the spare check (20.88 um against 25 um), the
+  reach of chains of spares, the targets, the feed points, the proofs against
+  release 1.1 and the hand-off's read-back pass.
+- The partitions' GDS are run r23's, byte for byte: the port group is SIGNOFF OPEN
+  on its power goal and the middle stage SIGNOFF PASS, as in release 1.2.
+- The port trial's port group (`eco/trial_port`) gave **SIGNOFF PASS** with
+  `frozen` (run r26). Its top patch stops the ECO stage for lack of spares by the
+  decoder, and the fault of its first patch is not yet found (run r26). No trial
+  was run on run r27's top.
 
 Release 1.2 lowers the power of release 1.1 at the same function, pins, outline, pin edges, clock plan, spares and ECO stage. Storage that
 loads under a condition of its own has a clock gate written in the RTL for each
@@ -129,46 +150,55 @@ interface's budget and the clock arrival that the neighbours need, say how a
 metal-only fix uses the spares, and how it treats a gated register.
 
 RTL freeze: commit d4c50d8, release 1.1's spare ports and release 1.2's clock gates.
-Later RTL changes need a reason from a report, a review or a failing test.
+Later RTL changes need a reason from a report, a review or a failing test. The
+first-credit mend (commit a4dc3ec) is the one since, and its test is `test=turnaround`.
 
-| Target (specification) | Measured, release 1.2 | Run | Status |
-|---|---|---|---|
-| Throughput 16 cells per cycle | 16.0 | bench `test=workload` | met |
-| Cell written within 11 cycles of its last byte | 10 | bench `test=workload` | met |
-| Read data within 4 cycles | 4 | bench `test=workload` | met |
-| Sign-off of every level | middle_stage SIGNOFF PASS (setup +9.0 ps, hold +6.7 ps); port_group every check passed but its goal on cells' power, which is open, so SIGNOFF OPEN (setup +6.5 ps, hold +7.4 ps); xbar every check of its own passed (setup +56.7 ps, hold +11.6 ps), OPEN through its levels check on the port group | r23 | open |
-| Cells' power of the slice at the workload at least 10% under release 1.1's | 158.55 mW against 164.75 mW, 3.8% under | r17, r20, r22 | missed, listed |
-| Setup and hold at SS and FF, flat across both levels | setup +26.6 ps at SS, hold +6.7 ps at FF, in both modes | r22 | met |
-| Insertion at most 600 ps to every flop and SRAM clock pin | 526.1 ps at SS, 345.2 ps at FF | r20 | met |
-| Skew within 100 ps across both levels | 70.3 ps at SS, 51.2 ps at FF | r20 | met |
-| Registers on both sides of a boundary within 20 ps | 17.4 ps at SS, 14.8 ps at FF | r22 | met |
-| Hold buffers under 10% of cell area | port_group 4.1%, middle_stage 3.8%, top 3.4% | r20 | met |
-| SLVT at most 32% of cells | port_group 3.3%, middle_stage 6.4%, top 0.0% (14 cells) | r20, r22 | met |
-| Utilization 48% port group, 50% middle stage | 49.3%, 51.4% | r20 | met |
-| Outline: port_group at most 32,600 um2, middle_stage at most 5,350 um2, slice 174,000 to 174,100 um2 | 32,245.6, 5,341.9 and 174,049.2 um2 (1.0's) | r20 | met |
-| Plain channels at most 12 um | 8.0 um (SRAM channels), 10.008 um (top channel) | r20 | met |
-| Static IR drop, 1% per partition and 2% at the top, 3% in all | 0.67% and 0.54% (partitions), 1.03% (top), 1.69% summed | r20 | met |
-| Every register, clock gate and SRAM pin within 25 um of a spare group | 21.31 um (port_group), 18.71 um (middle_stage), 20.91 um (top) | r20 | met |
-| Setup endpoints under 50 ps at SS, no unit's count above release 1.1's | port_group 909 (1.1: 1,389), middle_stage 2,302 (2,302), top 0 (17); no unit rising | r16, r20, r22 | met |
-| About 123,000 cells and 32 SRAMs | 121,148 cells at synthesis (r01), 32 SRAMs, `BANKS` = 8 | r01 | met |
+| Target (specification) | Release 1.2 | Run | Working checkout | Run | Status |
+|---|---|---|---|---|---|
+| Throughput 16 cells per cycle | 16.0 | bench `test=workload` | 16.0, and no drop in `test=turnaround` | bench | met |
+| Cell written within 11 cycles of its last byte | 10 | bench `test=workload` | 10 | bench | met |
+| Read data within 4 cycles | 4 | bench `test=workload` | 4 | bench | met |
+| Sign-off of every level | middle_stage SIGNOFF PASS; port_group SIGNOFF OPEN on its goal on cells' power; xbar every check of its own passed, OPEN through its levels check | r23 | middle_stage and port_group as in r23; xbar every check of its own passed (setup +56.9 ps, hold +10.6 ps), OPEN through its levels check | r27 | open |
+| Cells' power of the slice at the workload at least 10% under release 1.1's | 158.55 mW against 164.75 mW, 3.8% under | r17, r20, r22 | 158.68 mW, 3.7% under (top 18.70 mW) | r27 | missed, listed |
+| Setup and hold at SS and FF, flat across both levels | setup +26.6 ps at SS, hold +6.7 ps at FF (SRAMs derated 5%) | r22 | setup +31.1 ps at SS, hold +6.7 ps at FF (SRAMs derated 10%) | r27 | met |
+| Insertion at most 600 ps to every flop and SRAM clock pin | 526.1 ps at SS, 345.2 ps at FF | r20 | 526.5 ps at SS, 345.5 ps at FF | r27 | met |
+| Skew within 100 ps across both levels | 70.3 ps at SS, 51.2 ps at FF | r20 | 68.8 ps at SS, 50.2 ps at FF | r27 | met |
+| Registers on both sides of a boundary within 20 ps | 17.4 ps at SS, 14.8 ps at FF | r22 | 17.2 ps at SS, 16.3 ps at FF | r27 | met |
+| Hold buffers under 10% of cell area | port_group 4.1%, middle_stage 3.8%, top 3.4% | r20 | top 3.2% | r27 | met |
+| SLVT at most 32% of cells | port_group 3.3%, middle_stage 6.4%, top 0.0% (14 cells) | r20, r22 | top 0.0% (1 cell) | r27 | met |
+| Utilization 48% port group, 50% middle stage | 49.3%, 51.4% | r20 | unchanged | r27 | met |
+| Outline: port_group at most 32,600 um2, middle_stage at most 5,350 um2, slice 174,000 to 174,100 um2 | 32,245.6, 5,341.9 and 174,049.2 um2 (1.0's) | r20 | unchanged | r27 | met |
+| Plain channels at most 12 um | 8.0 um (SRAM channels), 10.008 um (top channel) | r20 | unchanged | r27 | met |
+| Static IR drop, 1% per partition and 2% at the top, 3% in all | 0.67% and 0.54% (partitions), 1.03% (top, every M9 strap fed), 1.69% summed | r20 | 0.67% and 0.54% (partitions), 1.86% (top, fed at the bump sites), 2.52% summed | r27 | met |
+| Every register, clock gate and SRAM pin within 25 um of a spare group | 21.31 um (port_group), 18.71 um (middle_stage), 20.91 um (top) | r20 | top 20.88 um | r27 | met |
+| Setup endpoints under 50 ps at SS, no unit's count above release 1.1's | port_group 909 (1.1: 1,389), middle_stage 2,302 (2,302), top 0 (17); no unit rising | r16, r20, r22 | top 0 | r27 | met |
+| About 123,000 cells and 32 SRAMs | 121,148 cells at synthesis (r01), 32 SRAMs, `BANKS` = 8 | r01 | 115,155 cells at synthesis by sign-off's count (4 x 22,106, 9,013 and 17,718), 32 SRAMs | r27 | met |
 
 Figures marked SS and FF rest on the SRAM's typical-only timing view, derated by
-10%, so they are estimates at the SRAM's pins, and so is the IR drop, which counts
-4 mW an SRAM.
+10% (in flat timing only since run r27; release 1.2's flat figures took the common
+5%), so they are estimates at the SRAM's pins, and so is the IR drop, which counts
+4 mW an SRAM. A figure of the working checkout that the table leaves unchanged is
+release 1.2's: the partitions' layouts are the same files.
 
 ## Open items
 
 `signoff/pending` holds the port group's goal on its cells' power (above) and three
-rows of the project's own for the mutants that survive the locked testbench. What is
+rows of the project's own for the mutants that survive the testbench. What is
 not covered, or rests on a weaker check, is written down here:
 
 - The power target is missed (above).
-- Three of sign-off's mutants survive the locked testbench, which release 1.2 may
-  not change: at the top, the clock inverted at one free-address queue entry's
-  gate (new with the gates); in the port group, a prefetch FIFO's full bit stuck
-  on a push and the rotator's residue count reset to 4 (both survived release 1.1
-  too). The mutant scores stay over their bars; each survivor stands in
-  `signoff/pending` with its cause as read from the RTL (run r22).
+- `make check-pins-xbar` fails on the supply pins since run r27: the M8 straps were
+  widened and set closer to hold the top's IR drop from the bump sites, and their
+  ends at the die edge are pin shapes of VDD and VSS (58 a rail where release 1.0
+  had 38 and 39). The M9 straps, where the chip's bumps land, every signal pin and
+  the outline are release 1.0's. It stays in as a failing check.
+- Three of sign-off's mutants survive the testbench: at the top, the clock inverted
+  at one free-address queue entry's gate (new with the gates); in the port group, a
+  prefetch FIFO's count bit stuck at 0 where the count holds or counts down and the
+  rotator's residue count reset to 4 (both survived release 1.1 too). The mutant
+  scores stay over their bars; each survivor stands in `signoff/pending` with its
+  cause as read from the RTL (run r22, and the same three with `test=turnaround`
+  added, run r27).
 - `make eco-gated`, a test fix on the gate enables of the FIFOs' entry 0, stops on
   release 1.2's layout with a setup miss of 33.9 ps: a gate's clock arrives at the
   leaf level, before its flops', so its enable has less time than a register's data,
@@ -185,7 +215,8 @@ not covered, or rests on a weaker check, is written down here:
   has one, a fix across the boundary should expect to be checked by hand at the top.
 - The ECO stage's stricter proof (release 1.3) has not yet been run through every
   earlier trial and test patch (`trial`, `trial_flop`, `gated`, `status_out`); run
-  r26 lists what ran.
+  r26 lists what ran. No trial has been run on run r27's top, which the first-credit
+  mend laid out again.
 - Release 1.3's release run (`make signoff` and `make handoff` from a clean
   checkout, and `signoff run --release` at every level and trial) has not been made.
 - A fix on an endpoint with little setup slack may need base layers. The endpoint
@@ -193,6 +224,10 @@ not covered, or rests on a weaker check, is written down here:
   sign-off's parasitics, a few ps off sign-off's own figure.
 - The SRAM has a typical-only timing view and no layout in the kit (integration
   notes, last section).
+- `test=turnaround` holds the queue manager at the longest turnaround that Interface
+  allows: one cycle more drops cells, so the run has no margin by design. The old
+  queue and the mended one differ only where addresses come back before edge
+  *r* + 17, which this run and the reset and random runs reach.
 
 ## Layout of the repository
 
@@ -224,7 +259,8 @@ the project's sign-off: only its SIGNOFF PASS signs a level off.
     make eco-trial              # the trial metal-only ECO on the released port group
     make eco-trial_flop         # the second trial, with new registers on spare flops
     make signoff-trial          # its own sign-off against the released DEF
-    make equiv-rtl-xbar         # the RTL against release 1.1's, clock gates as enables
+    make equiv-rtl-xbar         # the RTL against release 1.1's with the first-credit mend, clock gates as enables
+    make check-feed-points      # the top's sign-off feed points against the floorplan's
     make gate-estimate          # clock gate masters against a leaf buffer, from the Liberty
     make power-breakdown-port_group POWER_FROM=build/signoff/port_group
     make power-idle-port_group  # sign-off's power check on the testbench's idle run
@@ -240,4 +276,6 @@ design, every bench run and the mutants), the flow of `port_group` through
 placement with its floorplan and spare checks, the equivalence proof of that netlist against
 the RTL, and early sign-off of every level, and ends with a line `N passed, N
 failed`. On a clean clone with an empty home folder and 8 threads its steps took
-347 s in all at commit f71a088, release 1.2, with 13 passed and none failed.
+347 s in all at commit f71a088, release 1.2, with 13 passed and none failed, and
+799 s at commit ed5a1e8 (run r27, beside a sign-off run on 8 threads), again with 13
+passed.
