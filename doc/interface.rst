@@ -393,8 +393,9 @@ Let edge *r* be the first edge that samples ``rst_n`` high after it was low.
      - No address is popped from a bank's queue before edge *r* + 19
    * - First writes
      - No write finds an address before edge *r* + 23, so a cell due to be
-       written before it (from a beat sampled at edge *r* + 15 or earlier) is
-       reported with drop
+       written before it (from a beat sampled at edge *r* + 15 or earlier, or
+       *r* + 14 or earlier for a cell that waits in the skid) is reported with
+       drop
    * - Discarded
      - Every cell in flight, every free address in the top's queues and the
        prefetch FIFOs, every open packet and every pending read
