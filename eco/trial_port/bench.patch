@@ -59,7 +59,7 @@ diff -ru a/model/xbar_model.sv b/model/xbar_model.sv
    // Free addresses of one bank and the top's queue that holds them
    class bank_addresses;
      int given_address[$];
-@@ -276,6 +320,7 @@
+@@ -280,6 +324,7 @@
    class xbar_model;
      port_framer framer[PORTS];
      config_decoder decoder;
@@ -67,7 +67,7 @@ diff -ru a/model/xbar_model.sv b/model/xbar_model.sv
      xbar_cell waiting[PORTS][$];
      bank_addresses addresses[ALL_BANKS];
  
-@@ -292,6 +337,8 @@
+@@ -296,6 +341,8 @@
      int enable_from[$];
      logic [15:0] port_history[$];
      logic [31:0] bank_history[$];
@@ -76,7 +76,7 @@ diff -ru a/model/xbar_model.sv b/model/xbar_model.sv
  
      int reset_low;
      int reset_high;
-@@ -308,12 +355,14 @@
+@@ -312,12 +359,14 @@
      int write_latency_max;
      int reads_checked;
      int reads_unchecked;
@@ -91,7 +91,7 @@ diff -ru a/model/xbar_model.sv b/model/xbar_model.sv
        foreach (addresses[b])
          addresses[b] = new();
        foreach (known[b, a])
-@@ -324,6 +373,7 @@
+@@ -328,6 +377,7 @@
        write_latency_max = 0;
        reads_checked = 0;
        reads_unchecked = 0;
@@ -99,7 +99,7 @@ diff -ru a/model/xbar_model.sv b/model/xbar_model.sv
        credits_seen = 0;
        released = 0;
        reset_low = 1;
-@@ -363,6 +413,7 @@
+@@ -367,6 +417,7 @@
          waiting[p].delete();
        end
        decoder.clear();
@@ -107,7 +107,7 @@ diff -ru a/model/xbar_model.sv b/model/xbar_model.sv
        foreach (addresses[b])
          addresses[b].clear();
        foreach (leaving_tag[slot]) begin
-@@ -376,6 +427,10 @@
+@@ -380,6 +431,10 @@
        enable_from.push_back(at);
        port_history.push_back('1);
        bank_history.push_back('1);
@@ -118,7 +118,7 @@ diff -ru a/model/xbar_model.sv b/model/xbar_model.sv
      endfunction
  
      // Called after the outputs of edge f + 3 are checked
-@@ -398,6 +453,14 @@
+@@ -402,6 +457,14 @@
        return '1;
      endfunction
  
@@ -133,7 +133,7 @@ diff -ru a/model/xbar_model.sv b/model/xbar_model.sv
      function bit read_at(int at, int bank);
        int slot = wrap(at, RING);
        return read_tag[slot] == at && read_mask[slot][bank];
-@@ -418,6 +481,11 @@
+@@ -422,6 +485,11 @@
          port_history.push_back(decoder.port_enable);
          bank_history.push_back(decoder.bank_enable);
        end
@@ -145,7 +145,7 @@ diff -ru a/model/xbar_model.sv b/model/xbar_model.sv
  
        enables = port_enable_at(at);
        leave = at + LEAVE_DELAY;
-@@ -625,8 +693,13 @@
+@@ -629,8 +697,13 @@
      local function void check_reads(int n, xbar_outputs pins, ref string errors[$]);
        int request = n - READ_DELAY;
        int slot = wrap(request, RING);
@@ -163,19 +163,19 @@ diff -ru a/model/xbar_model.sv b/model/xbar_model.sv
 diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 --- a/tb/xbar_tb.sv
 +++ b/tb/xbar_tb.sv
-@@ -133,6 +133,11 @@
-   logic [15:0] config_ports[$];
+@@ -138,6 +138,11 @@
    logic [31:0] config_banks[$];
    int config_kind[$];
+   logic [GROUPS-1:0] fixed_groups;
 +  int hold_at[$];
 +  bit hold_value[$];
 +  int hold_kind[$];
 +  int hold_edge;
 +  bit holds_scripted;
-   int fixed_group;
    int fixed_period;
    int heavy_group;
-@@ -149,6 +154,22 @@
+   int heavy_from;
+@@ -153,6 +158,22 @@
    localparam int CONFIG_END_OVER = 6;
    localparam int CONFIG_INSIDE = 7;
    localparam int CONFIG_START_OVER = 8;
@@ -198,7 +198,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
  
    // Ingress plans
    typedef struct {
-@@ -157,6 +178,7 @@
+@@ -161,6 +182,7 @@
      bit finish;
      int count;
      logic [127:0] data;
@@ -206,7 +206,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    } beat_t;
  
    beat_t plan[PORTS][$];
-@@ -208,28 +230,48 @@
+@@ -212,28 +234,48 @@
      push_packet(p, counts, idle_percent);
    endfunction
  
@@ -258,7 +258,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      push_beat(0, 0, 0, 16);
      case (kind)
        CONFIG_ZERO_COUNT: push_beat(0, 0, 0, 0);
-@@ -241,6 +283,58 @@
+@@ -245,6 +287,58 @@
      push_beat(0, 0, 1, kind == CONFIG_END_OVER ? random_range(17, 31) : random_range(0, 16));
    endfunction
  
@@ -317,7 +317,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    // Queue manager
    int free_pool[ALL_BANKS][$];
    int given_list[ALL_BANKS][$];
-@@ -298,6 +392,9 @@
+@@ -309,6 +403,9 @@
          int latency = n - request_edge[b].pop_front();
          if (latency > read_latency_max)
            read_latency_max = latency;
@@ -327,7 +327,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        end
      end
  
-@@ -396,6 +493,10 @@
+@@ -409,6 +506,10 @@
        int count = reads_per_group;
        if (reads_high > 0)
          count = random_range(reads_low, reads_high);
@@ -335,10 +335,10 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +        read_group(n, g, 4, 1);
 +        continue;
 +      end
-       if (g == fixed_group && n < full_end) begin
+       if (fixed_groups[g] && n < full_end) begin
          int first = ((n - read_start) / fixed_period) % 2 == 0 ? 0 : 4;
          for (int index = 0; index < 4; index++)
-@@ -485,6 +586,8 @@
+@@ -520,6 +621,8 @@
      heavy_from = 0;
      heavy_to = 0;
      heavy_reads = 0;
@@ -347,7 +347,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
  
      case (test_name)
        "workload": begin
-@@ -543,6 +646,12 @@
+@@ -578,6 +681,12 @@
          reset_length.push_back(1);
          reset_at.push_back(traffic_start + 1000);
          reset_length.push_back(2);
@@ -360,7 +360,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        end
        "framing": begin
          traffic_end = traffic_start + 700;
-@@ -554,6 +663,22 @@
+@@ -589,6 +698,22 @@
          config_ports.push_back('1);
          config_banks.push_back('1);
          config_kind.push_back(CONFIG_BEATS);
@@ -383,7 +383,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        end
        "config": begin
          traffic_end = traffic_start + 1100;
-@@ -575,6 +700,15 @@
+@@ -610,6 +735,15 @@
          config_ports.push_back('1);
          config_banks.push_back('1);
          config_kind.push_back(CONFIG_ONE_BEAT);
@@ -399,7 +399,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
          // Broken configurations that must do nothing
          config_at.push_back(traffic_start + 420);
          config_ports.push_back(16'h000F);
-@@ -618,6 +752,36 @@
+@@ -653,6 +787,36 @@
          config_ports.push_back('1);
          config_banks.push_back('1);
          config_kind.push_back(CONFIG_ONE_BEAT);
@@ -436,7 +436,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
          // More than four reads in group 3
          heavy_group = 3;
          heavy_from = traffic_start + 330;
-@@ -650,6 +814,9 @@
+@@ -713,6 +877,9 @@
            config_ports.push_back('1);
            config_banks.push_back('1);
            config_kind.push_back(chance(50) ? CONFIG_ONE_BEAT : CONFIG_BEATS);
@@ -446,7 +446,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
          end
          reset_at.push_back(traffic_start + random_range(500, 1200));
          reset_length.push_back(random_range(1, 6));
-@@ -797,6 +964,12 @@
+@@ -866,6 +1033,12 @@
        push_idle(0, random_range(0, 2));
        return;
      end
@@ -459,7 +459,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      if (test_name == "framing" && n >= traffic_start + 150 && n < traffic_start + 300) begin
        push_idle(0, 1);
        return;
-@@ -922,6 +1095,8 @@
+@@ -994,6 +1167,8 @@
          driven.ing_data[128*p +: 128] = beat.data;
          if (beat.valid)
            last_beat_edge = n;
@@ -468,7 +468,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
          traffic_done = 0;
        end else begin
          driven.ing_count[5*p +: 5] = 5'(random_range(0, 31));
-@@ -960,7 +1135,8 @@
+@@ -1032,7 +1207,8 @@
  
      // End of the run once everything has drained
      if (traffic_done && n > last_beat_edge + 40 && cells_waiting() == 0 && flight_edge.size() == 0 &&
@@ -478,7 +478,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        finished = 1;
      if (n >= run_limit) begin
        $display("ERROR edge %0d: the run did not drain (%0d cells unread, %0d reads in flight)", n,
-@@ -989,6 +1165,10 @@
+@@ -1061,6 +1237,10 @@
        $display("ERROR: no read data was checked");
        error_count++;
      end
@@ -489,7 +489,7 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endfunction
  
    // Main
-@@ -1052,8 +1232,8 @@
+@@ -1127,8 +1307,8 @@
  
      $display("edges %0d, cells written %0d, dropped by framing %0d, dropped by allocation %0d",
               edge_number, model.written_cells, model.framing_drops, model.allocation_drops);
@@ -497,6 +497,6 @@ diff -ru a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 -             model.reads_checked, model.reads_unchecked, model.credits_seen);
 +    $display("reads checked %0d, reads of unknown data %0d, reads held %0d, credits %0d",
 +             model.reads_checked, model.reads_unchecked, model.reads_held, model.credits_seen);
-     if (test_name == "workload") begin
-       cells_per_cycle = real'(window_cells) / real'(window_end - window_start + 1);
-       $display("FIGURE write_cells_per_cycle %0.2f", cells_per_cycle);
+     if (no_drop_from >= 0 && pin_drops == 0)
+       $display("drops reported from edge %0d: 0", no_drop_from);
+     else if (no_drop_from >= 0)
