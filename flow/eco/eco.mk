@@ -62,7 +62,8 @@ eco_dir    = $(BUILD)/$(2)_$(1)
 
 # Each level's stage of an ECO: $(call eco_stage,NAME,PATCHES,LEVEL)
 # At the top the patched port group stands in all four copies: its views for timing, and its GDS
-# in the merge.
+# in the merge. The layout step writes its database before it judges timing, so a stop removes
+# it: no later target reads a layout that the stage refused.
 eco_partition_of = $(if $(filter port_group,$(call eco_levels,$(1))),$(BUILD)/port_group_$(1),$(BUILD)/port_group)
 eco_views_of     = $(BUILD)/$(2)_$(1)/views/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(2)_$(1)/views/$(2)_$(corner).lib)
 eco_top_inputs   = $(if $(filter port_group,$(call eco_levels,$(1))),$(call eco_views_of,$(1),port_group) \
@@ -88,7 +89,7 @@ $(call eco_dir,$(1),$(3))/5_eco.odb: $(call eco_dir,$(1),$(3))/stamps/eco
 	  ECO_NAME=$(1) ECO_REACH_UM=$(ECO_REACH_UM) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) PNR_HOOK_DIR=$(PNR_HOOK_DIR) \
 	  SDC_FILE=$(call sdc_of,$(3)) $(call eco_views_env,$(1),$(3)) \
 	  $$(call run_pnr,flow/eco/apply.tcl,$(call eco_dir,$(1),$(3))/logs/eco.log) > /dev/null || \
-	  { grep -h 'eco stopped' $(call eco_dir,$(1),$(3))/logs/eco.log ; exit 1 ; }
+	  { grep -h 'eco stopped' $(call eco_dir,$(1),$(3))/logs/eco.log ; rm -f $$@ ; exit 1 ; }
 	$(if $(filter xbar,$(3)),$$(call eco_top_gds,$(1)),$$(call eco_partition_gds,$(1),$(3)))
 	LEVEL=$(3) BUILD_DIR=$(call eco_dir,$(1),$(3)) STAGE=final \
 	  $$(call run_view,$(call picture_of,$(3)),$(call eco_dir,$(1),$(3))/logs/picture.log) > /dev/null
@@ -237,7 +238,7 @@ $(eval $(call eco_view_rules,status_out,port_group))
 .PHONY: eco-status_out
 eco-status_out: $(BUILD)/port_group_status_out/5_eco.odb $(BUILD)/xbar_status_out/5_eco.odb
 	status=0 ; for level in $(ECO_LEVELS_status_out) ; do \
-	  signoff run signoff/$${level}_status_out.toml --only equivalence -j $(SIGNOFF_THREADS) \
+	  signoff run signoff/$${level}_status_out.toml --only equiv -j $(SIGNOFF_THREADS) \
 	    --out $(BUILD)/signoff/$${level}_status_out || status=1 ; \
 	done ; exit $$status
 
