@@ -141,10 +141,16 @@ foreach connection $eco_connections {
     set net [find_net $net_name]
     if {$inst_name eq "port"} {
         set bterm [$block findBTerm $pin_name]
-        touch [$bterm getNet]
+        set old_net [$bterm getNet]
+        touch $old_net
         $bterm disconnect
         $bterm connect $net
         touch $net
+        # The released net keeps its driver and the port's name, and a netlist written from the
+        # database would join that driver to the port again: it takes a name of the ECO's.
+        if {$old_net ne "NULL" && [$old_net getName] eq $pin_name} {
+            $old_net rename eco_$::env(ECO_NAME)_released_[regsub -all {[^A-Za-z0-9_]} $pin_name _]
+        }
         continue
     }
     set inst [find_inst $inst_name]
