@@ -106,8 +106,8 @@ the solver with the 40 released nets nearest its point that are constant on ever
 pattern too. Until release 1.3 a match with a wide cone rested on the random patterns
 alone. The port trial's first top patch, made so, failed sign-off's simulation and
 equivalence checks; the two matches it took by patterns are proved equal by the solver,
-so they were not the fault, which is not yet found (run r26). With the stricter proof
-the stage stops on that patch for lack of spares by the decoder.
+so they were not the fault. The patch that the stricter stage maps on run r27's top
+passes those checks, and its layout step stops on setup (run r28).
 Terms that the released netlist already computes are replaced by its net too: a
 whole AND or OR, all of its terms but one (a released enable with a new qualifier), or
 a pair. So only the part of each cone that differs is built. A point that ends on an
@@ -215,7 +215,11 @@ trial's register of ``spare_in[0]``, whose clock runs 21 ps after the group's me
 FF, lacked 0.3 ps of hold after two spares, and the nearest third spare, a buffer
 11 um away, cost its setup 63 ps. The step stops if setup misses, since no spare can mend that in place, if any pin is over
 the slew or capacitance limit that was not in the release, and if any cell was
-added, removed, moved or resized.
+added, removed, moved or resized. The step writes its database before it judges the
+timing, and a stop removes it, so that no later target reads a refused layout. A
+port that moves to a new net leaves the released net, with its old driver, under a
+name of the ECO's: kept under the port's name, that driver would join the port again
+in the netlist written from the database.
 
 The stage stops with ``eco stopped:`` and a reason when a changed point other than
 a register has no counterpart in the release (a new port, clock gate or SRAM pin),

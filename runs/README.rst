@@ -547,6 +547,16 @@ and the specification's uncertainty. Areas are cell areas without fill.
      - none
      - 0
      - 4,538
+   * - r28
+     - 3cfaaab to d7fd752, on run r27's build
+     - port_group (trials), xbar
+     - every own target of make signoff: both earlier trials SIGNOFF PASS, the status test's equivalence passing once the ECO stage renames a moved port's old net, the port trial's top stopped by the ECO stage on setup, check-pins-xbar failing
+     - -128.2 (the port trial's top, ECO stage)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not recorded
 
 Records: r01 first placement, r02 placement closure, r03 top placement, r04
 partition clock trees, r05 partition routing and first whole sign-off, r06 partitions passing IR drop and timing, r07 top routing and flat timing, r08 whole sign-off runs of every level, r09 to r11
@@ -567,6 +577,8 @@ top of release 1.3 with its spare map and clock taps aimed again, on the partiti
 release 1.2 rebuilt byte for byte, r26 the cross-level ECO stage on the port trial
 (the port group's side passing sign-off, the top's side failing it, and the stage made
 stricter), and r27 the free-address queues' first-credit mend with the top laid out
-again, its IR drop from the bump sites and the SRAM derate in flat timing.
+again, its IR drop from the bump sites and the SRAM derate in flat timing, r28 every own
+target of ``make signoff`` on r27's layouts, the trials through the stricter ECO stage and
+the repairs of that stage.
 Pictures
 stand in ``img/``; each names its run.

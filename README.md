@@ -46,7 +46,7 @@ release 1.2 rebuilt byte for byte:
   every 10.8 um before): 1.86% (VDD) and 1.85% (VSS), 2.52% summed with a partition
   against 3%. With the earlier straps it was 2.24% (run r27a). The M9 straps keep release 1.0's
   shapes, but the supply pins' M8 ends moved with the straps, so `make
-  check-pins-xbar` fails on VDD and VSS (open items).
+  check-pins-xbar` fails on VDD and VSS (a row in `signoff/pending`).
 - Flat timing derates the SRAMs by 10%, as the partitions' constraints do, and
   passes at SS and FF in both modes: setup +31.1 ps at SS, hold +6.7 ps at FF,
   insertion 526.5 ps, skew 68.8 ps, boundary 17.2 ps (SS) and 16.3 ps (FF) against
@@ -56,10 +56,13 @@ release 1.2 rebuilt byte for byte:
   release 1.1 and the hand-off's read-back pass.
 - The partitions' GDS are run r23's, byte for byte: the port group is SIGNOFF OPEN
   on its power goal and the middle stage SIGNOFF PASS, as in release 1.2.
-- The port trial's port group (`eco/trial_port`) gave **SIGNOFF PASS** with
-  `frozen` (run r26). Its top patch stops the ECO stage for lack of spares by the
-  decoder, and the fault of its first patch is not yet found (run r26). No trial
-  was run on run r27's top.
+- On run r27's layouts (run r28, `runs/r28_signoff_targets.rst`), both earlier trials
+  (`trial`, `trial_flop`) give **SIGNOFF PASS** through the stricter ECO stage, with
+  flat timing, scan and their bad cases passing, and the status test passes
+  equivalence at both levels. The port trial's port group gives **SIGNOFF PASS**; its
+  top patch now maps and passes sign-off's simulation and equivalence, but the ECO
+  stage stops it on a setup miss of 128.2 ps (a row in `signoff/pending`, with the four
+  targets that need it).
 
 Release 1.2 lowers the power of release 1.1 at the same function, pins, outline, pin edges, clock plan, spares and ECO stage. Storage that
 loads under a condition of its own has a clock gate written in the RTL for each
@@ -182,16 +185,15 @@ release 1.2's: the partitions' layouts are the same files.
 
 ## Open items
 
-`signoff/pending` holds the port group's goal on its cells' power (above) and three
-rows of the project's own for the mutants that survive the testbench. What is
-not covered, or rests on a weaker check, is written down here:
+`signoff/pending` holds the port group's goal on its cells' power (above), three
+rows of the project's own for the mutants that survive the testbench, and a row for
+each target of `make signoff` that fails (run r28): `check-pins-xbar`,
+`eco-trial_port` and the four targets that need it. What is not covered, or rests on a
+weaker check, is written down here:
 
 - The power target is missed (above).
-- `make check-pins-xbar` fails on the supply pins since run r27: the M8 straps were
-  widened and set closer to hold the top's IR drop from the bump sites, and their
-  ends at the die edge are pin shapes of VDD and VSS (58 a rail where release 1.0
-  had 38 and 39). The M9 straps, where the chip's bumps land, every signal pin and
-  the outline are release 1.0's. It stays in as a failing check.
+- `make check-pins-xbar` fails on the supply pins' M8 shapes (`signoff/pending`).
+  It stays in as a failing check.
 - Three of sign-off's mutants survive the testbench: at the top, the clock inverted
   at one free-address queue entry's gate (new with the gates); in the port group, a
   prefetch FIFO's count bit stuck at 0 where the count holds or counts down and the
@@ -202,21 +204,18 @@ not covered, or rests on a weaker check, is written down here:
 - `make eco-gated`, a test fix on the gate enables of the FIFOs' entry 0, stops on
   release 1.2's layout with a setup miss of 33.9 ps: a gate's clock arrives at the
   leaf level, before its flops', so its enable has less time than a register's data,
-  and spare cells up to 25 um away take it. It stays in as a failing test. A fix on a
+  and spare cells up to 25 um away take it. It stays in as a failing test, outside `make
+  signoff`, and has not been run through the ECO stage's stricter proof. A fix on a
   gate's enable should expect to need base layers.
 - No level recovers size: resizing at global route moved unrelated paths under
   50 ps. In sign-off's instance list of the port group (run r20) the 8,302
   buffers and delay cells outside the clock tree draw 7.93 mW, of which 1.73 mW is
   their own internal power and the rest the nets they drive, so smaller sizes
   could not close the power target's gap of 2.7 mW a group.
-- A fix that uses a spare port now has a scripted stage over both levels
-  (`make eco-trial_port`, ECO guide), but its trial is open: the port group's side
-  passes sign-off, and the top's side has no correct patch yet (run r26). Until it
-  has one, a fix across the boundary should expect to be checked by hand at the top.
-- The ECO stage's stricter proof (release 1.3) has not yet been run through every
-  earlier trial and test patch (`trial`, `trial_flop`, `gated`, `status_out`); run
-  r26 lists what ran. No trial has been run on run r27's top, which the first-credit
-  mend laid out again.
+- A fix that uses a spare port has a scripted stage over both levels (`make
+  eco-trial_port`, ECO guide), but its trial is open: the top's patch misses setup
+  (`signoff/pending`). A fix across the boundary that reads a far register at the top
+  should expect to need base layers.
 - Release 1.3's release run (`make signoff` and `make handoff` from a clean
   checkout, and `signoff run --release` at every level and trial) has not been made.
 - A fix on an endpoint with little setup slack may need base layers. The endpoint
