@@ -45,7 +45,11 @@ Results
        here``
    * - ``signoff-trial_port``, ``check-scan-trial_port``, ``flat-timing-trial_port``,
        ``check-xstate-trial_port``
-     - **fail**: they need ``eco-trial_port``
+     - **fail**: they need ``eco-trial_port``. With the repaired stage ``make
+       signoff-trial_port`` ran the ECO again, stopped with the same 128.2 ps and left no
+       database, so no sign-off ran (297 s). Before the repair they had run on the
+       refused layout: scan shift and the four-state check passed there, and flat timing
+       failed on setup at SS (-128.2 ps, 162.9 ps in all)
    * - ``eco-trial_port-bad``, ``eco-status_out-bad``
      - pass (the stage stops on each bad patch)
    * - ``eco-status_out``
@@ -84,8 +88,12 @@ With the stricter stage the top's patch now maps: ``read_hold`` on ``spare_21_fl
 through six spare buffers (550.8 um of wire) and the released reset net reaching both
 registers through a chain of four spares (94.3 um), 51 spare cells in all. The layout
 step then stops on setup at SS. Before the repair above, make ran the top's sign-off on
-that refused layout: ``gatesim`` (20 of 20), ``equiv``, ``rtl``, ``frozen`` and ``bench``
-passed, and ``slack`` failed (35 of 36 items):
+that refused layout (**SIGNOFF FAIL**, 26 checks passed): ``gatesim`` (20 of 20),
+``equiv``, ``rtl``, ``frozen``, ``bench`` and ``ir`` passed. ``drc`` and ``lvs`` failed
+for want of a GDS, since the stage stops before its GDS merge; ``levels`` failed on the
+middle stage, which had no sign-off run of its own in that worktree; ``record`` had no
+row for the configuration, and was not written, since the layout is refused. ``slack``
+failed (35 of 36 items):
 
 - ``reset$_DFF_P_`` to ``spare_20_flop``: -128.9 ps. The reset register sits behind the
   south tap (clock at 485.7 ps), the decoder's spares behind the channel tap (414.5 ps
